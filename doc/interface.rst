@@ -1,0 +1,396 @@
+.. ----------------------------------------------------------------------
+.. interface.rst  Ports, registers and behaviour at the boundary
+.. ----------------------------------------------------------------------
+
+==========================================
+rxpe interface specification
+==========================================
+
+The receive placement engine (rxpe) takes packets of one 400 GbE port on an
+AXI4-Stream ingress, drops duplicates, translates each packet's buffer
+address and writes the payload to host memory at its byte offset with one
+AXI4 burst per packet. Packets of a message may arrive in any order. A
+message completes when the bytes counted for it equal its expected length,
+and a 128-bit completion is then issued. This document states what is seen
+at the ports and registers, completely enough to verify the block from.
+
+1. Clocks and resets
+====================
+
+The block has two clocks, which are asynchronous to each other.
+
+=============  ===========  =============================================
+Clock          Period       Domain
+=============  ===========  =============================================
+``clk``        0.909 ns     Every port except the ring ports
+``ring_clk``   5.0 ns       ``ring_in_*``, ``ring_out_*``
+=============  ===========  =============================================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
+synchronized in its own domain and resets that domain synchronously, so a
+reset takes effect within three cycles of its clock and ends three cycles
+after the input rises.
+
+1.1 Core reset
+--------------
+
+While the core domain is in reset, every valid and ready output of the core
+ports is low: ``ing_tready``, ``hw_awvalid``, ``hw_wvalid``, ``hw_bready``,
+``cpl_valid``, ``miss_req_valid`` and ``miss_rsp_ready``. The partners on
+the ingress, host write, completion and miss interfaces must be reset by
+the same ``rst_n``, as AXI requires, so no transfer is left half done across
+a core reset. All packets, contexts, filter entries, cache entries, held
+misses and counters are lost.
+
+After the reset ends, the block clears the duplicate filter, the context
+table and the translation cache (the init sweep, 256 cycles) and waits for
+the configuration from the ring node. ``ing_tready`` stays low until both
+have happened. ``STATUS.READY`` then reads 1. The ring domain keeps running
+through a core reset, and the ring's status and counter registers hold their
+last values until the core refreshes them (section 6.3).
+
+1.2 Ring reset
+--------------
+
+A ring reset returns the ring registers to their defaults. Frames that
+arrive during it are lost, and ``ring_out_valid`` is low. The core keeps
+running with the configuration it holds. When the ring domain leaves reset,
+the ring node sends its whole configuration (the defaults) to the core, so
+the core's copy again matches the ring's registers.
+
+1.3 Pass-through
+----------------
+
+The pass-through bus has no reset. ``pt_out`` equals ``pt_in`` delayed by
+exactly two ``clk`` cycles, in reset too.
+
+2. Ports
+========
+
+Every port is registered at the boundary. Inputs go straight into a
+register and outputs come straight from one. Ready outputs are registered
+too, so a partner must be able to accept one more transfer than its ready
+shows (standard AXI skid behaviour is enough, since the block itself never
+sends after ready is low).
+
+The ports are listed by interface, with the edge of the block that each
+interface leaves from.
+
+==================  =====  ===  =====  ========================================
+Port                Width  Dir  Edge   Use
+==================  =====  ===  =====  ========================================
+``clk``             1      in   N      Core clock
+``rst_n``           1      in   N      Core reset, asynchronous, active low
+``ing_tvalid``      1      in   W      Ingress beat valid
+``ing_tready``      1      out  W      Ingress beat ready
+``ing_tdata``       512    in   W      Payload, byte 0 in bits 7:0
+``ing_tkeep``       64     in   W      Not used (the header's length governs)
+``ing_tlast``       1      in   W      Last beat of a packet
+``ing_tuser``       160    in   W      Header, read on the first beat only
+``hw_awvalid``      1      out  E      Write address valid
+``hw_awready``      1      in   E      Write address ready
+``hw_awaddr``       48     out  E      Burst address, 64-byte aligned
+``hw_awlen``        8      out  E      Beats in the burst minus one
+``hw_awsize``       3      out  E      Always 6 (64 bytes)
+``hw_awburst``      2      out  E      Always 1 (INCR)
+``hw_wvalid``       1      out  E      Write data valid
+``hw_wready``       1      in   E      Write data ready
+``hw_wdata``        512    out  E      Write data
+``hw_wstrb``        64     out  E      Write strobes
+``hw_wlast``        1      out  E      Last beat of a burst
+``hw_bvalid``       1      in   E      Write response valid
+``hw_bready``       1      out  E      Write response ready
+``hw_bresp``        2      in   E      Write response
+``cpl_valid``       1      out  E      Completion valid
+``cpl_ready``       1      in   E      Completion ready
+``cpl_data``        128    out  E      Completion record (section 5)
+``miss_req_valid``  1      out  E      Translation request valid
+``miss_req_ready``  1      in   E      Translation request ready
+``miss_req_handle`` 16     out  E      Buffer handle
+``miss_req_page``   3      out  E      2 MB page of the buffer, offset[23:21]
+``miss_req_tag``    4      out  E      Request tag
+``miss_rsp_valid``  1      in   E      Translation response valid
+``miss_rsp_ready``  1      out  E      Translation response ready
+``miss_rsp_tag``    4      in   E      Tag of the request answered
+``miss_rsp_page``   27     in   E      Physical 2 MB page, address bits 47:21
+``pt_in``           576    in   N      Pass-through bus in
+``pt_out``          576    out  S      Pass-through bus out
+``ring_clk``        1      in   N      Ring clock
+``ring_rst_n``      1      in   N      Ring reset, asynchronous, active low
+``ring_in_valid``   1      in   N      Ring frame valid
+``ring_in_data``    48     in   N      Ring frame
+``ring_out_valid``  1      out  N      Ring frame valid, to the next node
+``ring_out_data``   48     out  N      Ring frame, to the next node
+``scan_en``         1      in   S      Scan shift enable, 0 in functional mode
+``scan_in``         17     in   S      Scan chain inputs (16 on clk, 1 on ring_clk)
+``scan_out``        17     out  S      Scan chain outputs
+==================  =====  ===  =====  ========================================
+
+3. Ingress
+==========
+
+3.1 Header
+----------
+
+The header is carried on ``ing_tuser`` with the first beat of each packet.
+``ing_tuser`` of later beats is ignored. The fields are placed as follows.
+
+================  ==========  ===================================================
+Field             Bits        Use
+================  ==========  ===================================================
+Message ID        9:0         Context entry
+Request ID        41:10       Duplicate filter key
+Byte offset       65:42       Offset of the payload in the message buffer
+Message length    89:66       Expected bytes of the message
+Buffer handle     105:90      Translation key, with offset[23:21]
+Packet length     118:106     Payload bytes of this packet
+Reserved          159:119     Ignored
+================  ==========  ===================================================
+
+A header is well formed when its packet length is 1 to 4,096 and the packet
+lies within one 4 KB-aligned block of its buffer
+(offset[11:0] + packet length <= 4,096). A header that is not well formed is
+malformed.
+
+3.2 Beats
+---------
+
+A packet is the beats from its first beat up to and including the beat with
+``ing_tlast``. Byte k of the packet is byte k mod 64 of beat k / 64.
+A well-formed packet of length L takes N = ceil(L / 64) payload beats, and
+the header's length governs:
+
+* Beats after the N-th up to ``ing_tlast`` are discarded.
+* When ``ing_tlast`` comes on a beat before the N-th, the packet is padded
+  to N beats with beats whose bytes carry no strobes at the host.
+
+Either case adds one to ``ERRORS_A.LENGTH``, and the packet is otherwise
+handled as its header states. The beats of a malformed packet are consumed
+up to ``ing_tlast`` and discarded.
+
+3.3 Admission
+-------------
+
+``ing_tready`` can be low at any cycle, before or within a packet, and the
+partner must hold the beat until it is taken. A packet is admitted at the
+handshake of its first beat. The block admits a packet only when it can
+finish it without stalling: free payload buffer slots for all its beats, a
+holding entry, a write request slot and a completion slot. Back-pressure on
+any output therefore shows as a low ``ing_tready``. No packet is admitted
+while ``CTRL.ENABLE`` is 0, during the init sweep, or during a translation
+cache flush. A packet whose first beat was taken is always finished.
+
+The payload buffer holds 128 beats. Payload of packets that wait for a
+translation stays in it, so while held packets fill it, later packets wait
+at ingress until a translation response arrives.
+
+With every lookup a hit and every output ready, one header and one beat are
+taken in every cycle.
+
+4. Packet processing
+====================
+
+Packets are decided one at a time in the order of their first beats, except
+that a packet that misses in the translation cache is decided again later
+(its replay, section 4.4). Each decision sees the effect of every earlier
+decision, so two packets of one message, one filter set or one cache set
+behave as if processed strictly one after the other.
+
+4.1 Decision
+------------
+
+Each admitted packet is handled by the first rule below that applies.
+
+#. Malformed. Dropped, ``ERRORS_A.MALFORMED`` plus one. Not placed, not
+   counted, and its request ID is not inserted in the filter.
+#. Duplicate. Its request ID is one of the last 512 inserted (section 4.2).
+   Dropped, ``DUPLICATES`` plus one. Not placed and not counted.
+#. Miss. No translation for (handle, offset[23:21]) is cached. The request ID
+   is inserted, and the packet is held (section 4.4).
+#. Hit. The request ID is inserted, the packet is placed (section 4.5) and
+   counted (section 4.3). ``PACKETS`` plus one.
+
+4.2 Duplicate filter
+--------------------
+
+The filter has 128 sets of four ways. A request ID R uses set R[6:0] and
+tag R[31:7]. R is a duplicate when a valid way of its set holds its tag. An
+insert writes the tag into the set's oldest way (first-in, first-out per
+set) and marks it valid. After the init sweep every way is invalid. A
+sequence of distinct IDs therefore keeps exactly the last 512 when they are
+spread evenly over the sets, and in general the last four of each set.
+
+4.3 Message contexts
+--------------------
+
+There are 1,024 contexts, one per message ID. A context holds a byte count,
+an expected length and a buffer handle, and is idle when count and length
+are both zero (as after the init sweep). When a packet of length L is
+counted:
+
+* For an idle context, the expected length and handle are taken from the
+  packet's header. Otherwise the stored ones are used, and the header's
+  message length and handle are not looked at.
+* The new count is count + L, modulo 2^24.
+* If the new count equals the expected length, a completion is produced for
+  the message (section 5) and the context becomes idle. Otherwise the new
+  count, the length and the handle are stored.
+
+The base revision does not check that a packet lies within its message. A
+count that passes the length does not complete, and the message stays open.
+Message IDs are reused only after completion, which is the transport's
+rule.
+
+4.4 Translation misses
+----------------------
+
+The translation cache holds 1,024 mappings, four ways of 256 sets, from
+(handle, page) to a physical page, where page is offset[23:21]. The set is
+{handle[4:0], page}. A miss takes a holding entry, and its payload stays in
+the payload buffer. There are MISS_DEPTH + 4 holding entries (MISS_DEPTH is
+8 in this build), and the tag of a request is the index of its entry.
+
+* The first miss on a key sends one request on the miss port with its entry
+  index as ``miss_req_tag``.
+* A later miss on a key that already has a request outstanding waits for
+  that request and sends none.
+* A response names the tag of an outstanding request. Its page serves every
+  packet held on that key, and is written into the cache unless the request
+  was outstanding when a flush started.
+* A response whose tag names no outstanding request is dropped and adds one
+  to ``ERRORS_B.FILL``.
+* Each held packet is then replayed. It is placed with the response's page
+  and counted at its replay, as a hit would be, and ``PACKETS`` adds one. Its
+  request ID is not looked up again.
+
+Packets held on one key are replayed in the order of their first beats.
+How replays interleave with the decisions of newer packets is free. Whether a
+packet decided while a response arrives for its key hits or is held and
+served by that response is free as well, and in both cases it is placed with
+the response's page.
+
+The responder must answer every request exactly once, in any order and with
+any delay. Replacement in a cache set is round-robin over the four ways, by
+one counter for the whole cache that advances at every fill write.
+
+A write of the ``FLUSH`` register clears the translation cache. Requests
+outstanding at that time are marked, and their responses serve the packets
+waiting on them but are not cached. Packets decided after the flush miss
+and send new requests.
+
+4.5 Host write
+--------------
+
+A placed packet of length L at offset O in a buffer translated to physical
+page P is written by one burst:
+
+* ``hw_awaddr`` = {P, O[20:6], 6'b0}
+* ``hw_awlen`` = ceil((O[5:0] + L) / 64) - 1, at most 63
+* ``hw_awsize`` = 6 and ``hw_awburst`` = 1
+
+Beat j of the burst carries bytes ``hw_awaddr`` + 64 j to + 64 j + 63. Byte
+b of beat j holds packet byte k = 64 j + b - O[5:0], and its strobe is 1
+when 0 <= k < L and packet byte k came from a received beat (not padding).
+Bytes without a strobe carry no defined data. An unaligned packet therefore
+takes one more beat at the host than it brought in.
+
+Bursts are issued in the order of the decisions that placed them, and all
+use one ID, so write responses return in that order. W beats follow the
+bursts in the same order, and a burst's W beats can come before its
+address. At most ``CTRL.MAX_BURSTS`` bursts are outstanding, counted from
+the address handshake to the response handshake, and further addresses
+wait. ``hw_bready`` is 1 whenever the core is out of reset. A response other
+than OKAY adds one to ``ERRORS_B.WRITE`` and is otherwise treated as OKAY.
+
+4.6 Hit latency
+---------------
+
+A hit packet's ``hw_awvalid`` rises at most 10 ``clk`` cycles after the
+handshake of its first beat, when ``hw_awready`` is high and no earlier
+burst's address is waiting.
+
+5. Completions
+==============
+
+A completion is produced at the decision that completes a message, and is
+sent once every burst issued up to and including that decision has its
+write response. Completions leave in the order they were produced. The
+record is laid out as follows.
+
+================  ==========  ===================================================
+Field             Bits        Value
+================  ==========  ===================================================
+Message ID        9:0         From the completing packet
+Status            11:10       0 for success. Codes 1 to 3 are reserved
+Message length    35:12       The context's expected length
+Buffer handle     51:36       The context's handle
+Request ID        83:52       Of the packet that completed the message
+Reserved          127:84      Zero
+================  ==========  ===================================================
+
+6. Register ring
+================
+
+6.1 Frames
+----------
+
+The ring is a daisy chain of nodes on ``ring_clk``. Every frame that
+arrives with ``ring_in_valid`` high leaves on ``ring_out_*`` exactly one
+``ring_clk`` cycle later. A frame is laid out as follows.
+
+=========  =======  =============================================================
+Field      Bits     Use
+=========  =======  =============================================================
+Write      47       1 for a write, 0 for a read
+Done       46       Set by the node that executed the frame
+Hops       45:40    Nodes still to pass before the target
+Address    39:32    Register address
+Data       31:0     Write data, or the read data filled in by the target
+=========  =======  =============================================================
+
+A node leaves a frame with Done set unchanged. A frame with Done clear and
+Hops not zero leaves with Hops less one. A frame with Done clear and Hops
+zero is executed: a write updates the register, a read puts the register's
+value in Data, and the frame leaves with Done set and all other fields as
+they were. A write to a read-only or unused address is ignored, and a read
+of an unused address returns zero.
+
+6.2 Registers
+-------------
+
+The registers are 32 bits wide and live in the ring domain.
+
+=======  ==============  ====  ============  ===========================================
+Address  Name            Type  Reset         Fields
+=======  ==============  ====  ============  ===========================================
+0x00     ID              RO    0x5250_0001   Block and revision
+0x01     CTRL            RW    0x0000_2001   [0] ENABLE, [13:8] MAX_BURSTS
+0x02     FLUSH           WO    0             Any write clears the translation cache
+0x03     STATUS          RO    0             [0] READY, [1] FLUSHING, [31:16] reserved
+0x04     PACKETS         RO    0             Packets placed
+0x05     DUPLICATES      RO    0             Duplicates dropped
+0x06     MISSES          RO    0             Requests sent on the miss port
+0x07     COMPLETIONS     RO    0             Completions produced
+0x08     ERRORS_A        RO    0             [15:0] MALFORMED, [31:16] LENGTH
+0x09     ERRORS_B        RO    0             [15:0] FILL, [31:16] WRITE
+=======  ==============  ====  ============  ===========================================
+
+``CTRL.MAX_BURSTS`` takes 1 to 32, and 0 or a value above 32 acts as 32.
+Unused CTRL bits read 0. ``PACKETS`` to ``COMPLETIONS`` wrap at 2^32, and
+the 16-bit error counters stop at 0xFFFF. A core reset clears them.
+The reserved STATUS bits read 0.
+
+6.3 Crossing
+------------
+
+A write of CTRL or FLUSH reaches the core within 12 ``ring_clk`` cycles of
+the frame's execution. The status and counter registers are copies that the
+core refreshes continuously, so a read returns values that the core held at
+most 12 ``ring_clk`` cycles before the read, and never waits for the core.
+
+7. Scan
+=======
+
+In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0 to 15
+are on ``clk`` and chain 16 is on ``ring_clk``. ``scan_en`` must be 0 in
+functional operation.

@@ -1,0 +1,19 @@
+// ----------------------------------------------------------------------
+// clock_gate.sv  Integrated clock gate with scan enable
+// ----------------------------------------------------------------------
+
+module clock_gate (
+    input  logic clk,
+    input  logic enable,
+    input  logic scan_en,
+    output logic gated_clk
+);
+
+    ICGx2_ASAP7_75t_L cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (scan_en),
+        .GCLK (gated_clk)
+    );
+
+endmodule

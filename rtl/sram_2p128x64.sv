@@ -1,0 +1,31 @@
+// ----------------------------------------------------------------------
+// sram_2p128x64.sv  Two-port 128x64 register file wrapper
+// ----------------------------------------------------------------------
+
+module sram_2p128x64 (
+    input  logic        clk,
+
+    input  logic        write_enable,
+    input  logic [6:0]  write_addr,
+    input  logic [63:0] write_data,
+    input  logic [63:0] write_mask,
+
+    input  logic        read_enable,
+    input  logic [6:0]  read_addr,
+    output logic [63:0] read_data
+);
+
+    // A read of the row written on the same edge returns an undefined word
+    fakeregfile_128x64 macro (
+        .wclk      (clk),
+        .wen_in    (write_enable),
+        .waddr_in  (write_addr),
+        .wdata_in  (write_data),
+        .wmask_in  (write_mask),
+        .rclk      (clk),
+        .ren_in    (read_enable),
+        .raddr_in  (read_addr),
+        .rdata_out (read_data)
+    );
+
+endmodule
