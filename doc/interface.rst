@@ -76,55 +76,55 @@ sends after ready is low).
 The ports are listed by interface, with the edge of the block that each
 interface leaves from.
 
-==================  =====  ===  =====  ========================================
-Port                Width  Dir  Edge   Use
-==================  =====  ===  =====  ========================================
-``clk``             1      in   N      Core clock
-``rst_n``           1      in   N      Core reset, asynchronous, active low
-``ing_tvalid``      1      in   W      Ingress beat valid
-``ing_tready``      1      out  W      Ingress beat ready
-``ing_tdata``       512    in   W      Payload, byte 0 in bits 7:0
-``ing_tkeep``       64     in   W      Not used (the header's length governs)
-``ing_tlast``       1      in   W      Last beat of a packet
-``ing_tuser``       160    in   W      Header, read on the first beat only
-``hw_awvalid``      1      out  E      Write address valid
-``hw_awready``      1      in   E      Write address ready
-``hw_awaddr``       48     out  E      Burst address, 64-byte aligned
-``hw_awlen``        8      out  E      Beats in the burst minus one
-``hw_awsize``       3      out  E      Always 6 (64 bytes)
-``hw_awburst``      2      out  E      Always 1 (INCR)
-``hw_wvalid``       1      out  E      Write data valid
-``hw_wready``       1      in   E      Write data ready
-``hw_wdata``        512    out  E      Write data
-``hw_wstrb``        64     out  E      Write strobes
-``hw_wlast``        1      out  E      Last beat of a burst
-``hw_bvalid``       1      in   E      Write response valid
-``hw_bready``       1      out  E      Write response ready
-``hw_bresp``        2      in   E      Write response
-``cpl_valid``       1      out  E      Completion valid
-``cpl_ready``       1      in   E      Completion ready
-``cpl_data``        128    out  E      Completion record (section 5)
-``miss_req_valid``  1      out  E      Translation request valid
-``miss_req_ready``  1      in   E      Translation request ready
-``miss_req_handle`` 16     out  E      Buffer handle
-``miss_req_page``   3      out  E      2 MB page of the buffer, offset[23:21]
-``miss_req_tag``    4      out  E      Request tag
-``miss_rsp_valid``  1      in   E      Translation response valid
-``miss_rsp_ready``  1      out  E      Translation response ready
-``miss_rsp_tag``    4      in   E      Tag of the request answered
-``miss_rsp_page``   27     in   E      Physical 2 MB page, address bits 47:21
-``pt_in``           576    in   N      Pass-through bus in
-``pt_out``          576    out  S      Pass-through bus out
-``ring_clk``        1      in   N      Ring clock
-``ring_rst_n``      1      in   N      Ring reset, asynchronous, active low
-``ring_in_valid``   1      in   N      Ring frame valid
-``ring_in_data``    48     in   N      Ring frame
-``ring_out_valid``  1      out  N      Ring frame valid, to the next node
-``ring_out_data``   48     out  N      Ring frame, to the next node
-``scan_en``         1      in   S      Scan shift enable, 0 in functional mode
-``scan_in``         17     in   S      Scan chain inputs (16 on clk, 1 on ring_clk)
-``scan_out``        17     out  S      Scan chain outputs
-==================  =====  ===  =====  ========================================
+====================  =====  ===  =====  ========================================
+Port                  Width  Dir  Edge   Use
+====================  =====  ===  =====  ========================================
+``clk``               1      in   N      Core clock
+``rst_n``             1      in   N      Core reset, asynchronous, active low
+``ing_tvalid``        1      in   W      Ingress beat valid
+``ing_tready``        1      out  W      Ingress beat ready
+``ing_tdata``         512    in   W      Payload, byte 0 in bits 7:0
+``ing_tkeep``         64     in   W      Not used (the header's length governs)
+``ing_tlast``         1      in   W      Last beat of a packet
+``ing_tuser``         160    in   W      Header, read on the first beat only
+``hw_awvalid``        1      out  E      Write address valid
+``hw_awready``        1      in   E      Write address ready
+``hw_awaddr``         48     out  E      Burst address, 64-byte aligned
+``hw_awlen``          8      out  E      Beats in the burst minus one
+``hw_awsize``         3      out  E      Always 6 (64 bytes)
+``hw_awburst``        2      out  E      Always 1 (INCR)
+``hw_wvalid``         1      out  E      Write data valid
+``hw_wready``         1      in   E      Write data ready
+``hw_wdata``          512    out  E      Write data
+``hw_wstrb``          64     out  E      Write strobes
+``hw_wlast``          1      out  E      Last beat of a burst
+``hw_bvalid``         1      in   E      Write response valid
+``hw_bready``         1      out  E      Write response ready
+``hw_bresp``          2      in   E      Write response
+``cpl_valid``         1      out  E      Completion valid
+``cpl_ready``         1      in   E      Completion ready
+``cpl_data``          128    out  E      Completion record (section 5)
+``miss_req_valid``    1      out  E      Translation request valid
+``miss_req_ready``    1      in   E      Translation request ready
+``miss_req_handle``   16     out  E      Buffer handle
+``miss_req_page``     3      out  E      2 MB page of the buffer, offset[23:21]
+``miss_req_tag``      4      out  E      Request tag
+``miss_rsp_valid``    1      in   E      Translation response valid
+``miss_rsp_ready``    1      out  E      Translation response ready
+``miss_rsp_tag``      4      in   E      Tag of the request answered
+``miss_rsp_page``     27     in   E      Physical 2 MB page, address bits 47:21
+``pt_in``             576    in   N      Pass-through bus in
+``pt_out``            576    out  S      Pass-through bus out
+``ring_clk``          1      in   N      Ring clock
+``ring_rst_n``        1      in   N      Ring reset, asynchronous, active low
+``ring_in_valid``     1      in   N      Ring frame valid
+``ring_in_data``      48     in   N      Ring frame
+``ring_out_valid``    1      out  N      Ring frame valid, to the next node
+``ring_out_data``     48     out  N      Ring frame, to the next node
+``scan_en``           1      in   S      Scan shift enable, 0 in functional mode
+``scan_in``           17     in   S      Scan chain inputs (16 on clk, 1 on ring_clk)
+``scan_out``          17     out  S      Scan chain outputs
+====================  =====  ===  =====  ========================================
 
 3. Ingress
 ==========

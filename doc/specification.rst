@@ -1,0 +1,738 @@
+.. ----------------------------------------------------------------------
+.. specification.rst  Block design specification
+.. ----------------------------------------------------------------------
+
+==========================================
+rxpe design specification
+==========================================
+
+1. Design
+=========
+
+The receive placement engine (rxpe) takes the packets of one 400 GbE port
+from the receive MAC path and writes their payload straight into host
+memory. Each packet's header names a message, a request, a byte offset and
+a buffer. The block drops repeated requests, translates the buffer address
+and writes the payload at its offset with one AXI4 burst. Packets of a
+message may arrive in any order, and no per-packet bitmap is kept. A
+message completes when the bytes counted for it equal its expected length,
+and a 128-bit completion is then issued. The ports, registers and the
+behaviour seen at them are specified in the rxpe interface specification.
+
+1.1 Normal operation
+--------------------
+
+In normal operation all lookups hit and all outputs are ready. The block
+then takes one header and one 64-byte beat each cycle. The header is
+read with the first beat of its packet and passes a six-stage pipeline, in
+which the duplicate filter, the message context and the translation cache
+are looked up together. The decision stage accepts the packet, updates its
+message's byte count and issues the host write request. The payload beats
+are written into the payload buffer as they arrive and stream out through
+a byte rotator to the host write channel. A hit packet's write request
+leaves within 10 cycles of the handshake of its first beat.
+
+A packet that misses in the translation cache waits in a holding entry
+while later packets go on, and is placed when the translation returns on
+the miss port. A daisy-chained register ring on its own clock configures
+the block and reads its status. The transmit scheduler's 576-bit bus to
+the MAC crosses the block from north to south through two register stages.
+
+1.2 Implementation
+------------------
+
+The block is one hardened level named ``rxpe``, implemented flat in ASAP7.
+It runs at 1.1 GHz (0.909 ns) at the SS corner (0.63 V, 100 C), with hold
+also checked at FF. It contains 22 SRAM macros and about 50,000 placed
+cells. No partition is planned, because the router handles the block flat
+and a boundary across the 512-bit datapath would need budgets on more than
+1,000 wires for no gain. The NIC carries two instances, one per port.
+
+The one sizing parameter is ``MISS_DEPTH`` (section 5.1).
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+Each unit is one module, with its SRAM wrappers beneath it. The units are
+listed below.
+
+===============  =====================================================  ======================
+Unit             Function                                               Macros
+===============  =====================================================  ======================
+``ing_port``     Ingress skid register, header and beat split,          none
+                 admission credits, length enforcement
+``pay_buf``      Payload buffer of 128 beat slots, free list, slot      8 x fakeregfile_128x64
+                 links, discard path
+``dup_filter``   Last 512 accepted request IDs, set read-modify-write   2 x fakeregfile_128x64
+``xlate``        Translation cache of 4 ways and 256 sets, fill         4 x fakeram_256x64
+                 write, flush sweep
+``miss_hold``    Holding entries, miss request, merge, fill match,      none
+                 replay
+``ctx_table``    Contexts of 1,024 messages, count update,              8 x fakeregfile_128x64
+                 completion detect
+``hdr_pipe``     Header stage registers, decision, replay               none
+                 arbitration
+``wr_engine``    Write request generation, payload read,                none
+                 ``rotator``, W and B channels
+``cpl_queue``    Completions held until their write responses           none
+                 return
+``pt_pipe``      Pass-through bus, two register stages                  none
+``ring_node``    Register ring node, configuration and status           none
+                 mirrors, clock domain crossing
+===============  =====================================================  ======================
+
+2.2 Header pipeline
+-------------------
+
+The three SRAM lookups start together from the ingress register, so their
+results meet in one decision stage. Nothing after I0 ever stalls, because
+a header is admitted only when everything it may need is reserved
+(section 4). Each header passes the stages below. Cycle 0 is the cycle
+that follows the handshake of its first beat.
+
+=====  =====  ===================================================================
+Cycle  Stage  Work
+=====  =====  ===================================================================
+0      I0     Ingress port register holds the header and the first beat
+1      L1     Addresses presented to the duplicate filter, translation cache and
+              context bank
+2      L2     SRAM data returns. Four-way compares in the filter and the cache.
+              Context count plus packet length, with bypass
+3      D3     Accept, drop or hold. Context write, filter insert, completion
+              compare
+4      A4     Write request built from the physical page and the offset
+5      out    ``hw_aw*`` output register
+=====  =====  ===================================================================
+
+The SRAM read is made on the clock edge that ends L1. The context and
+filter writes are made on the edge that ends D3, because they depend on the
+decision. A replay (section 5.3) enters at L1 and passes the same stages.
+
+2.3 Payload path
+----------------
+
+Payload beats are written into the payload buffer as they arrive, one slot
+a beat, independent of the header stages. A hit packet's write request is
+issued from D3, and its W beats stream from the buffer through the byte
+rotator as soon as they are present. A beat is read no earlier than the
+cycle after it is written, to avoid reading a row on the edge that writes
+it. A slot is freed when its beat is read. A packet dropped at D3 hands its
+slot chain to the discard path, which frees the slots without a host
+write (section 4.3).
+
+2.4 Hit latency
+---------------
+
+A hit's write request must reach the ``hw_aw*`` output register within 10
+cycles of the handshake of its first beat. The budget is spent as follows.
+
+===================================================  ======
+Item                                                 Cycles
+===================================================  ======
+I0 to the output register, five stage edges          5
+Wait in I0 while fills and replays take L1           2
+Spare, for registers that placed timing needs        3
+Limit                                                10
+===================================================  ======
+
+While a new header waits in I0, fill writes and replays take L1 at most
+every other cycle, so a hit waits at most two cycles there. The three spare
+cycles are kept for registers added where placed timing needs them, for
+example between A4 and the output register on the way to the east edge. A
+register added before D3 also adds a header that admission must reserve
+for (section 4.1) and a holding entry, so spare registers go after D3 where
+timing allows. The largest hit latency of each testbench run is reported
+as ``hit_latency_cycles``.
+
+2.5 Read-modify-write and bypasses
+----------------------------------
+
+The context read-modify-write is a one-cycle loop, so back-to-back packets
+of one message run without bubbles. A packet reads its context on the edge
+that ends L1 and computes the new count in L2. The write is made on the
+edge that ends D3, one cycle later than the read-modify-write alone would
+need, because only the decision in D3 says whether the packet is counted.
+The packets one and two behind the writer have therefore read their context
+before the write or on the same edge as it. The first sees an old word, and
+the second sees an undefined word, because the macro returns an undefined
+word for a read of the row written on the same edge. Two bypasses cover
+them, as the table shows.
+
+=====================  =============================  ================================
+Packet behind writer   Its read, against the write    Source of its word in L2
+=====================  =============================  ================================
+1                      One edge before                D3 register (write in flight)
+2                      Same edge                      Bypass register holding the
+                                                      word written on that edge
+3 or more              After                          SRAM
+=====================  =============================  ================================
+
+A bypass matches on the bank and row of the message ID, and only when the
+packet ahead actually writes. The nearer packet takes priority. The word
+passed on is the word written, so a context that completes passes on as
+idle. The loop from the D3 register through the length compare, the idle
+select, the bypass multiplexer and the 24-bit add back to the D3 register
+fits in one cycle (estimate, section 10.2). The address matches are
+compared one stage early and registered, to keep them off the loop.
+
+The duplicate filter's set read-modify-write has the same two bypasses,
+matched on the set index. The bypassed word holds both ways of the set and
+the 2-bit replacement pointer. A request ID is inserted when its packet is
+accepted or held, with a masked write of the replaced way and the pointer.
+A replay skips the filter, because its ID is already in it.
+
+The header pipeline model (``model/header_pipeline.m``) checks both
+read-modify-writes cycle by cycle, with every table and only the stalls and
+bypasses stated here.
+
+3. Memories
+===========
+
+3.1 Macros
+----------
+
+The 22 macros are used as listed below. Each macro stands behind a
+wrapper (``sram_2p128x64`` or ``sram_1p256x64``) that instantiates the kit
+macro by name.
+
+==================  ==================  =====  =================================  ================================
+Store               Macro               Count  Word                               Ports used
+==================  ==================  =====  =================================  ================================
+Payload buffer      fakeregfile_128x64  8      64 bits of one 512-bit beat,       Write from ingress, read to the
+                                               128 slots                          rotator
+Duplicate filter    fakeregfile_128x64  2      Two ways of one set, each a valid  Read at L1, masked write at D3
+                                               bit and a 25-bit tag
+Context table       fakeregfile_128x64  8      Count 24, length 24, handle 16     Read at L1, write at D3
+Translation cache   fakeram_256x64      4      Valid, key 19, physical page 27    Single port, lookup or fill
+==================  ==================  =====  =================================  ================================
+
+The context bank is message ID[2:0] and the row is ID[9:3]. The filter set
+is request ID[6:0] and the tag is ID[31:7]. The replacement pointer of each
+set lives in spare bits of the first filter macro. The cache key is the
+handle and offset[23:21], and its set is {handle[4:0], offset[23:21]}.
+
+3.2 Macro views
+---------------
+
+The kit's macro views give the figures below. The Liberty of both macros
+holds one typical corner, with a delay that does not depend on slew or
+load. All figures in this document that rest on these macros are
+therefore an estimate, and the timing at the SS corner is optimistic for
+paths through them.
+
+==================  ============  ==========  ===============  ===========
+Macro               Size (um)     Area (um2)  Clock to output  Input setup
+==================  ============  ==========  ===============  ===========
+fakeregfile_128x64  8.36 x 33.6   280.9       218 ps           50 ps
+fakeram_256x64      16.72 x 42.0  702.2       218 ps           50 ps
+==================  ============  ==========  ===============  ===========
+
+All signal pins lie on the west side edge in R0 on M4, and the
+obstructions cover M1 to M4, so M5 and above pass over the macros.
+
+3.3 Initialization and models
+-----------------------------
+
+SRAM contents are not reset. After a core reset, an init sweep writes zeros
+into the filter, the context table and the cache in parallel. It takes 256
+cycles, set by the cache's 256 rows, and ``ing_tready`` stays low until it
+ends. The payload buffer is not cleared, because a slot is always written
+before it is read. The cache has one port, so a fill write takes the lookup
+slot at L1 for one cycle.
+
+The kit ships no usable simulation model for fakeregfile_128x64. The
+project's model follows the LEF's pins and returns an unknown word for
+a read of the row written on the same edge.
+
+4. Admission and discards
+=========================
+
+4.1 Admission credits
+---------------------
+
+A packet is admitted at the handshake of its first beat, and ``ing_tready``
+is held low before the handshake while any credit below is missing. A
+header therefore never stalls after I0, and back-pressure on any output
+reaches ``ing_tready`` instead of a pipeline stage. Each resource is
+reserved for the new header and for every header already between I0 and
+D3, and is returned at D3 where it is not used.
+
+===========================  ==========================  =========================================
+Resource                     Taken at admission          Freed
+===========================  ==========================  =========================================
+Payload buffer slots         ceil(L / 64)                As each beat is read, or released by the
+                                                         discard path
+Holding entry                One                         At D3 unless the packet misses, else at
+                                                         its replay
+Write queue entry            One                         At D3 unless the packet is placed or
+                                                         dropped, else when its address is sent
+                                                         and its slots are walked
+Completion queue entry       One                         At D3 unless the packet completes its
+                                                         message, else when the completion is sent
+===========================  ==========================  =========================================
+
+A held packet returns its write queue and completion entries at D3. Its
+replay enters L1 only when both are free, under the same rule, so held
+packets keep only their holding entry and slots. The write queue and the
+completion queue keep entries for the headers from I0 to D3, and their
+depth beyond that sets how much output back-pressure is absorbed before
+``ing_tready`` falls.
+
+No packet is admitted while ``CTRL.ENABLE`` is 0, during the init sweep or
+during a cache flush.
+
+4.2 Length enforcement
+----------------------
+
+The packet length in the header governs, so that the count update and the
+write request need not wait for the last beat. A well-formed packet of
+length L takes N = ceil(L / 64) beats. Ingress discards beats after the
+N-th, and pads a packet whose ``ing_tlast`` comes early with beats up to N.
+A pad beat is marked in its slot link, and its bytes leave with no strobes.
+Either case adds one to ``ERRORS_A.LENGTH``, and the packet is counted as
+its header states, because its count and write request were committed at D3.
+
+A malformed header (section 3.1 of the rxpe interface specification) is
+recognized at ingress from its fields and dropped there. Its beats are
+consumed up to ``ing_tlast`` and not written, because a length of 0 or above
+4,096 gives no slot count to reserve. It is counted in
+``ERRORS_A.MALFORMED``, never enters the header stages, and its request ID
+is not inserted.
+
+4.3 Discard path
+----------------
+
+A duplicate dropped at D3 is queued for the write engine like a placed
+packet, but without a burst. The write engine walks the slot chains of the
+queued packets in decision order, one slot a cycle as each beat is present.
+It reads the beats of a placed packet and releases the slots of a dropped
+one without a read, which is the discard path. A dropped packet whose later
+beats are still arriving is therefore freed as they land. Without this
+path, two dropped 4 KB packets would hold all 128 slots and stop the
+port.
+
+5. Misses and replay
+====================
+
+5.1 Holding entries
+-------------------
+
+``MISS_DEPTH`` is the number of misses that can be held while hits still
+flow at one a cycle. The holding store has ``MISS_DEPTH`` + 4 entries, one
+more for each header stage from I0 to D3, because those four are reserved
+at admission. ``MISS_DEPTH`` is planned at 8 and accepted from 4 to 12, and
+it is set after the first synthesis to bring the placed count nearest
+50,000. The miss tag is the entry index, and the table shows that 4 bits
+cover it at all accepted depths.
+
+==========  ===============  ===========
+MISS_DEPTH  Holding entries  Tags used
+==========  ===============  ===========
+4           8                0 to 7
+8           12               0 to 11
+12          16               0 to 15
+==========  ===============  ===========
+
+An entry holds the key, the physical page, the header fields needed for the
+replay and the head of its slot chain, which is about 160 flip-flops
+(estimate). Each step of ``MISS_DEPTH`` moves the cell count by that entry
+and its key compare.
+
+5.2 Requests and fills
+----------------------
+
+A header that misses takes a holding entry at D3, and its payload stays in
+the payload buffer. The first entry for a key sends a request on the miss
+port with its entry index as the tag. A later miss on a key that is already
+waiting merges with that entry and sends no request. A fill response writes
+the cache and gives its physical page to every entry waiting on that key.
+
+A fill takes the L1 slot, writes the cache on the edge that ends L1 and
+serves the waiting entries in L2. Two headers ahead of it looked up the
+cache before that write. The one in L2 while the fill is in L1 is compared
+with the fill's key, and on a match it is decided as a hit with the fill's
+page. The one in D3 then misses, merges with the request still waiting and
+is served by the fill in the next cycle. No second request is therefore
+sent for a key just filled. A fill whose tag names no waiting entry is
+dropped and counted in ``ERRORS_B.FILL``.
+
+A write of ``FLUSH`` stops admission, lets the admitted headers be decided,
+marks every request then outstanding and clears the cache in a 256-cycle
+sweep. Fills wait until the sweep ends. A marked fill serves its waiting
+packets but is not written into the cache, so a mapping that the flush
+removed cannot return.
+
+5.3 Replay
+----------
+
+Ready entries replay one a cycle into L1 ahead of new headers, except that
+fills and replays take L1 at most every other cycle while a header waits in
+I0 (section 2.4). A replay carries its physical page, skips the filter and
+then updates the context and issues its write request as a hit does. Packets
+held on one key replay in the order of their first beats. A missed packet
+is counted only at its replay, so a message cannot complete before its
+held packets are written.
+
+5.4 Held payload
+----------------
+
+Held payload is limited by the 128-slot buffer, not by ``MISS_DEPTH``. Two
+held 4 KB packets take all 128 slots. Later packets of any size then wait
+at ingress until a fill returns and the held packets' beats are read out.
+
+5.5 Protocol model
+------------------
+
+The miss protocol model (``model/miss_protocol.m``) checks the request,
+merge, fill, flush and replay rules of this section at the smallest size at
+which requests collide.
+
+6. Host write and completions
+=============================
+
+6.1 Bursts
+----------
+
+The write engine issues one INCR burst for each placed packet, with 64-byte
+beats and all bursts on one ID. The byte rotator shifts the payload by
+offset[5:0]. It is two register stages of three byte-multiplexer levels
+each, and a carry register joins the tail of one beat to the head of the
+next. A packet of length L at offset O takes ceil((O[5:0] + L) / 64) write
+beats, so an unaligned packet can take one beat more at the host than it
+brought in.
+
+The throughput figure is measured on 64-byte-aligned packets. A stream of
+N-beat packets that each need the extra beat drains at N / (N + 1) of the
+beat rate, for example 1/2 for single-beat packets and 64/65 for 4 KB
+packets. The payload buffer absorbs the difference for a while, and
+``ing_tready`` then falls.
+
+At most ``CTRL.MAX_BURSTS`` bursts wait for a write response, counted from
+the address handshake to the response handshake, and write requests stop at
+that bound.
+
+6.2 Completion release
+----------------------
+
+The write engine counts the bursts decided at D3 and the write responses
+returned. Each completion records the burst count at its decision, its own
+burst included, and is released once the response count reaches that
+figure. Write responses return in order on one ID, so every earlier write
+of the message is then done. A completion without a burst of its own is
+released in order by the same rule. The counters wrap, and are one bit
+wider than the largest number of bursts that can be decided and not yet
+answered, so the comparison is unambiguous. Completions leave in the
+order they were produced.
+
+7. Clocks, resets and modes
+===========================
+
+7.1 Clocks
+----------
+
+The block has two clocks, asynchronous to each other. Their periods in
+each mode are listed below.
+
+============  ============  ===========  =====================================
+Clock         ``func``      ``shift``    Domain
+============  ============  ===========  =====================================
+``clk``       0.909 ns      10 ns        Everything except the ring node
+``ring_clk``  5.0 ns        10 ns        Ring node and register mirrors
+============  ============  ===========  =====================================
+
+Both clocks are timed with 27 ps setup and 8 ps hold uncertainty and a 5%
+derate.
+
+7.2 Modes and scan
+------------------
+
+The modes are ``func``, with ``scan_en`` at 0, and ``shift``, with
+``scan_en`` at 1. Every flip-flop is a scan flip-flop without an
+asynchronous reset. There are 16 chains on ``clk`` and one on ``ring_clk``,
+stitched by location after the first global placement, and no chain mixes
+clocks. With about 15,000 flip-flops on ``clk``, a chain holds about 940
+(estimate).
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en`` so that gated registers shift. The pass-through
+registers have no clock gate and no reset.
+
+7.3 Resets
+----------
+
+``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each
+passes a two-flop synchronizer in its own domain and then resets that
+domain synchronously. No port accepts a transfer while the logic behind it
+is in reset.
+
+A core reset alone clears the core and runs the init sweep. The ring keeps
+running, and its mirrors hold their last values until the core refreshes
+them. ``rst_n`` is also the reset of the partners on the ingress, host
+write, completion and miss interfaces, as AXI requires, so no transfer is
+left half done across it. A burst left open by a core reset would otherwise
+take the next packet's beats, and a stale write response would upset the
+burst count of section 6.2.
+
+A ring reset alone returns the ring registers to their defaults and loses
+the frames that arrive during it. The core keeps its configuration, and
+packets already admitted complete normally.
+
+8. Clock domain crossings
+=========================
+
+Two four-phase request and acknowledge handshakes and the two reset
+synchronizers are the only crossings. They are listed below.
+
+=======================  =================  =================================================
+Crossing                 Direction          Method
+=======================  =================  =================================================
+Configuration            ``ring_clk`` to    Four-phase handshake. CTRL fields and a flush
+                         ``clk``            request, held stable while the request is high
+Status and counters      ``clk`` to         Four-phase handshake. STATUS and the six
+                         ``ring_clk``       counters, held stable while the request is high
+``rst_n``                Input to ``clk``   Two-flop synchronizer
+``ring_rst_n``           Input to           Two-flop synchronizer
+                         ``ring_clk``
+=======================  =================  =================================================
+
+The request and acknowledge bits pass the ``synchronizer`` wrapper. The
+data words are not synchronized, because they are stable while sampled.
+Every path between the clocks is limited to one core period (0.909 ns),
+which is shorter than the request's delay through two flops, and has no
+hold check.
+
+Both ends of each handshake are idle after either reset, and both
+handshakes run continuously. Each configuration transfer carries the whole
+configuration, with the number of ``FLUSH`` writes not yet sent, and the
+next transfer starts as soon as one ends. After either domain leaves
+reset, the next transfer therefore brings the core's copy back to the
+ring's registers, whatever the number of earlier writes. A toggle handshake
+was rejected because a reset of one side alone left the outcome depending
+on the parity of earlier transfers.
+
+Two reset hazards are covered. A core reset can drop the status request
+before the ring end has seen it fall, so the core holds off its first
+status load for 24 core cycles, which outlast three ring cycles. The first
+configuration transfer after a core reset may repeat one taken before it,
+so its flush count is ignored, and the reset has cleared the cache
+anyway.
+
+The ring reads only its mirrors, so a ring read never waits on the core.
+The reserved bits of the status word pass through this handshake in kept
+registers, for the late change.
+
+9. Late-change provisions
+=========================
+
+A later revision adds an overrun check in the count-update stage, of about
+100 gates and three flip-flops. Macros, pins, clock tree and grid are then
+frozen, and at most 250 cells may be added or resized and 400 moved. The
+base revision prepares for it as follows.
+
+* The completion carries a 2-bit status, 0 for success, so a new code needs
+  no new field.
+* An overrun packet can leave through the discard path that duplicates use,
+  and its completion, which has no burst of its own, is released in order
+  by the rule of section 6.2.
+* The reserved bits of the status word already pass the status handshake
+  in registers kept through synthesis, so the change adds no crossing.
+  These registers hold zero in the base revision and would be removed
+  without the keep attribute.
+* About 10% of the placement sites around the count-update logic stay
+  free, so that the new cells fit without moving more than 400 cells.
+* The new flip-flops join an existing clock leaf near the count-update
+  stage and the nearest scan chain.
+
+10. Timing budgets
+==================
+
+The figures in this section are estimates from the arithmetic shown. The
+5% derate is taken on the path inside the block.
+
+10.1 Ports
+----------
+
+Each interface's port budget is the delay allowed outside the block. It
+leaves the inside time below for the path between the pin and its
+register, including the register's setup or clock-to-output time. The
+inside time is the period less the outside delay and the 27 ps setup
+uncertainty, and the derated figure divides it by 1.05. For the ingress
+input this gives (909 - 410 - 27) / 1.05 = 450 ps.
+
+=====================  ======  =======  ============  ============
+Interface              Period  Outside  Inside (ps)   Inside (ps),
+                       (ps)    (ps)                   derated
+=====================  ======  =======  ============  ============
+Ingress ``ing_``       909     410      472           450
+Host write ``hw_``     909     455      427           407
+Completions ``cpl_``   909     365      517           492
+Miss port ``miss_``    909     500      382           364
+Pass-through ``pt_``   909     365      517           492
+Ring ``ring_``         5,000   2,000    2,973         2,831
+Scan, ``func``         909     455      427           407
+Scan, ``shift``        10,000  4,000    5,973         5,689
+=====================  ======  =======  ============  ============
+
+The scan ports take 50% of the period in ``func`` and 40% in ``shift``. The
+miss port is the tightest at 364 ps. On an output, the clock's insertion
+delay to the port register is spent out of the inside time, and on an input
+it is added to it. The port registers are therefore balanced to the mean
+arrival of the tree, so that the ports of an interface see the same
+figure.
+
+10.2 Inside the block
+---------------------
+
+A register-to-register path on ``clk`` has (909 - 27) / 1.05 = 840 ps. An
+SRAM read leaves 840 - 218 = 622 ps for the logic after the macro, such as
+the four-way compares and the count add in L2. A path into a macro has
+840 - 50 = 790 ps for the launching register and the logic before it. The
+pass-through's middle path, from stage one below the north row to stage two
+above the south row, crosses about 65 um in 840 ps. A register-to-register
+path on ``ring_clk`` has (5,000 - 27) / 1.05 = 4,736 ps.
+
+11. Floorplan
+=============
+
+The floorplan follows the data flow. Headers and payload enter at the west
+and leave at the east, and the pass-through bus crosses from north to
+south. The figures in this section are estimates from the arithmetic
+shown, and the first synthesis sets the final outline.
+
+11.1 Outline
+------------
+
+The core area follows from the cell and macro areas at 52% starting
+utilization, as derived below.
+
+=========================================  ==========
+Item                                       Area (um2)
+=========================================  ==========
+15,000 scan flip-flops at 0.36 um2         5,400
+35,000 other cells                         3,200
+18 x fakeregfile_128x64 at 280.9 um2       5,056
+4 x fakeram_256x64 at 702.2 um2            2,809
+Total                                      16,465
+Core at 52% (16,465 / 0.52)                31,660
+=========================================  ==========
+
+At 1.6:1 with the long side east to west, the core is about 225 x 141 um
+(31,725 um2). The macros take 25% of it, and the cells fill about 36% of
+the rest.
+
+11.2 Macro rows
+---------------
+
+The macros stand in two rows, flush with the north and south core edges.
+Each row begins with a channel at the west edge. All macro pins lie on one
+side edge, so the macros stand in back-to-back pairs, the west macro of each
+pair in R0 and the east one in MY. Each pin edge then faces a channel that
+opens onto the logic band. A row of p pairs has p + 1 channels, one between
+each two pairs and one at each end, and channels start at 12 um. The rows
+are listed below, west to east.
+
+=====  =========================================  =================  ============  ======  ======
+Row    Macros, west to east                       Macro width (um)   Channels      Length  Height
+                                                                     (um)          (um)    (um)
+=====  =========================================  =================  ============  ======  ======
+North  Filter pair, cache ways 0 to 3, context    6 x 8.36 +         6 x 12 = 72   189.0   42.0
+       banks 0 to 3 (5 pairs)                     4 x 16.72 = 117.0
+South  Payload buffer 0 to 7, context banks 4     12 x 8.36 = 100.3  7 x 12 = 84   184.3   33.6
+       to 7 (6 pairs)
+=====  =========================================  =================  ============  ======  ======
+
+The filter and the cache sit at the west end of the north row, where the
+header enters, and the payload buffer sits at the west end of the south
+row, near the ingress. With all eight context banks in the north row, it
+would hold 14 macros in 7 pairs and be 150.5 + 8 x 12 = 246.5 um long in a
+225 um core, so context banks 4 to 7 stand in the south row. The north row
+leaves about 36 um free at its east end. The rotator and the W channel
+logic take the south-east corner beyond the south row, about 41 x 34 um,
+and the east end of the band.
+
+11.3 Logic band and channels
+----------------------------
+
+The logic band between the rows is 141 - 42.0 - 33.6 = 65.4 um high. It
+holds the header stages, the holding entries and the datapath registers.
+The count-update logic sits in its east part, between context banks 0 to 3
+(x from about 132 to 177 um) and banks 4 to 7 (x from about 127 to
+172 um), so that each bank is within about 60 um of the one-cycle loop.
+About 10% of the sites there stay free for the late change.
+
+A channel between two pairs of regfiles faces two pin edges with about 420
+signal pins. A 12 um channel offers about 770 vertical tracks on M3, M5 and
+M7 before straps, so it starts about 55% full. Channel widths are set from
+track counts at the trial placement.
+
+11.4 Pins
+---------
+
+The pins are placed by interface on the edges below. The east and west
+edges use M4 and M6, and the north and south edges use M5 and M7, which
+together give about 36 tracks per um on each edge.
+
+=====  =========================================  =====  ===========
+Edge   Interfaces                                 Pins   Pins per um
+=====  =========================================  =====  ===========
+West   Ingress                                    739    5.2
+East   Host write, completions, miss port         834    5.9
+North  Pass-through in, ring, ``clk``, ``rst_n``  678    3.0
+South  Pass-through out, scan                     611    2.7
+=====  =========================================  =====  ===========
+
+``clk`` enters at the middle of the north edge.
+
+11.5 Pass-through and layers
+----------------------------
+
+The ``pt_in`` and ``pt_out`` pins of one bit stand in the same column, so
+each bit runs straight down on M5 or M7 over the macros. Stage-one
+registers sit below the north row and stage-two registers above the south
+row. Spread over about 180 um of the edge and split between the two
+layers, the 576 bits take about 8% of the M5 tracks and 10% of the M7
+tracks in their span.
+
+The east-west buses use M4 and M6, at right angles to the pass-through.
+Signals stay on M1 to M7, and M8 and M9 carry only supply.
+
+11.6 Power grid
+---------------
+
+The grid has M1 rails with M2 followpins, M5 and M6 straps, and an M8 and
+M9 mesh whose M9 straps are the block's supply pins. The macros' supply
+pins on M4 are strapped on M5. Static IR drop is held to 3% for each rail,
+which is 19 mV at 0.63 V. It is computed with 3 mW for each two-port macro
+and 4 mW for each 256x64 macro, which gives 18 x 3 + 4 x 4 = 70 mW, about
+111 mA, for the macros (estimates). The cells' power comes from the
+activity of the workload run.
+
+11.7 Clock tree
+---------------
+
+``clk`` enters at the middle of the north edge and drives about 15,000
+registers. The macros' 40 clock pins, two on each two-port macro and one
+on each RAM, are joined to the register tree after clock tree synthesis.
+Registers on port paths are balanced to the mean arrival (section 10.1).
+``ring_clk`` has a separate small tree for the ring node.
+
+11.8 Threshold voltage mix
+--------------------------
+
+Cells are LVT by default. Timing repair may use SLVT cells up to 25% of the
+cell count, about 12,500 of 50,000 (estimate).
+
+12. Sign-off names
+==================
+
+The sign-off configuration is ``signoff/rxpe.toml``, and the late change
+has ``signoff/rxpe_eco.toml`` with the same limits. The modes are ``func``
+and ``shift``, and the clocks are named ``clk`` and ``ring_clk`` in both.
+The workload run prints ``FIGURE hit_beats_per_cycle`` over at least 4,000
+cycles of all-hit traffic with every output ready, and every run with hits
+prints ``FIGURE hit_latency_cycles`` as its largest hit latency. The goals
+hold the first at 0.999 or more and the largest of the second, over all
+runs, at 10 or fewer.
