@@ -68,7 +68,10 @@ exactly two ``clk`` cycles, in reset too.
 ========
 
 Every port is registered at the boundary. Inputs go straight into a
-register and outputs come straight from one. Ready outputs are registered
+register and outputs come straight from one. The ring inputs are the
+exception: a frame passes the node in one ``ring_clk`` cycle, so
+``ring_in_*`` reaches the ``ring_out_*`` registers through the node's decode
+and read logic, within the 2.0 ns budget on each side. Ready outputs are registered
 too, so a partner must be able to accept one more transfer than its ready
 shows (standard AXI skid behaviour is enough, since the block itself never
 sends after ready is low).
@@ -384,7 +387,9 @@ The reserved STATUS bits read 0.
 ------------
 
 A write of CTRL or FLUSH reaches the core within 12 ``ring_clk`` cycles of
-the frame's execution. The status and counter registers are copies that the
+the frame's execution. A FLUSH write is lost when a reset of either domain
+comes before it has reached the core. A core reset clears the cache anyway,
+and after a ring reset the write must be repeated. The status and counter registers are copies that the
 core refreshes continuously, so a read returns values that the core held at
 most 12 ``ring_clk`` cycles before the read, and never waits for the core.
 
