@@ -1,0 +1,475 @@
+// ----------------------------------------------------------------------
+// hdr_pipe.sv  Header stages, arbitration and packet decision
+// ----------------------------------------------------------------------
+
+module hdr_pipe #(
+    parameter int MISS_DEPTH = 8
+) (
+    input  logic         clk,
+    input  logic         reset,
+    input  logic         scan_en,
+
+    // Configuration and status
+    input  logic         cfg_valid,
+    input  logic         cfg_enable,
+    input  logic         flush_pulse,
+    output logic         status_ready,
+    output logic         flushing,
+
+    // Init and flush sweep
+    output logic         sweep_active,
+    output logic         sweep_init,
+    output logic [7:0]   sweep_index,
+
+    // Header waiting at I0
+    input  logic         header_valid,
+    input  logic [9:0]   header_message,
+    input  logic [31:0]  header_request,
+    input  logic [23:0]  header_offset,
+    input  logic [23:0]  header_length,
+    input  logic [15:0]  header_handle,
+    input  logic [12:0]  header_packet_length,
+    input  logic [6:0]   header_head,
+    input  logic [6:0]   header_beats,
+    output logic         header_admit,
+    input  logic         ingress_quiet,
+    output logic         admission_open,
+
+    // Stage L1 to the lookup units
+    output logic         filter_lookup,
+    output logic         context_lookup,
+    output logic         cache_lookup,
+    output logic         cache_fill,
+    output logic [9:0]   l1_message,
+    output logic [31:0]  l1_request,
+    output logic [15:0]  l1_handle,
+    output logic [2:0]   l1_page,
+    output logic [26:0]  l1_physical,
+
+    // Stage L2 to the context table
+    output logic [12:0]  l2_packet_length,
+    output logic [23:0]  l2_length,
+    output logic [15:0]  l2_handle,
+
+    // Stage D3 from and to the lookup units
+    output logic         filter_insert,
+    input  logic         duplicate,
+    output logic         count_write,
+    input  logic         complete,
+    input  logic [23:0]  context_length,
+    input  logic [15:0]  context_handle,
+    input  logic         cache_hit,
+    input  logic [26:0]  cache_physical,
+
+    // Translation responses
+    input  logic         response_valid,
+    input  logic [3:0]   response_tag,
+    input  logic [26:0]  response_physical,
+    output logic         response_ready,
+    input  logic         response_known,
+    input  logic [15:0]  response_handle,
+    input  logic [2:0]   response_page,
+    input  logic         response_marked,
+    output logic         response_accept,
+
+    // Fill at L2 to the holding entries
+    output logic         match_valid,
+    output logic [3:0]   match_tag,
+    output logic [26:0]  match_physical,
+
+    // Replays
+    input  logic         replay_valid,
+    input  logic [9:0]   replay_message,
+    input  logic [31:0]  replay_request,
+    input  logic [23:0]  replay_offset,
+    input  logic [23:0]  replay_length,
+    input  logic [15:0]  replay_handle,
+    input  logic [12:0]  replay_packet_length,
+    input  logic [6:0]   replay_head,
+    input  logic [6:0]   replay_beats,
+    input  logic [26:0]  replay_physical,
+    output logic         replay_take,
+
+    // Decided packet at D3
+    output logic         allocate,
+    output logic [9:0]   decided_message,
+    output logic [31:0]  decided_request,
+    output logic [23:0]  decided_offset,
+    output logic [23:0]  decided_length,
+    output logic [15:0]  decided_handle,
+    output logic [12:0]  decided_packet_length,
+    output logic [6:0]   decided_head,
+    output logic [6:0]   decided_beats,
+    input  logic [4:0]   entries_used,
+
+    // Write request queue
+    input  logic [4:0]   queue_free,
+    output logic         push_valid,
+    output logic         push_place,
+    output logic [26:0]  push_physical,
+    output logic [5:0]   push_awlen,
+
+    // Completion queue
+    input  logic [4:0]   cpl_free,
+    output logic         cpl_push,
+    output logic [127:0] cpl_record,
+
+    // Events
+    output logic         event_packet,
+    output logic         event_duplicate,
+    output logic         event_fill_error
+);
+
+    localparam int ENTRIES = MISS_DEPTH + 4;
+
+    localparam logic [1:0] OP_NONE   = 2'd0;
+    localparam logic [1:0] OP_HEADER = 2'd1;
+    localparam logic [1:0] OP_REPLAY = 2'd2;
+    localparam logic [1:0] OP_FILL   = 2'd3;
+
+    // ------------------------------------------------------------------
+    // Init and flush sweep
+    // ------------------------------------------------------------------
+
+    logic       init_done;
+    logic       flush_pending;
+    logic [1:0] flush_wait;
+    logic       flush_start;
+
+    assign flush_start = flush_pending & (flush_wait == 2'd3) & ingress_quiet & ~sweep_active;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            sweep_active  <= 1'b1;
+            sweep_init    <= 1'b1;
+            sweep_index   <= 8'd0;
+            init_done     <= 1'b0;
+            flush_pending <= 1'b0;
+            flush_wait    <= 2'd0;
+        end else begin
+            if (sweep_active) begin
+                sweep_index <= sweep_index + 8'd1;
+                if (sweep_index == 8'd255) begin
+                    sweep_active <= 1'b0;
+                    sweep_init   <= 1'b0;
+                    init_done    <= 1'b1;
+                end
+            end else if (flush_start) begin
+                sweep_active <= 1'b1;
+                sweep_index  <= 8'd0;
+            end
+
+            // Admission closes first, then headers already taken drain
+            if (flush_pulse) begin
+                flush_pending <= 1'b1;
+                flush_wait    <= 2'd0;
+            end else if (flush_start) begin
+                flush_pending <= 1'b0;
+            end else if (flush_pending & (flush_wait != 2'd3)) begin
+                flush_wait    <= flush_wait + 2'd1;
+            end
+        end
+    end
+
+    // Status for the ring
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            status_ready <= 1'b0;
+            flushing     <= 1'b0;
+        end else begin
+            status_ready <= init_done & cfg_valid;
+            flushing     <= flush_pending | (sweep_active & ~sweep_init);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage registers
+    // ------------------------------------------------------------------
+
+    logic [1:0]  l1_kind;
+    logic [23:0] l1_offset;
+    logic [23:0] l1_length;
+    logic [12:0] l1_packet_length;
+    logic [6:0]  l1_head;
+    logic [6:0]  l1_beats;
+    logic        l1_marked;
+    logic [3:0]  l1_tag;
+
+    logic [1:0]  l2_kind;
+    logic [9:0]  l2_message;
+    logic [31:0] l2_request;
+    logic [23:0] l2_offset;
+    logic [6:0]  l2_head;
+    logic [6:0]  l2_beats;
+    logic [26:0] l2_physical;
+    logic [3:0]  l2_tag;
+
+    logic [1:0]  d3_kind;
+    logic [9:0]  d3_message;
+    logic [31:0] d3_request;
+    logic [23:0] d3_offset;
+    logic [23:0] d3_length;
+    logic [15:0] d3_handle;
+    logic [12:0] d3_packet_length;
+    logic [6:0]  d3_head;
+    logic [6:0]  d3_beats;
+    logic [26:0] d3_physical;
+    logic [5:0]  d3_awlen;
+    logic        d3_fill_match;
+
+    // ------------------------------------------------------------------
+    // Admission and arbitration
+    // ------------------------------------------------------------------
+
+    logic [1:0] reserved_entries;
+    logic [1:0] reserved_slots;
+    logic       entry_room;
+    logic       queue_room;
+    logic       cpl_room;
+    logic       header_ok;
+    logic       replay_ok;
+    logic       fill_ok;
+    logic       header_first;
+    logic       grant_header;
+    logic       grant_replay;
+    logic       grant_fill;
+    logic       last_background;
+
+    // Every header from L1 to D3 holds an entry, and every header or replay a queue slot
+    assign reserved_entries = 2'(l1_kind == OP_HEADER) + 2'(l2_kind == OP_HEADER) + 2'(d3_kind == OP_HEADER);
+    assign reserved_slots   = 2'(l1_kind == OP_HEADER || l1_kind == OP_REPLAY)
+                            + 2'(l2_kind == OP_HEADER || l2_kind == OP_REPLAY)
+                            + 2'(d3_kind == OP_HEADER || d3_kind == OP_REPLAY);
+
+    assign entry_room = (6'(entries_used) + 6'(reserved_entries)) < 6'(ENTRIES);
+    assign queue_room = queue_free > 5'(reserved_slots);
+    assign cpl_room   = cpl_free > (5'(reserved_slots) + 5'd1);
+
+    assign header_ok = header_valid & entry_room & queue_room & cpl_room & ~sweep_active;
+    assign replay_ok = replay_valid & queue_room & cpl_room;
+    assign fill_ok   = response_valid & response_known & ~flush_pending & ~sweep_active;
+
+    // Fills and replays leave every other cycle to a waiting header
+    assign header_first = header_ok & last_background;
+    assign grant_fill   = fill_ok & ~header_first;
+    assign grant_replay = replay_ok & ~fill_ok & ~header_first;
+    assign grant_header = header_ok & ~grant_fill & ~grant_replay;
+
+    assign header_admit    = grant_header;
+    assign replay_take     = grant_replay;
+    assign response_accept = grant_fill;
+    assign response_ready  = grant_fill | (response_valid & ~response_known);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            last_background <= 1'b0;
+            admission_open  <= 1'b0;
+        end else begin
+            last_background <= grant_fill | grant_replay;
+            admission_open  <= cfg_valid & cfg_enable & init_done & ~flush_pending & ~sweep_active
+                             & (entries_used <= 5'(MISS_DEPTH))
+                             & (queue_free >= 5'(reserved_slots) + 5'd3)
+                             & (cpl_free >= 5'(reserved_slots) + 5'd3);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Stage L1
+    // ------------------------------------------------------------------
+
+    logic l1_load;
+    logic l1_clock;
+
+    assign l1_load = grant_header | grant_replay | grant_fill;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l1_kind <= OP_NONE;
+        end else if (grant_header) begin
+            l1_kind <= OP_HEADER;
+        end else if (grant_replay) begin
+            l1_kind <= OP_REPLAY;
+        end else if (grant_fill) begin
+            l1_kind <= OP_FILL;
+        end else begin
+            l1_kind <= OP_NONE;
+        end
+    end
+
+    clock_gate l1_gate (
+        .clk       (clk),
+        .enable    (l1_load),
+        .scan_en   (scan_en),
+        .gated_clk (l1_clock)
+    );
+
+    always_ff @(posedge l1_clock) begin
+        if (grant_replay) begin
+            l1_message       <= replay_message;
+            l1_request       <= replay_request;
+            l1_offset        <= replay_offset;
+            l1_length        <= replay_length;
+            l1_handle        <= replay_handle;
+            l1_packet_length <= replay_packet_length;
+            l1_head          <= replay_head;
+            l1_beats         <= replay_beats;
+            l1_physical      <= replay_physical;
+        end else if (grant_fill) begin
+            l1_handle        <= response_handle;
+            l1_offset        <= {response_page, 21'd0};
+            l1_physical      <= response_physical;
+        end else begin
+            l1_message       <= header_message;
+            l1_request       <= header_request;
+            l1_offset        <= header_offset;
+            l1_length        <= header_length;
+            l1_handle        <= header_handle;
+            l1_packet_length <= header_packet_length;
+            l1_head          <= header_head;
+            l1_beats         <= header_beats;
+        end
+        l1_marked <= response_marked;
+        l1_tag    <= response_tag;
+    end
+
+    assign l1_page        = l1_offset[23:21];
+    assign filter_lookup  = (l1_kind == OP_HEADER);
+    assign context_lookup = (l1_kind == OP_HEADER) | (l1_kind == OP_REPLAY);
+    assign cache_lookup   = (l1_kind == OP_HEADER);
+    assign cache_fill     = (l1_kind == OP_FILL) & ~l1_marked;
+
+    // ------------------------------------------------------------------
+    // Stage L2
+    // ------------------------------------------------------------------
+
+    logic l2_clock;
+    logic l2_fill_match;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l2_kind <= OP_NONE;
+        end else begin
+            l2_kind <= l1_kind;
+        end
+    end
+
+    clock_gate l2_gate (
+        .clk       (clk),
+        .enable    (l1_kind != OP_NONE),
+        .scan_en   (scan_en),
+        .gated_clk (l2_clock)
+    );
+
+    always_ff @(posedge l2_clock) begin
+        l2_message       <= l1_message;
+        l2_request       <= l1_request;
+        l2_offset        <= l1_offset;
+        l2_length        <= l1_length;
+        l2_handle        <= l1_handle;
+        l2_packet_length <= l1_packet_length;
+        l2_head          <= l1_head;
+        l2_beats         <= l1_beats;
+        l2_physical      <= l1_physical;
+        l2_tag           <= l1_tag;
+    end
+
+    // A header that read the cache before a fill's write takes the fill's page
+    assign l2_fill_match = (l2_kind == OP_HEADER) & (l1_kind == OP_FILL)
+                         & (l2_handle == l1_handle) & (l2_offset[23:21] == l1_offset[23:21]);
+
+    // Fill at L2
+    assign match_valid    = (l2_kind == OP_FILL);
+    assign match_tag      = l2_tag;
+    assign match_physical = l2_physical;
+
+    // ------------------------------------------------------------------
+    // Stage D3
+    // ------------------------------------------------------------------
+
+    logic        d3_clock;
+    logic [11:0] last_byte;
+
+    // Exact in 12 bits, since a packet ends inside its 4 KB block
+    assign last_byte = 12'(l2_offset[5:0]) + l2_packet_length[11:0] - 12'd1;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            d3_kind       <= OP_NONE;
+            d3_fill_match <= 1'b0;
+        end else begin
+            d3_kind       <= l2_kind;
+            d3_fill_match <= l2_fill_match;
+        end
+    end
+
+    clock_gate d3_gate (
+        .clk       (clk),
+        .enable    (l2_kind != OP_NONE),
+        .scan_en   (scan_en),
+        .gated_clk (d3_clock)
+    );
+
+    always_ff @(posedge d3_clock) begin
+        d3_message       <= l2_message;
+        d3_request       <= l2_request;
+        d3_offset        <= l2_offset;
+        d3_length        <= l2_length;
+        d3_handle        <= l2_handle;
+        d3_packet_length <= l2_packet_length;
+        d3_head          <= l2_head;
+        d3_beats         <= l2_beats;
+        d3_physical      <= l2_physical;
+        d3_awlen         <= 6'(last_byte >> 6);
+    end
+
+    // Decision
+    logic d3_header;
+    logic d3_replay;
+    logic d3_hit;
+    logic counted;
+    logic dropped;
+
+    assign d3_header = (d3_kind == OP_HEADER);
+    assign d3_replay = (d3_kind == OP_REPLAY);
+    assign d3_hit    = cache_hit | d3_fill_match;
+
+    assign counted  = d3_replay | (d3_header & ~duplicate & d3_hit);
+    assign dropped  = d3_header & duplicate;
+    assign allocate = d3_header & ~duplicate & ~d3_hit;
+
+    assign filter_insert = d3_header & ~duplicate;
+    assign count_write   = counted;
+
+    always_comb begin
+        if (d3_replay) begin
+            push_physical = d3_physical;
+        end else if (d3_fill_match) begin
+            push_physical = l2_physical;
+        end else begin
+            push_physical = cache_physical;
+        end
+    end
+
+    assign push_valid = counted | dropped;
+    assign push_place = counted;
+    assign push_awlen = d3_awlen;
+
+    assign decided_message       = d3_message;
+    assign decided_request       = d3_request;
+    assign decided_offset        = d3_offset;
+    assign decided_length        = d3_length;
+    assign decided_handle        = d3_handle;
+    assign decided_packet_length = d3_packet_length;
+    assign decided_head          = d3_head;
+    assign decided_beats         = d3_beats;
+
+    // Completion record, status 0 for success
+    assign cpl_push   = counted & complete;
+    assign cpl_record = {44'd0, d3_request, context_handle, context_length, 2'd0, d3_message};
+
+    // Events
+    assign event_packet     = counted;
+    assign event_duplicate  = dropped;
+    assign event_fill_error = response_valid & ~response_known;
+
+endmodule
