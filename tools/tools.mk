@@ -1,0 +1,31 @@
+# ----------------------------------------------------------------------
+# tools.mk  Tool commands behind the flow targets
+# ----------------------------------------------------------------------
+# Synthesis: gatesyn. Layout: laypnr, which runs the OpenROAD scripts of
+# flow/. Equivalence: eqcheck. Simulation: poppy (not used by the flow).
+
+SYNTH_TOOL   := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT_TOOL  := laypnr
+EQUIV_TOOL   := eqcheck
+
+# Synthesis: OUT_DIR, then the design's sources
+run_synth    = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(DESIGN) $(SDC) $(RTL_FILES)
+
+# Layout: one flow/ stage script, pinned to THREADS
+run_layout   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1)
+
+# Equivalence: reference from the RTL, job file, then the proof in the
+# real folder of the build (the checker refuses links and inputs in
+# its own folder)
+run_equiv    = python3 tools/eqcheck_job.py --build $(BUILD) --top $(DESIGN) \
+                 --netlist $(1) --stages $(BUILD)/synth_stages \
+                 --threads $(THREADS) $(RTL_FILES)
+
+tool-versions:
+	@$(SYNTH_TOOL) --version
+	@$(LAYOUT_TOOL) --version
+	@$(EQUIV_TOOL) --version
+	@poppy --version
+
+.PHONY: tool-versions
