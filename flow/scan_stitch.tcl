@@ -1,0 +1,266 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl  Scan chains by location, and the scan enable tree
+# ----------------------------------------------------------------------
+
+source flow/settings.tcl
+
+load_checkpoint place_global
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------
+# Scan flops by clock domain
+# ----------------------------------------------------------------------
+
+# The clock port behind a clock pin, through clock gates and buffers
+proc clock_root {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set master [[$driver getMaster] getName]
+        set input [expr {[string match ICG* $master] ? "CLK" : "A"}]
+        set iterm [$driver findITerm $input]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$iterm getNet]
+    }
+    return ""
+}
+
+set domains {}
+set location {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set clock [clock_root [[$inst findITerm CLK] getNet]]
+    if {$clock ni {clk ring_clk}} {
+        error "scan_stitch: [plain_name $inst] is clocked from '$clock', not clk or ring_clk"
+    }
+    dict lappend domains $clock $inst
+    lassign [$inst getLocation] x y
+    dict set location $inst [list [um $x] [um $y]]
+}
+
+# ----------------------------------------------------------------------
+# Units of one or two flops
+# ----------------------------------------------------------------------
+
+# A synchronizer's first stage shifts straight into its second stage,
+# so it never ends a chain and feeds no other flop
+set by_name {}
+dict for {clock insts} $domains {
+    foreach inst $insts {
+        dict set by_name [plain_name $inst] $inst
+    }
+}
+
+proc chain_units {insts} {
+    set units {}
+    set paired {}
+    foreach inst $insts {
+        set name [plain_name $inst]
+        if {![regexp $::sync_first_stage $name]} {
+            continue
+        }
+        set second [regsub {\.stage1} $name {.stage2}]
+        if {![dict exists $::by_name $second] || [dict get $::by_name $second] ni $insts} {
+            error "scan_stitch: synchronizer stage $name has no second stage $second in its domain"
+        }
+        set second [dict get $::by_name $second]
+        lappend units [list $inst $second]
+        lappend paired $inst $second
+    }
+    foreach inst $insts {
+        if {$inst ni $paired} {
+            lappend units [list $inst]
+        }
+    }
+    return $units
+}
+
+proc unit_x {unit} { lindex [dict get $::location [lindex $unit 0]] 0 }
+proc unit_y {unit} { lindex [dict get $::location [lindex $unit 0]] 1 }
+
+proc west_first {a b} {
+    set ax [unit_x $a]
+    set bx [unit_x $b]
+    expr {$ax < $bx ? -1 : $ax > $bx}
+}
+
+# Serpentine over horizontal bands, upward or downward
+proc serpentine {units upward} {
+    set bands {}
+    foreach unit $units {
+        dict lappend bands [expr {int(floor([unit_y $unit] / $::chain_band))}] $unit
+    }
+    set order [lsort -integer [dict keys $bands]]
+    if {!$upward} {
+        set order [lreverse $order]
+    }
+    set result {}
+    set eastward 1
+    foreach band $order {
+        set row [lsort -command west_first [dict get $bands $band]]
+        if {!$eastward} {
+            set row [lreverse $row]
+        }
+        lappend result {*}$row
+        set eastward [expr {!$eastward}]
+    }
+    return $result
+}
+
+proc flop_count {units} {
+    set count 0
+    foreach unit $units {
+        incr count [llength $unit]
+    }
+    return $count
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+
+# clk flops are cut into vertical strips of equal length, one a chain.
+# Each chain climbs the west half of its strip and comes down the east
+# half, so it starts and ends near the scan pins on the south edge.
+set chains {}
+set core_units [lsort -command west_first [chain_units [dict get $domains clk]]]
+set total [flop_count $core_units]
+set first 0
+set taken 0
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set goal [expr {round(double($total) * ($chain + 1) / $core_chains)}]
+    set strip {}
+    while {$taken < $goal && $first < [llength $core_units]} {
+        set unit [lindex $core_units $first]
+        lappend strip $unit
+        incr taken [llength $unit]
+        incr first
+    }
+    set half [expr {[llength $strip] / 2}]
+    set order [concat [serpentine [lrange $strip 0 [expr {$half - 1}]] 1] \
+                      [serpentine [lrange $strip $half end] 0]]
+    dict set chains $chain [list clk $order]
+}
+
+# ring_clk flops form one chain
+dict set chains $ring_chain [list ring_clk [serpentine [chain_units [dict get $domains ring_clk]] 1]]
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+proc port_net {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+set report [open $build_dir/scan_chains.txt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first .. last"]
+set orphans {}
+dict for {chain entry} $chains {
+    lassign $entry clock units
+    set flops [concat {*}$units]
+    if {![llength $flops]} {
+        error "scan_stitch: chain $chain on $clock is empty"
+    }
+
+    set previous [port_net "scan_in\[$chain\]"]
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    # The scan output leaves its tie cell for the last flop's output
+    set scan_out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set old [$scan_out getNet]
+    if {$old ne "NULL"} {
+        $scan_out disconnect
+        lappend orphans $old
+    }
+    $scan_out connect $previous
+
+    puts $report [format "%-6d %-9s %7d  %s .. %s" $chain $clock [llength $flops] \
+        [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
+}
+close $report
+
+# Tie cells and buffers that drove the scan outputs now drive nothing
+while {[llength $orphans]} {
+    set net [lindex $orphans 0]
+    set orphans [lrange $orphans 1 end]
+    if {[llength [$net getBTerms]]} {
+        continue
+    }
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {$loads} {
+        continue
+    }
+    if {$driver ne ""} {
+        foreach iterm [$driver getITerms] {
+            set input [$iterm getNet]
+            if {[$iterm isInputSignal] && $input ne "NULL"} {
+                lappend orphans $input
+            }
+        }
+        odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+}
+
+# ----------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------
+
+# Port buffers first, so that the scan enable net has a cell driver that
+# the repair can build a tree from
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+global_connect
+
+# Largest load of one scan enable net after the repair
+set enable_loads {}
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict incr enable_loads [[$iterm getNet] getName]
+    }
+}
+puts "scan_stitch: scan enable reaches the flops over [dict size $enable_loads] nets,\
+    at most [tcl::mathfunc::max {*}[dict values $enable_loads]] flops on one"
+
+save_checkpoint scan_stitch def verilog

@@ -1,0 +1,143 @@
+# ----------------------------------------------------------------------
+# settings.tcl  Layout settings by stage, and checkpoint helpers
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------
+
+set design       $::env(DESIGN)
+set build_dir    $::env(BUILD_DIR)
+set sdc_file     $::env(SDC)
+set platform_dir $::env(PLATFORM_DIR)
+
+set site_name    asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+# Starting utilization counts macros and the scan flops that replace
+# the plain ones; aspect is core width over height
+set target_utilization 0.52
+set aspect_ratio       1.6
+
+# 2.16 um holds whole rows (8 x 0.27) and whole M4 tracks (45 x 0.048),
+# so the core's top edge, where the north row sits, is on both grids
+set core_margin        2.16
+
+set channel_width      12.0
+set macro_halo         2.0
+set channel_density    30
+
+set tap_master         TAPCELL_ASAP7_75t_L
+set tap_distance       25
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width         0.018
+set m5_strap_width     0.12
+set m5_strap_spacing   0.072
+set m5_strap_pitch     5.4
+set m6_strap_width     0.288
+set m6_strap_spacing   0.096
+set m6_strap_pitch     5.4
+set m8_strap_width     1.6
+set m8_strap_pitch     20.0
+set m9_strap_width     1.6
+set m9_strap_pitch     20.0
+set macro_strap_width  0.12
+set macro_strap_pitch  2.16
+
+# Via pitches that keep cuts apart: V8 needs 0.114, and the stack from M5
+# to M8 takes the same pitch for V6 and V7, which need 0.078
+set stack_cut_pitch    0.114
+set m8_m9_cut_pitch    0.114
+
+# Under the rows' halo, so the rail beside a macro still meets a strap
+set macro_grid_halo    1.0
+
+# M8 and M9 carry supply only; they have no RC in the platform file
+set m8_resistance      8.4e-3
+set m9_resistance      8.9e-3
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set signal_layers      M2-M7
+set clock_layers       M4-M7
+set place_density      0.60
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# Plain flop masters and their scan twins
+set scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+set scan_enable_port   scan_en
+set core_chains        16
+set ring_chain         16
+set chain_band         5.0
+
+# First stages of synchronizers; the second stage has stage2 in its place
+set sync_first_stage   {\.stage1(\[[0-9]+\])?\$}
+
+# ----------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------
+
+proc read_libraries {} {
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty $lib
+    }
+}
+
+proc read_layers {} {
+    read_lef $::env(TECH_LEF)
+    foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+        read_lef $lef
+    }
+}
+
+proc load_checkpoint {stage} {
+    read_libraries
+    read_db $::build_dir/$stage.odb
+    read_sdc $::sdc_file
+    source $::platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance $::m8_resistance -capacitance 1e-10
+    set_layer_rc -layer M9 -resistance $::m9_resistance -capacitance 1e-10
+    set_dont_use $::env(DONT_USE)
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc save_checkpoint {stage args} {
+    write_db $::build_dir/$stage.odb
+    if {"def" in $args} {
+        write_def $::build_dir/$stage.def
+    }
+    if {"verilog" in $args} {
+        write_verilog $::build_dir/$stage.v
+    }
+}
+
+proc um {dbu} {
+    expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+    expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Instance name as the netlist spells it, without escapes
+proc plain_name {inst} {
+    string map {\\ {}} [$inst getName]
+}
