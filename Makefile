@@ -86,6 +86,7 @@ check-floorplan: $(BUILD)/place_detail.odb
 	python3 scripts/check_floorplan.py --floorplan $(BUILD)/scan_swap.def --placed $(BUILD)/place_detail.def
 
 check-floorplan-case:
+	@mkdir -p $(BUILD)/logs
 	@python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan/bad_floorplan.def \
 	    --placed tests/cases/floorplan/bad_floorplan.def > $(BUILD)/logs/bad_floorplan.log; \
 	  test $$? -eq 1 || { echo "bad floorplan passed the check"; exit 1; }
