@@ -115,5 +115,25 @@ $(BUILD)/place_detail.png: $(BUILD)/place_detail.odb flow/save_image.tcl
 clean-flow:
 	rm -rf $(BUILD)
 
+# ----------------------------------------------------------------------
+# Function and continuous integration
+# ----------------------------------------------------------------------
+
+# Bench on the RTL, with mutants, through the sign-off command
+ci-function:
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff-ci
+
+# Directed cases from the reference model
+cases:
+	python3 tests/gen_cases.py
+
+# Protocol models, outside CI
+model:
+	bash model/run.sh
+
+ci: ci-function ci-flow
+
+.PHONY: ci ci-function cases model
+
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place \
         check-placed check-floorplan check-floorplan-case early equiv ci-flow image clean-flow

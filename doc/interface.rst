@@ -251,7 +251,7 @@ The translation cache holds 1,024 mappings, four ways of 256 sets, from
 (handle, page) to a physical page, where page is offset[23:21]. The set is
 {handle[4:0], page}. A miss takes a holding entry, and its payload stays in
 the payload buffer. There are MISS_DEPTH + 4 holding entries (MISS_DEPTH is
-8 in this build), and the tag of a request is the index of its entry.
+4 in this build), and the tag of a request is the index of its entry.
 
 * The first miss on a key sends one request on the miss port with its entry
   index as ``miss_req_tag``.

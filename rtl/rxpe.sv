@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module rxpe #(
-    parameter int MISS_DEPTH = 8
+    parameter int MISS_DEPTH = 4
 ) (
     // Core clock and reset
     input  logic         clk,

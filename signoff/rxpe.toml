@@ -33,3 +33,13 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name  = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
