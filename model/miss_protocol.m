@@ -1,0 +1,491 @@
+-- ---------------------------------------------------------------------
+-- miss_protocol.m  Miss, fill, replay and invalidate messages
+-- ---------------------------------------------------------------------
+
+-- Both keys share the one cache set, which has one way, so a fill of
+-- one key evicts the other. Packets 0 and 1 belong to message 0 and
+-- packet 2 to message 1. A version number stands for the physical page:
+-- every invalidate follows a new mapping of both keys, and a page is
+-- current when its version equals the global one.
+
+const
+  KEY_COUNT        : 2;
+  ENTRY_COUNT      : 3;
+  PACKET_COUNT     : 3;
+  MESSAGE_COUNT    : 2;
+  PIPE_DEPTH       : 2;
+  INVALIDATE_LIMIT : 2;
+  STRAY_LIMIT      : 1;
+
+type
+  key_t     : 0 .. KEY_COUNT - 1;
+  entry_t   : 0 .. ENTRY_COUNT - 1;
+  packet_t  : 0 .. PACKET_COUNT - 1;
+  message_t : 0 .. MESSAGE_COUNT - 1;
+  version_t : 0 .. INVALIDATE_LIMIT;
+  length_t  : 0 .. PACKET_COUNT;
+
+  packet_state_t : enum { ARRIVING, LOOKED_UP, HELD, PLACED };
+
+  -- A packet between lookup and decision sits in L2 or D3
+  packet_rec : record
+    state  : packet_state_t;
+    key    : key_t;
+    seen   : version_t;
+    hit    : boolean;
+    filled : boolean;
+    page   : version_t;
+  end;
+
+  entry_state_t : enum { FREE, WAITING, READY };
+
+  entry_rec : record
+    state  : entry_state_t;
+    packet : packet_t;
+    key    : key_t;
+    tag    : entry_t;
+    marked : boolean;
+    page   : version_t;
+  end;
+
+  request_state_t : enum { IDLE, QUEUED, SENT, ANSWERED };
+
+  -- Responder side of one tag
+  request_rec : record
+    state  : request_state_t;
+    key    : key_t;
+  end;
+
+var
+  packets        : array [packet_t] of packet_rec;
+  entries        : array [entry_t] of entry_rec;
+  requests       : array [entry_t] of request_rec;
+
+  request_queue  : array [entry_t] of entry_t;
+  queue_length   : 0 .. ENTRY_COUNT;
+
+  response_valid : boolean;
+  response_tag   : entry_t;
+  response_page  : version_t;
+
+  cache_valid    : boolean;
+  cache_key      : key_t;
+  cache_page     : version_t;
+
+  version        : version_t;
+  invalidates    : 0 .. INVALIDATE_LIMIT;
+  dropped_fills  : 0 .. STRAY_LIMIT;
+
+  counts         : array [message_t] of length_t;
+  completions    : array [message_t] of 0 .. 1;
+
+-- ---------------------------------------------------------------------
+-- Helpers
+-- ---------------------------------------------------------------------
+
+function message_of(p : packet_t) : message_t;
+begin
+  if p < 2 then
+    return 0;
+  end;
+  return 1;
+end;
+
+function message_length(m : message_t) : length_t;
+begin
+  if m = 0 then
+    return 2;
+  end;
+  return PACKET_COUNT - 2;
+end;
+
+function free_entries() : 0 .. ENTRY_COUNT;
+var n : 0 .. ENTRY_COUNT;
+begin
+  n := 0;
+  for e : entry_t do
+    if entries[e].state = FREE then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function in_pipe() : 0 .. PACKET_COUNT;
+var n : 0 .. PACKET_COUNT;
+begin
+  n := 0;
+  for p : packet_t do
+    if packets[p].state = LOOKED_UP then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function waiting_on(t : entry_t) : boolean;
+begin
+  return exists e : entry_t do
+    entries[e].state = WAITING & entries[e].tag = t
+  end;
+end;
+
+procedure clear_entry(e : entry_t);
+begin
+  entries[e].state := FREE;
+  undefine entries[e].packet;
+  undefine entries[e].key;
+  undefine entries[e].tag;
+  undefine entries[e].marked;
+  undefine entries[e].page;
+end;
+
+procedure clear_request(t : entry_t);
+begin
+  requests[t].state := IDLE;
+  undefine requests[t].key;
+end;
+
+procedure clear_response();
+begin
+  response_valid := false;
+  undefine response_tag;
+  undefine response_page;
+end;
+
+procedure reset_all();
+begin
+  for p : packet_t do
+    packets[p].state := ARRIVING;
+    undefine packets[p].key;
+    undefine packets[p].seen;
+    undefine packets[p].hit;
+    undefine packets[p].filled;
+    undefine packets[p].page;
+  end;
+  for e : entry_t do
+    clear_entry(e);
+    clear_request(e);
+    undefine request_queue[e];
+  end;
+  queue_length := 0;
+  clear_response();
+  cache_valid := false;
+  undefine cache_key;
+  undefine cache_page;
+  version := 0;
+  invalidates := 0;
+  dropped_fills := 0;
+  for m : message_t do
+    counts[m] := 0;
+    completions[m] := 0;
+  end;
+end;
+
+-- Placement is the write request, which also counts the packet
+procedure place(p : packet_t; page : version_t);
+var m : message_t;
+begin
+  assert page >= packets[p].seen "packet placed with a page older than its lookup";
+  packets[p].state := PLACED;
+  packets[p].page := page;
+  undefine packets[p].hit;
+  undefine packets[p].filled;
+  m := message_of(p);
+  counts[m] := counts[m] + 1;
+  if counts[m] = message_length(m) then
+    for q : packet_t do
+      if message_of(q) = m then
+        assert packets[q].state = PLACED "completion before every packet is written";
+      end;
+    end;
+    assert completions[m] = 0 "second completion of one message";
+    completions[m] := 1;
+    counts[m] := 0;
+  end;
+end;
+
+startstate "reset"
+begin
+  reset_all();
+end;
+
+-- ---------------------------------------------------------------------
+-- Header lookup and decision
+-- ---------------------------------------------------------------------
+
+-- Admission reserves a holding entry for every header between lookup
+-- and decision, so the decision always finds a free entry.
+ruleset k : key_t do
+  rule "lookup"
+    exists p : packet_t do packets[p].state = ARRIVING end
+    & in_pipe() < PIPE_DEPTH
+    & free_entries() > in_pipe()
+  ==>
+  var p : packet_t;
+  begin
+    p := 0;
+    while packets[p].state != ARRIVING do
+      p := p + 1;
+    end;
+    packets[p].state := LOOKED_UP;
+    packets[p].key := k;
+    packets[p].seen := version;
+    packets[p].filled := false;
+    packets[p].hit := cache_valid & cache_key = k;
+    if packets[p].hit then
+      assert cache_page = version "stale mapping hit";
+      packets[p].page := cache_page;
+    end;
+  end;
+end;
+
+rule "decide"
+  in_pipe() > 0
+==>
+var p : packet_t;
+var e : entry_t;
+var k : key_t;
+begin
+  p := 0;
+  while packets[p].state != LOOKED_UP do
+    p := p + 1;
+  end;
+  k := packets[p].key;
+
+  if packets[p].hit then
+    cover "hit placed" true;
+    place(p, packets[p].page);
+  else
+    assert free_entries() > 0 "no holding entry for a miss";
+    e := 0;
+    while entries[e].state != FREE do
+      e := e + 1;
+    end;
+    packets[p].state := HELD;
+    entries[e].packet := p;
+    entries[e].key := k;
+
+    -- Fill during the decision, merge, or new request. A marked request
+    -- may carry an old mapping, so a miss never joins one.
+    if packets[p].filled then
+      cover "miss served by a fill during its decision" true;
+      entries[e].state := READY;
+      entries[e].page := packets[p].page;
+    else
+      entries[e].state := WAITING;
+      entries[e].marked := false;
+      entries[e].tag := e;
+      for w : entry_t do
+        if entries[w].state = WAITING & entries[w].key = k & !entries[w].marked & w != e then
+          entries[e].tag := entries[w].tag;
+        end;
+      end;
+      if entries[e].tag != e then
+        cover "miss merged" true;
+      else
+        cover "miss beside a marked request sends its own"
+          exists w : entry_t do
+            entries[w].state = WAITING & entries[w].key = k & entries[w].marked
+          end;
+        assert requests[e].state = IDLE "tag reused while its request is outstanding";
+        requests[e].state := QUEUED;
+        requests[e].key := k;
+        request_queue[queue_length] := e;
+        queue_length := queue_length + 1;
+      end;
+    end;
+    undefine packets[p].hit;
+    undefine packets[p].filled;
+    undefine packets[p].page;
+  end;
+end;
+
+-- ---------------------------------------------------------------------
+-- Miss port and responder
+-- ---------------------------------------------------------------------
+
+rule "request accepted"
+  queue_length > 0
+==>
+var t : entry_t;
+begin
+  t := request_queue[0];
+  assert requests[t].state = QUEUED "queued request in wrong state";
+  requests[t].state := SENT;
+  for i : entry_t do
+    if i + 1 < queue_length then
+      request_queue[i] := request_queue[i + 1];
+    end;
+  end;
+  queue_length := queue_length - 1;
+  undefine request_queue[queue_length];
+end;
+
+-- The responder answers outstanding requests in any order
+ruleset t : entry_t do
+  rule "respond"
+    requests[t].state = SENT & !response_valid
+  ==>
+  begin
+    requests[t].state := ANSWERED;
+    response_valid := true;
+    response_tag := t;
+    response_page := version;
+  end;
+end;
+
+-- The responder must never answer a live tag unasked, since the block
+-- cannot tell that from the real fill. Only a fill naming no waiting
+-- entry is modelled, and it is dropped and counted.
+ruleset t : entry_t do
+  rule "unsolicited fill"
+    dropped_fills < STRAY_LIMIT & !waiting_on(t) & requests[t].state = IDLE
+  ==>
+  begin
+    dropped_fills := dropped_fills + 1;
+    cover "unsolicited fill dropped" true;
+  end;
+end;
+
+rule "fill"
+  response_valid
+==>
+var t : entry_t;
+var k : key_t;
+var page : version_t;
+var marked : boolean;
+begin
+  t := response_tag;
+  page := response_page;
+
+  -- The block would drop this fill and count it, but an answered
+  -- request whose entries are gone means packets were lost.
+  if !waiting_on(t) then
+    error "fill of an answered request names no waiting entry";
+  end;
+  assert requests[t].state = ANSWERED "fill for a request that was not answered";
+  k := entries[t].key;
+  marked := entries[t].marked;
+
+  -- Cache write
+  cover "marked fill served its packets" marked;
+  if !marked then
+    cover "fill evicts the other key" cache_valid;
+    assert !(cache_valid & cache_key = k) "second fill of a mapping already cached";
+    cache_valid := true;
+    cache_key := k;
+    cache_page := page;
+  end;
+
+  -- Entries of this request, then misses not yet decided
+  for e : entry_t do
+    if entries[e].state = WAITING & entries[e].tag = t then
+      entries[e].state := READY;
+      entries[e].page := page;
+      undefine entries[e].tag;
+      undefine entries[e].marked;
+    end;
+  end;
+
+  for p : packet_t do
+    if !marked & packets[p].state = LOOKED_UP & !packets[p].hit & packets[p].key = k then
+      packets[p].filled := true;
+      packets[p].page := page;
+    end;
+  end;
+
+  clear_request(t);
+  clear_response();
+end;
+
+-- ---------------------------------------------------------------------
+-- Replay and invalidate
+-- ---------------------------------------------------------------------
+
+ruleset e : entry_t do
+  rule "replay"
+    entries[e].state = READY
+  ==>
+  var p : packet_t;
+  begin
+    p := entries[e].packet;
+    assert packets[p].state = HELD "replay of a packet that is not held";
+    place(p, entries[e].page);
+    clear_entry(e);
+  end;
+end;
+
+-- Software changes the mapping of every key and then invalidates. The
+-- sweep of the single set is taken as one step.
+rule "invalidate"
+  invalidates < INVALIDATE_LIMIT
+==>
+begin
+  invalidates := invalidates + 1;
+  version := version + 1;
+  cache_valid := false;
+  undefine cache_key;
+  undefine cache_page;
+  for e : entry_t do
+    if entries[e].state = WAITING then
+      entries[e].marked := true;
+    end;
+  end;
+end;
+
+-- Restart, so that the end of traffic is not a deadlock
+rule "traffic done"
+  forall p : packet_t do packets[p].state = PLACED end
+==>
+begin
+  for m : message_t do
+    assert completions[m] = 1 "message never completed";
+  end;
+  reset_all();
+end;
+
+-- ---------------------------------------------------------------------
+-- Properties
+-- ---------------------------------------------------------------------
+
+invariant "one packet per entry"
+  forall e : entry_t do
+    entries[e].state != FREE ->
+      (packets[entries[e].packet].state = HELD
+       & forall f : entry_t do
+           (f != e & entries[f].state != FREE) -> entries[f].packet != entries[e].packet
+         end)
+  end;
+
+invariant "every held packet has an entry"
+  forall p : packet_t do
+    packets[p].state = HELD ->
+      exists e : entry_t do entries[e].state != FREE & entries[e].packet = p end
+  end;
+
+invariant "a tag names one outstanding request"
+  forall t : entry_t do
+    requests[t].state != IDLE ->
+      (entries[t].state = WAITING & entries[t].tag = t & entries[t].key = requests[t].key)
+  end;
+
+invariant "every waiting entry has its request"
+  forall e : entry_t do
+    entries[e].state = WAITING ->
+      (requests[entries[e].tag].state != IDLE
+       & requests[entries[e].tag].key = entries[e].key)
+  end;
+
+invariant "one live request per key"
+  forall s : entry_t do forall t : entry_t do
+    (s != t & requests[s].state != IDLE & requests[t].state != IDLE
+     & requests[s].key = requests[t].key)
+    -> (entries[s].marked | entries[t].marked)
+  end end;
+
+invariant "cached mapping is current"
+  cache_valid -> cache_page = version;
+
+liveness "every packet is written"
+  forall p : packet_t do packets[p].state = PLACED end;
