@@ -177,8 +177,10 @@ up to ``ing_tlast`` and discarded.
 ``ing_tready`` can be low at any cycle, before or within a packet, and the
 partner must hold the beat until it is taken. A packet is admitted at the
 handshake of its first beat. The block admits a packet only when it can
-finish it without stalling: free payload buffer slots for all its beats, a
-holding entry, a write request slot and a completion slot. Back-pressure on
+finish it without stalling: free payload buffer slots for all its beats, and
+a free holding entry, write request slot and completion slot for it and for
+every packet admitted earlier that has not yet been decided. A packet never
+waits after its first beat has been taken. Back-pressure on
 any output therefore shows as a low ``ing_tready``. No packet is admitted
 while ``CTRL.ENABLE`` is 0, during the init sweep, or during a translation
 cache flush. A packet whose first beat was taken is always finished.
@@ -255,11 +257,13 @@ the payload buffer. There are MISS_DEPTH + 4 holding entries (MISS_DEPTH is
 
 * The first miss on a key sends one request on the miss port with its entry
   index as ``miss_req_tag``.
-* A later miss on a key that already has a request outstanding waits for
-  that request and sends none.
-* A response names the tag of an outstanding request. Its page serves every
-  packet held on that key, and is written into the cache unless the request
-  was outstanding when a flush started.
+* A later miss on a key that already has an unmarked request outstanding
+  waits for that request and sends none. A miss never waits for a marked
+  request (see the flush below), so a key can have one marked and one
+  unmarked request outstanding.
+* A response names the tag of an outstanding request. Its page serves the
+  packets waiting on that request only, and is written into the cache unless
+  the request was outstanding when a flush started (a marked request).
 * A response whose tag names no outstanding request is dropped and adds one
   to ``ERRORS_B.FILL``.
 * Each held packet is then replayed. It is placed with the response's page
@@ -279,7 +283,9 @@ one counter for the whole cache that advances at every fill write.
 A write of the ``FLUSH`` register clears the translation cache. Requests
 outstanding at that time are marked, and their responses serve the packets
 waiting on them but are not cached. Packets decided after the flush miss
-and send new requests.
+and send new requests. A packet is placed with the mapping current at its
+lookup or a newer one, so packets looked up before a flush can still be
+written with the old page until every marked request has been answered.
 
 4.5 Host write
 --------------
