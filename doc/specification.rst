@@ -325,7 +325,8 @@ flow at one a cycle. The holding store has ``MISS_DEPTH`` + 4 entries, one
 more for each header stage from I0 to D3, because those four are reserved
 at admission. ``MISS_DEPTH`` is planned at 8 and accepted from 4 to 12, and
 it is set after the first synthesis to bring the placed count nearest
-50,000. The miss tag is the entry index, and the table shows that 4 bits
+50,000. It is 4 in this build: the first placements gave 57,864 placed
+cells at 8 and 55,856 at 4 (runs 001 and 002). The miss tag is the entry index, and the table shows that 4 bits
 cover it at all accepted depths.
 
 ==========  ===============  ===========
@@ -346,9 +347,10 @@ and its key compare.
 
 A header that misses takes a holding entry at D3, and its payload stays in
 the payload buffer. The first entry for a key sends a request on the miss
-port with its entry index as the tag. A later miss on a key that is already
-waiting merges with that entry and sends no request. A fill response writes
-the cache and gives its physical page to every entry waiting on that key.
+port with its entry index as the tag. A later miss on a key whose request
+is still waiting merges with that request and sends none, unless the
+request is marked by a flush. A fill response writes the cache and gives
+its physical page to the entries waiting on its own tag only.
 
 A fill takes the L1 slot, writes the cache on the edge that ends L1 and
 serves the waiting entries in L2. Two headers ahead of it looked up the
@@ -356,7 +358,8 @@ cache before that write. The one in L2 while the fill is in L1 is compared
 with the fill's key, and on a match it is decided as a hit with the fill's
 page. The one in D3 then misses, merges with the request still waiting and
 is served by the fill in the next cycle. No second request is therefore
-sent for a key just filled. A fill whose tag names no waiting entry is
+sent for a key just filled. Only an unmarked fill joins the header being
+decided in its cycle. A fill whose tag names no waiting entry is
 dropped and counted in ``ERRORS_B.FILL``.
 
 A write of ``FLUSH`` stops admission, lets the admitted headers be decided,
@@ -380,15 +383,49 @@ held packets are written.
 ----------------
 
 Held payload is limited by the 128-slot buffer, not by ``MISS_DEPTH``. Two
-held 4 KB packets take all 128 slots. Later packets of any size then wait
+held 4 KB packets take all 128 slots, and a packet is admitted only when
+slots for all of its beats are free. Later packets of any size then wait
 at ingress until a fill returns and the held packets' beats are read out.
 
-5.5 Protocol model
-------------------
+5.5 Protocol models
+-------------------
 
-The miss protocol model (``model/miss_protocol.m``) checks the request,
-merge, fill, flush and replay rules of this section at the smallest size at
-which requests collide.
+Two Murphi models, run by ``make model`` outside CI, were written before
+the RTL of this section. The message model (``model/miss_protocol.m``)
+checks the request, merge, fill, flush and replay rules with two keys in
+one cache set, three holding entries and three packets. The pipeline model
+(``model/header_pipeline.m``) steps I0 to D3 cycle by cycle with both
+read-modify-write bypasses, fill slots and replay interleave, on a context
+table of two rows, a filter of two sets of two ways and one cache way. The
+rxpe protocol models document lists what each leaves out.
+
+The models found the four faults below in the rules as first written. Each
+fix is part of this specification, and each sequence is a testbench case.
+
+====  ==================================================  ==================================================
+Case  Failing sequence                                    Rule that fixes it
+====  ==================================================  ==================================================
+C1    A misses on K and tag 0 is sent. A flush marks       A miss never merges with a marked request and
+      tag 0, the responder answers it with the old page,   sends its own.
+      and a later miss B on K merges with tag 0 and is
+      placed with the old page.
+C2    As C1, but B sends tag 1. The marked fill of tag 0   A fill serves only the entries waiting on its
+      readies every entry on K, B included, and the fill   own tag.
+      of tag 1 later finds no entry.
+C3    As C1, but B is decided in the cycle of the marked   Only an unmarked fill joins the header decided
+      fill and takes its page through the same-cycle       in its cycle.
+      rule.
+C4    A on K misses. B on K reads the cache just before    The holding store is matched one cycle after the
+      the fill's write, reaches D3 after the fill has      cache write, with the header then in D3.
+      readied the entries, and sends a second request
+      for a key already cached.
+====  ==================================================  ==================================================
+
+The models also fixed the choices below, which the RTL follows. The L1
+slot goes first to a header that has already waited one cycle, then to a
+fill, then to a replay, then to a new header. Ready entries replay oldest
+first. A holding entry is freed when its replay enters L1. No header is
+looked up during the flush sweep.
 
 6. Host write and completions
 =============================
