@@ -1,0 +1,1545 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# gen_cases.py  Directed case generator for the rxpe testbench
+# ----------------------------------------------------------------------
+
+import argparse
+import random
+import sys
+from collections import Counter
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+from rxpe_ref import (  # noqa: E402
+    BLOCK_BYTES, BUFFER_BEATS, CTRL_MASK, CTRL_RESET, HOLDING_ENTRIES, ID_VALUE, M32, MISS_DEPTH,
+    REG_COMPLETIONS, REG_CTRL, REG_DUPLICATES, REG_ERRORS_A, REG_ERRORS_B, REG_FLUSH,
+    REG_ID, REG_MISSES, REG_PACKETS, REG_STATUS, Header, Rxpe, beats_of,
+    cache_set, checksum, frame, payload_byte,
+)
+
+CASES = ROOT / "tests" / "cases"
+WORD_BITS = 320
+
+# ----------------------------------------------------------------------
+# Record codes
+# ----------------------------------------------------------------------
+
+OP_HEAD   = 0x01
+OP_MODE   = 0x02
+OP_PAGE   = 0x03
+OP_PKT    = 0x10
+OP_CPL    = 0x11
+OP_ALT    = 0x12
+OP_SYNC   = 0x20
+OP_RING   = 0x30
+OP_RRESET = 0x31
+OP_CRESET = 0x32
+OP_CWAIT  = 0x33
+OP_FLUSH  = 0x34
+OP_RWAIT  = 0x35
+OP_MHOLD  = 0x40
+OP_MREL   = 0x41
+OP_MWAIT  = 0x42
+OP_MFILL  = 0x43
+OP_BLOCK  = 0x50
+OP_IWAIT  = 0x51
+OP_RATE   = 0x52
+OP_IDLE   = 0x53
+OP_OMARK  = 0x54
+OP_OCHECK = 0x55
+OP_STREAM = 0x60
+OP_BULK   = 0x61
+OP_END    = 0x7F
+
+MAGIC = 0x52585045
+
+FATE_DROPPED = 0
+FATE_PLACED  = 1
+FATE_MAYBE   = 2
+
+
+def pack(opcode, fields):
+    value = 0
+    position = 0
+    for item, width in fields:
+        if item < 0 or item >= 1 << width:
+            raise ValueError(f"field {item:#x} does not fit {width} bits")
+        value |= item << position
+        position += width
+    if position > WORD_BITS - 8:
+        raise ValueError("record too wide")
+    return value | opcode << (WORD_BITS - 8)
+
+
+class CaseError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------
+# Packet record
+# ----------------------------------------------------------------------
+
+class PacketRecord:
+    def __init__(self, packet, gap, maybe):
+        self.packet = packet
+        self.gap = gap
+        self.maybe = maybe
+        self.group = 0
+        self.completion = 0
+        self.uncertain = False
+        self.phys_hint = 0
+
+    @property
+    def fate(self):
+        if self.packet.kind in ("malformed", "duplicate"):
+            return FATE_DROPPED
+        return FATE_MAYBE if self.maybe else FATE_PLACED
+
+    def word(self):
+        packet = self.packet
+        phys = packet.phys if packet.phys is not None else self.phys_hint
+        if self.fate == FATE_PLACED and packet.phys is None:
+            raise CaseError(f"packet {packet.header} never placed")
+        total = 0
+        if self.fate == FATE_PLACED:
+            total = checksum(payload_byte(packet.seed, k) for k in range(packet.received))
+        return pack(OP_PKT, [(packet.header.pack(), 160), (packet.beats, 8), (packet.seed, 32),
+                             (self.gap, 16), (self.fate, 2), (phys, 27), (self.group, 16),
+                             (self.completion, 16), (total, 32)])
+
+
+class CompletionRecord:
+    def __init__(self, completion, index, ordered, optional, bursts, alternatives):
+        self.completion = completion
+        self.index = index
+        self.ordered = ordered
+        self.optional = optional
+        self.bursts = bursts
+        self.alternatives = sorted(set(alternatives) - {completion.reqid})
+
+    def words(self):
+        yield pack(OP_CPL, [(self.completion.pack(), 128), (self.index & 0xFFFF, 16),
+                            (int(self.ordered), 1), (int(self.optional), 1), (self.bursts, 32),
+                            (len(self.alternatives), 8)])
+        for reqid in self.alternatives:
+            yield pack(OP_ALT, [(reqid, 32)])
+
+
+# ----------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------
+
+class Case:
+    """Stimulus and expected outcome of one run, built through the model."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.rng = random.Random(seed)
+        self.model = Rxpe()
+        self.items = []
+        self.events = []
+        self.pages = {}
+        self.issued_per_key = Counter()
+        self.request_phys = {}
+        self.unsure_occurrence = set()
+        self.auto = True
+        self.maybe = False
+        self.completions = 0
+        self.epoch_completions = 0
+        self.groups = {}
+        self.next_group = 2
+        self.uncertain_ways = set()
+        self.host_lines = {}
+        self.regions = {}
+        self.messages = {}
+        self.used_ids = set()
+        self.sets = set()
+        self.flushed = False
+        self.next_handle = 0x0100 + 0x1000 * (seed % 8)
+        self.records = {}
+        self.new_phase()
+
+    # ------------------------------------------------------------------
+    # Phases
+    # ------------------------------------------------------------------
+
+    def new_phase(self):
+        self.phase_missed = False
+        self.touched = set()
+        self.phase_fills = []
+        self.phase_packets = []
+
+    def emit(self, opcode, fields=()):
+        self.items.append(pack(opcode, list(fields)))
+
+    # ------------------------------------------------------------------
+    # Partners and page table
+    # ------------------------------------------------------------------
+
+    def mode(self, aw=100, w=100, cpl=100, mreq=100, b=(0, 0), miss=(4, 4), bubble=0,
+             stall=(0, 0), bresp_every=0, ring=30):
+        self.emit(OP_MODE, [(aw, 8), (w, 8), (cpl, 8), (mreq, 8), (b[0], 16), (b[1], 16),
+                            (miss[0], 16), (miss[1], 16), (bubble, 8), (stall[0], 16),
+                            (stall[1], 16), (bresp_every, 16), (ring, 8)])
+
+    def page(self, handle, page, *phys):
+        key = (handle, page)
+        if key in self.pages:
+            raise CaseError(f"page {key} defined twice")
+        self.sets.add(cache_set(key))
+        phys = list(phys) or [self.rng.randrange(1, 1 << 27)]
+        self.pages[key] = phys
+        for number, value in enumerate(phys):
+            self.emit(OP_PAGE, [(handle, 16), (page, 3), (value, 27), (number, 8)])
+        return key
+
+    def new_key(self, *phys, page=None):
+        """A key whose cache set no other key of the case uses."""
+        while True:
+            handle = self.next_handle
+            self.next_handle += 1
+            chosen = self.rng.randrange(8) if page is None else page
+            index = cache_set((handle, chosen))
+            if index not in self.sets:
+                self.sets.add(index)
+                return self.page(handle, chosen, *phys)
+
+    def phys_of(self, key):
+        table = self.pages[key]
+        number = self.issued_per_key[key]
+        if len(table) > 1 and key in self.unsure_occurrence:
+            raise CaseError(f"key {key} has several pages but its request count is unsure")
+        return table[min(number, len(table) - 1)]
+
+    # ------------------------------------------------------------------
+    # Buffers and messages
+    # ------------------------------------------------------------------
+
+    def region(self, key, size, align=64):
+        handle, page = key
+        start = self.regions.get(key, 0)
+        start = (start + align - 1) // align * align
+        if size <= BLOCK_BYTES and (start & 0xFFF) + size > BLOCK_BYTES:
+            start = (start + BLOCK_BYTES - 1) // BLOCK_BYTES * BLOCK_BYTES
+        if start + size > 1 << 21:
+            raise CaseError(f"buffer of {key} is full")
+        self.regions[key] = start + size
+        return page << 21 | start
+
+    def message(self, key, length, largest=BLOCK_BYTES, skew=0, sizes=None):
+        """(offset, length) pieces of a new message, none crossing a 4 KB block."""
+        base = self.region(key, length + skew) + skew
+        pieces = []
+        done = 0
+        chosen = list(sizes or [])
+        while done < length:
+            offset = base + done
+            room = BLOCK_BYTES - (offset & 0xFFF)
+            want = chosen.pop(0) if chosen else self.rng.randint(1, largest)
+            size = min(want, room, length - done)
+            pieces.append((offset, size))
+            done += size
+        return pieces
+
+    def in_filter(self, reqid):
+        return (reqid >> 7) in self.model.filter[reqid & 0x7F]
+
+    def fresh_id(self):
+        while True:
+            reqid = self.rng.randrange(1 << 32)
+            if reqid not in self.used_ids:
+                self.used_ids.add(reqid)
+                return reqid
+
+    # ------------------------------------------------------------------
+    # Packets
+    # ------------------------------------------------------------------
+
+    def pkt(self, msg, offset, msglen, handle, length, reqid=None, beats=None, gap=0, seed=None):
+        reqid = self.fresh_id() if reqid is None else reqid
+        self.used_ids.add(reqid)
+        header = Header(msg, reqid, offset, msglen, handle, length, self.rng.randrange(1 << 41))
+        beats = max(1, min(beats_of(length), 255)) if beats is None else beats
+        if not 1 <= beats <= 255:
+            raise CaseError("beats out of range")
+        seed = self.rng.randrange(1 << 32) if seed is None else seed
+        self.events.append(("pkt", header, beats, seed, self.maybe))
+
+        key = header.key
+        settled = key not in self.touched
+        issued = self.model.issued
+        held = [packet for request in self.model.requests for packet in request.waiting]
+        room = (len(held) < HOLDING_ENTRIES and
+                sum(beats_of(item.header.length) for item in held) + beats_of(length) <= BUFFER_BEATS)
+        packet = self.model.packet(header, beats, seed)
+        record = PacketRecord(packet, gap, self.maybe)
+        self.records[id(packet)] = record
+        self.items.append(record)
+        self.phase_packets.append(record)
+        if packet.kind in ("hit", "miss"):
+            self.messages.setdefault(header.msg, []).append(record)
+
+        if packet.kind == "hit":
+            record.uncertain = not settled
+            record.group = 1 if settled and not self.maybe else 0
+            self._placed(record, replay=False)
+        elif packet.kind == "miss":
+            self.phase_missed = True
+            self.touched.add(key)
+            request = packet.request
+            if self.model.issued != issued:
+                if key not in self.pages:
+                    raise CaseError(f"no page for {key}")
+                self.request_phys[id(request)] = self.phys_of(key)
+                self.issued_per_key[key] += 1
+                if self.maybe:
+                    self.unsure_occurrence.add(key)
+            record.uncertain = True
+            if self.maybe and len(self.pages[key]) > 1:
+                raise CaseError(f"key {key} of several pages used before a reset")
+            record.phys_hint = self.request_phys[id(request)]
+            if not self.auto and not self.maybe and room:
+                group = self.groups.setdefault(id(request), self.next_group)
+                if group == self.next_group:
+                    self.next_group += 1
+                record.group = group
+            if self.maybe:
+                self.unsure_occurrence.add(key)
+        return record
+
+    def _placed(self, record, replay):
+        packet = record.packet
+        header = packet.header
+        base = packet.phys << 21 | (header.offset & 0x1FFFFF)
+        for k in range(packet.received):
+            line, lane = divmod(base + k, 64)
+            mask = self.host_lines.get(line, 0)
+            if mask >> lane & 1:
+                raise CaseError(f"host byte {base + k:#x} placed twice")
+            self.host_lines[line] = mask | 1 << lane
+
+        if packet.completion is None:
+            return
+        completion = packet.completion
+        incarnation = self.messages.pop(header.msg, [])
+        ordered = not replay and not self.phase_missed and not self.maybe
+        alternatives = []
+        if not ordered:
+            current = [item for item in incarnation if item in self.phase_packets]
+            sure = [item for item in current if not item.uncertain]
+            alternatives = [item.packet.header.reqid for item in current if item.uncertain]
+            if sure:
+                alternatives.append(sure[-1].packet.header.reqid)
+        self.completions += 1
+        for item in incarnation:
+            item.completion = self.completions
+        self.items.append(CompletionRecord(completion, self.epoch_completions, ordered, self.maybe,
+                                           packet.burst, alternatives))
+        self.epoch_completions += 1
+
+    # ------------------------------------------------------------------
+    # Responses
+    # ------------------------------------------------------------------
+
+    def _respond(self, requests):
+        for request in requests:
+            phys = self.request_phys.pop(id(request))
+            before = [entry for entry in self.model.cache[cache_set(request.key)] if entry is not None]
+            fill = self.model.respond(request, phys)
+            if fill.written:
+                self.phase_fills.append((fill, before, len(self.phase_packets)))
+            for packet in fill.placed:
+                self._placed(self.records[id(packet)], replay=True)
+
+    def _settle_fills(self):
+        many = len(self.phase_fills) > 1
+        for fill, before, position in self.phase_fills:
+            others = [entry for entry in before if entry.key != fill.request.key]
+            key = fill.request.key
+            if many:
+                if others:
+                    raise CaseError(f"fill of {key} may evict, and the fill order is free")
+                self.uncertain_ways.add(key)
+                continue
+            if any(entry.key in self.uncertain_ways for entry in others):
+                raise CaseError(f"fill of {key} meets an entry of unknown way")
+            if fill.evicted is not None:
+                self.uncertain_ways.discard(fill.evicted.key)
+                later = [item for item in self.phase_packets
+                         if item.packet.header.key == fill.evicted.key]
+                if later:
+                    raise CaseError(f"key {fill.evicted.key} is evicted while in use")
+        self.phase_fills = []
+
+    def sync(self, idle=40):
+        if not self.auto:
+            raise CaseError("sync while misses are held")
+        self.events.append(("sync",))
+        self._respond(list(self.model.requests))
+        self._settle_fills()
+        self.emit(OP_SYNC, [(idle, 16)])
+        self.new_phase()
+
+    def hold(self):
+        self.events.append(("hold",))
+        self.auto = False
+        self.emit(OP_MHOLD)
+
+    def release(self):
+        self.events.append(("release",))
+        self.auto = True
+        self.emit(OP_MREL)
+        self._respond(list(self.model.requests))
+
+    def miss_wait(self, count):
+        self.emit(OP_MWAIT, [(count, 8)])
+
+    def bogus_fill(self, tag=None, count=1):
+        for number in range(count):
+            self.events.append(("bogus",))
+            self.model.unmatched_response()
+        self.emit(OP_MFILL, [(tag or 0, 4), (int(tag is not None), 1), (count, 32)])
+
+    # ------------------------------------------------------------------
+    # Ring
+    # ------------------------------------------------------------------
+
+    def ring(self, write, address, data=0, expect=None, mask=M32):
+        word = frame(write, address, data)
+        if write and address == REG_FLUSH:
+            raise CaseError("use flush() for FLUSH")
+        if write:
+            self.model.write(address, data)
+        value = self.model.read(address) if expect is None else expect
+        self.events.append(("ring", write, address, data, value & mask, mask))
+        if write:
+            self.emit(OP_RING, [(word, 48), (0, 32), (0, 32), (0, 1)])
+            return
+        add = address == REG_ERRORS_B and mask == M32
+        self.emit(OP_RING, [(word, 48), (value & mask, 32), (mask, 32), (int(add), 1)])
+
+    def read(self, address, expect=None, mask=M32):
+        self.ring(0, address, expect=expect, mask=mask)
+
+    def write(self, address, data):
+        self.ring(1, address, data)
+
+    def counters(self, settle=160):
+        # A flush has no stated length, so STATUS waits well past a sweep.
+        self.idle(settle + (800 if self.flushed else 0))
+        self.flushed = False
+        for address in (REG_ID, REG_CTRL, REG_FLUSH, REG_STATUS, REG_PACKETS, REG_DUPLICATES,
+                        REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A, REG_ERRORS_B):
+            self.read(address)
+
+    def flush(self):
+        self.events.append(("flush",))
+        self.model.flush()
+        self.uncertain_ways.clear()
+        self.flushed = True
+        self.emit(OP_FLUSH)
+
+    def ring_reset(self, delay, length, address=REG_CTRL):
+        """Ring reset after delay ring cycles, then a read in its first free cycle."""
+        self.events.append(("ring_reset",))
+        self.model.reset_ring()
+        word = frame(0, address)
+        self.emit(OP_RRESET, [(delay, 16), (length, 16), (word, 48),
+                              (self.model.read(address), 32), (M32, 32)])
+
+    def ring_wait(self):
+        self.emit(OP_RWAIT)
+
+    # ------------------------------------------------------------------
+    # Core reset
+    # ------------------------------------------------------------------
+
+    def core_reset(self, delay, length):
+        if not self.auto:
+            self.auto = True
+        self.events.append(("core_reset_begin",))
+        self.maybe = True
+        self.emit(OP_CRESET, [(delay, 16), (length, 16)])
+
+    def core_wait(self):
+        # Responses may have come before the reset fell, so held packets
+        # can still be placed and complete their messages.
+        self._respond(list(self.model.requests))
+        self.phase_fills = []
+        self.events.append(("core_reset_end",))
+        self.maybe = False
+        self.model.reset_core()
+        self.epoch_completions = 0
+        self.messages = {}
+        self.uncertain_ways.clear()
+        self.new_phase()
+        self.emit(OP_CWAIT)
+
+    # ------------------------------------------------------------------
+    # Ingress checks
+    # ------------------------------------------------------------------
+
+    def blocked(self, cycles):
+        self.emit(OP_BLOCK, [(cycles, 16)])
+
+    def ingress_wait(self, left):
+        self.emit(OP_IWAIT, [(left, 16)])
+
+    def rate(self, cycles, skip, minimum, figure=False):
+        self.emit(OP_RATE, [(cycles, 16), (skip, 16), (minimum, 16), (int(figure), 1)])
+
+    def idle(self, cycles):
+        self.emit(OP_IDLE, [(cycles, 32)])
+
+    def outstanding_mark(self):
+        self.emit(OP_OMARK)
+
+    def outstanding_check(self, low, high):
+        self.emit(OP_OCHECK, [(low, 8), (high, 8)])
+
+    # ------------------------------------------------------------------
+    # Sustained stream
+    # ------------------------------------------------------------------
+
+    def stream(self, count, key, per, msg, seed, align=BLOCK_BYTES):
+        """count aligned 64-byte sure hits, per packets to a message, decided in the model too."""
+        handle, page = key
+        reqid = self.fresh_id() & 0xFFFF0000
+        for number in range(count):
+            self.used_ids.add(reqid + number)
+        offset = self.region(key, count * 64, align=align)
+        if count % per or per * 64 >= 1 << 24:
+            raise CaseError("stream ends inside a message")
+        if key in self.touched or self.maybe:
+            raise CaseError("stream packets must be sure hits")
+        ordered = not self.phase_missed
+        first_index = self.epoch_completions
+        first_burst = self.model.bursts
+        for number in range(count):
+            message, piece = divmod(number, per)
+            header = Header((msg + message) % 1024, reqid + number, offset + number * 64,
+                            per * 64, handle, 64)
+            self.events.append(("pkt", header, 1, (seed + number) & M32, False))
+            packet = self.model.packet(header, 1, (seed + number) & M32)
+            if packet.kind != "hit":
+                raise CaseError("stream packet is not a hit")
+            if (packet.completion is not None) != (piece == per - 1):
+                raise CaseError("stream message does not complete on its last packet")
+            if packet.completion is not None:
+                self.completions += 1
+                self.epoch_completions += 1
+        self.emit(OP_STREAM, [(count, 16), (reqid, 32), (msg, 10), (per, 16), (handle, 16),
+                              (page, 3), (self.pages[key][0], 27), (seed, 32), (offset, 24),
+                              (int(ordered), 1), (first_index & 0xFFFF, 16), (first_burst, 32)])
+
+    def bulk(self, count, msg, offset, msglen, handle, length, reqid, beats):
+        """count copies of one packet that the model drops."""
+        header = Header(msg, reqid, offset, msglen, handle, length)
+        for number in range(count):
+            self.events.append(("pkt", header, beats, 0, False))
+            if self.model.packet(header, beats).kind not in ("malformed", "duplicate"):
+                raise CaseError("bulk packets must be dropped")
+        self.emit(OP_BULK, [(count, 32), (beats, 8), (header.pack(), 160)])
+
+    # ------------------------------------------------------------------
+    # Output
+    # ------------------------------------------------------------------
+
+    def end(self):
+        self.emit(OP_END)
+
+    def words(self):
+        body = []
+        for item in self.items:
+            if isinstance(item, PacketRecord):
+                body.append(item.word())
+            elif isinstance(item, CompletionRecord):
+                body.extend(item.words())
+            else:
+                body.append(item)
+        head = pack(OP_HEAD, [(len(body) + 1, 32), (MAGIC, 32), (self.seed, 32)])
+        return [head] + body
+
+    def save(self):
+        words = self.words()
+        path = CASES / f"{self.name}.hex"
+        lines = [f"// Generated by tests/gen_cases.py from the reference model; do not edit",
+                 f"// case {self.name}, seed {self.seed}, {len(words)} records"]
+        lines += [f"{word:080x}" for word in words]
+        path.write_text("\n".join(lines) + "\n")
+        return path, len(words)
+
+
+# ----------------------------------------------------------------------
+# Shared steps
+# ----------------------------------------------------------------------
+
+def warm(case, keys, msg=1000):
+    """One miss per key so that later packets hit."""
+    for key in keys:
+        offset = case.region(key, 64)
+        case.pkt(msg, offset, 64, key[0], 64)
+        msg = msg + 1 if msg < 1023 else 1000
+    case.sync()
+
+
+def send_message(case, msg, key, length, order="forward", largest=BLOCK_BYTES, skew=0,
+                 gap=0, sizes=None):
+    pieces = case.message(key, length, largest, skew, sizes)
+    if order == "reverse":
+        pieces.reverse()
+    elif order == "shuffle":
+        case.rng.shuffle(pieces)
+    return [case.pkt(msg, offset, length, key[0], size, gap=gap) for offset, size in pieces]
+
+
+def single(case, msg, key, msglen=64, reqid=None, length=64):
+    return case.pkt(msg, case.region(key, length), msglen, key[0], length, reqid=reqid)
+
+
+def resend(case, record, beats=None, msg=None):
+    header = record.packet.header
+    return case.pkt(header.msg if msg is None else msg, header.offset, header.msglen,
+                    header.handle, header.length, reqid=header.reqid, beats=beats)
+
+
+# ----------------------------------------------------------------------
+# workload: sustained all-hit traffic
+# ----------------------------------------------------------------------
+
+def case_workload():
+    case = Case("workload", 11)
+    case.mode(ring=20)
+    key = case.new_key(page=0)
+    other = case.new_key(page=1)
+    warm(case, [key, other])
+
+    send_message(case, 20, other, 512, sizes=[64] * 8)
+    case.sync()
+
+    case.stream(4800, key, 64, 100, 0x5EED0000)
+    case.rate(4096, 300, 4092, figure=True)
+    case.sync()
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# directed: decision rules, placement and registers
+# ----------------------------------------------------------------------
+
+def case_directed():
+    case = Case("directed", 12)
+    case.mode(ring=40)
+    case.idle(400)
+
+    # Register map after reset
+    case.read(REG_ID, ID_VALUE)
+    case.read(REG_CTRL, CTRL_RESET)
+    case.read(REG_FLUSH, 0)
+    case.read(REG_STATUS, 1)
+    for address in (REG_PACKETS, REG_DUPLICATES, REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A,
+                    REG_ERRORS_B, 0x0A, 0x3C, 0x80, 0xFF):
+        case.read(address, 0)
+    for address in (REG_ID, REG_STATUS, REG_PACKETS, REG_ERRORS_B, 0x0A, 0xFF):
+        case.write(address, 0xA5A5_5A5A)
+    case.read(REG_ID, ID_VALUE)
+    case.read(REG_STATUS, 1)
+    case.read(REG_PACKETS, 0)
+    case.read(0x0A, 0)
+    case.read(0xFF, 0)
+    case.write(REG_CTRL, M32)
+    case.read(REG_CTRL, CTRL_MASK)
+    case.write(REG_CTRL, 0x0000_0001)
+    case.read(REG_CTRL, 0x0000_0001)
+
+    keys = [case.new_key(page=n) for n in range(4)]
+    warm(case, keys)
+
+    # Every offset within a beat
+    for lane in range(64):
+        key = keys[lane % 4]
+        length = 1 + (lane * 37) % 190
+        offset = case.region(key, 256, align=256) + lane
+        case.pkt(200 + lane, offset, length, key[0], length)
+    case.sync()
+
+    # Sizes up to a whole block
+    for number, (length, skew) in enumerate(((1, 0), (63, 0), (64, 0), (65, 0), (127, 1),
+                                             (4096, 0), (4095, 1), (2048, 2047), (1, 4095),
+                                             (64, 4032), (4032, 63), (3000, 1096))):
+        key = keys[number % 4]
+        offset = case.region(key, BLOCK_BYTES) + skew
+        case.pkt(300 + number, offset, length, key[0], length)
+    case.sync()
+
+    # Offset bits above the page
+    far = case.new_key(page=6)
+    case.regions[far] = 0x1ABC0
+    send_message(case, 400, far, 3000, largest=700, skew=0x2A)
+    case.sync()
+
+    # Context takes length and handle from its first packet
+    first = case.message(keys[0], 128, sizes=[128])[0][0]
+    second = case.message(keys[1], 128, sizes=[128])[0][0]
+    third = case.message(keys[2], 128, sizes=[128])[0][0]
+    case.pkt(500, first, 384, keys[0][0], 128)
+    case.pkt(500, second, 64, keys[1][0], 128)
+    case.pkt(500, third, 9999, keys[2][0], 128)
+
+    # Count past the length stays open
+    for size in (128, 128, 64):
+        single(case, 501, keys[0], msglen=200, length=size)
+    single(case, 502, keys[0], msglen=0)
+    single(case, 503, keys[0], msglen=64)
+    single(case, 503, keys[0], msglen=64)
+    case.sync()
+
+    # Payload buffer filled behind a stalled write channel
+    case.mode(w=0, ring=40)
+    send_message(case, 520, keys[1], 6 * 4096, skew=5, sizes=[4091] + [4096] * 6)
+    case.idle(500)
+    case.mode(ring=40)
+    case.sync()
+
+    # Rules in order: malformed, duplicate, miss, hit
+    pair = send_message(case, 510, keys[1], 256, sizes=[128, 128])
+    retry = pair[0].packet.header
+    case.pkt(511, retry.offset + 0x1000, 64, retry.handle, 64, reqid=retry.reqid)
+    bad = case.region(keys[2], BLOCK_BYTES)
+    case.pkt(512, bad + 4000, 200, keys[2][0], 200, reqid=0x7777_0001)
+    single(case, 512, keys[2], msglen=64, reqid=0x7777_0001)
+    case.pkt(513, bad, 64, keys[2][0], 0, reqid=pair[1].packet.header.reqid)
+    case.pkt(514, bad, 64, keys[2][0], 5000, beats=79)
+    case.pkt(515, bad, 64, keys[2][0], 8191, beats=2)
+    lone = case.page(keys[3][0], 7)
+    single(case, 516, lone, msglen=192)
+    single(case, 516, keys[3], msglen=192)
+    single(case, 516, lone, msglen=192)
+    case.sync()
+
+    case.counters()
+    case.write(REG_CTRL, CTRL_RESET)
+    case.read(REG_CTRL, CTRL_RESET)
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# misses: merge, reordered fills, a full holding store
+# ----------------------------------------------------------------------
+
+def case_misses():
+    case = Case("misses", 13)
+    case.mode(ring=20)
+    hot = case.new_key(page=0)
+    warm(case, [hot])
+
+    # Merge on one key, replayed in order
+    key = case.new_key()
+    case.hold()
+    send_message(case, 40, key, 1000, largest=300)
+    case.miss_wait(1)
+    single(case, 41, hot)
+    case.release()
+    case.sync()
+
+    # Reordered fills with random delays
+    case.mode(ring=20, miss=(1, 90))
+    for number in range(10):
+        key = case.new_key()
+        send_message(case, 60 + number, key, 700, largest=256, order="shuffle")
+        single(case, 80 + number, hot, msglen=128, length=128)
+    case.sync()
+
+    # MISS_DEPTH misses filled at once while hits flow
+    case.mode(ring=20)
+    depth = [case.new_key() for n in range(MISS_DEPTH)]
+    case.hold()
+    for number, key in enumerate(depth):
+        single(case, 100 + number, key)
+    case.miss_wait(MISS_DEPTH)
+    case.stream(260, hot, 260, 120, 0x1000, align=64)
+    case.rate(200, 2, 198)
+    case.stream(400, hot, 20, 121, 0x2000, align=64)
+    case.ingress_wait(150)
+    case.release()
+    case.stream(200, hot, 40, 141, 0x3000, align=64)
+    case.sync()
+
+    # Every holding entry in use
+    full = [case.new_key() for n in range(HOLDING_ENTRIES)]
+    case.hold()
+    for number, key in enumerate(full[:-1]):
+        single(case, 140 + number, key)
+    case.miss_wait(HOLDING_ENTRIES - 1)
+    single(case, 151, full[-1])
+    case.miss_wait(HOLDING_ENTRIES)
+    single(case, 160, hot)
+    case.blocked(300)
+    case.release()
+    case.sync()
+
+    # Held payload fills the buffer
+    big = [case.new_key() for n in range(2)]
+    case.hold()
+    for number, key in enumerate(big):
+        single(case, 170 + number, key, msglen=4096, length=4096)
+    case.miss_wait(2)
+    single(case, 172, hot)
+    case.blocked(300)
+    case.release()
+    case.sync()
+
+    # Responses that match no request
+    case.bogus_fill()
+    case.bogus_fill(15)
+    case.bogus_fill(HOLDING_ENTRIES)
+    case.hold()
+    lone = case.new_key()
+    single(case, 180, lone)
+    single(case, 181, lone)
+    case.miss_wait(1)
+    case.bogus_fill()
+    case.release()
+    case.sync()
+    case.bogus_fill()
+    case.sync()
+
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# backpressure: every output held off for long stretches
+# ----------------------------------------------------------------------
+
+def case_backpressure():
+    case = Case("backpressure", 14)
+    case.mode(ring=20)
+    keys = [case.new_key() for n in range(6)]
+    warm(case, keys)
+    for number in range(12):
+        single(case, 100 + number, keys[number % 6])
+    case.sync()
+
+    # Completions held off while addresses flow
+    case.mode(cpl=0, ring=20)
+    for number in range(48):
+        single(case, 120 + number, keys[number % 6])
+    case.idle(600)
+    case.mode(ring=20)
+    case.sync()
+
+    case.mode(aw=60, w=60, cpl=60, mreq=60, b=(0, 30), miss=(0, 40), bubble=10,
+              stall=(900, 600), ring=20)
+    for number in range(160):
+        single(case, number, keys[number % 6])
+    case.sync()
+
+    for number in range(20):
+        send_message(case, 200 + number, keys[number % 6], case.rng.randint(64, 6000),
+                     largest=2048, order="shuffle", skew=case.rng.randrange(64))
+    for number in range(4):
+        send_message(case, 240 + number, case.new_key(), 900, largest=300)
+    case.sync()
+
+    case.mode(ring=20)
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# lengths: beat counts that disagree with headers, malformed headers
+# ----------------------------------------------------------------------
+
+def case_lengths():
+    case = Case("lengths", 15)
+    case.mode(ring=20, aw=90, w=90, bubble=5)
+    keys = [case.new_key(page=n) for n in range(4)]
+    warm(case, keys)
+
+    # Short packets, padded to the header's length
+    for number, (length, beats, skew) in enumerate(((1024, 7, 0), (4096, 1, 0), (200, 1, 26),
+                                                    (130, 2, 39), (4000, 40, 52), (3000, 1, 63))):
+        key = keys[number % 4]
+        offset = case.region(key, BLOCK_BYTES) + skew
+        case.pkt(10 + number, offset, length, key[0], length, beats=beats)
+    case.sync()
+
+    # Long packets, surplus beats dropped
+    for number in range(40):
+        key = keys[number % 4]
+        case.pkt(30 + number % 20, case.region(key, 64), 128, key[0], 64, beats=3)
+    for number, (length, beats) in enumerate(((100, 60), (4096, 66), (1, 100))):
+        key = keys[number]
+        case.pkt(60 + number, case.region(key, BLOCK_BYTES), length, key[0], length, beats=beats)
+    case.sync()
+
+    # Malformed headers of every length
+    for number, (length, beats) in enumerate(((0, 1), (0, 64), (4097, 65), (8191, 128),
+                                              (5000, 2), (4097, 1), (0, 255))):
+        case.pkt(80 + number, 0x100 * number, 64, keys[0][0], length, beats=beats)
+    for number, (skew, length, beats) in enumerate(((4095, 2, 1), (4032, 65, 2), (1, 4096, 64),
+                                                    (2048, 2049, 33), (64, 4033, 100))):
+        key = keys[number % 4]
+        offset = case.region(key, BLOCK_BYTES) + skew
+        case.pkt(90 + number, offset, length, key[0], length, beats=beats)
+    case.sync()
+
+    # Duplicates of whole blocks
+    big = [single(case, 100 + number, keys[number], msglen=4096, length=4096) for number in range(3)]
+    case.sync()
+    for round_ in range(4):
+        for record in big:
+            resend(case, record, beats=64 if round_ % 2 == 0 else 70)
+    case.sync()
+
+    # Normal traffic afterwards
+    for number in range(8):
+        send_message(case, 120 + number, keys[number % 4], 3000, largest=1500, order="shuffle")
+    case.sync()
+
+    # Held payload must fill the whole buffer
+    held = [case.new_key() for n in range(2)]
+    case.hold()
+    for number, key in enumerate(held):
+        single(case, 140 + number, key, msglen=4096, length=4096)
+    case.miss_wait(2)
+    single(case, 142, keys[0])
+    case.blocked(300)
+    case.release()
+    case.sync()
+
+    # A miss with too few and one with too many beats
+    short = case.new_key()
+    case.pkt(150, case.region(short, BLOCK_BYTES), 700, short[0], 700, beats=4)
+    case.pkt(151, case.region(short, BLOCK_BYTES), 700, short[0], 700, beats=30)
+    case.sync()
+
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# collisions: filter sets and contexts at distances 1 to 3
+# ----------------------------------------------------------------------
+
+def case_collisions():
+    case = Case("collisions", 16)
+    case.mode(ring=20)
+    key = case.new_key()
+    warm(case, [key])
+
+    def send(msg, reqid, msglen=0):
+        return single(case, msg, key, msglen=msglen, reqid=reqid)
+
+    # Filter sets at distances 1 to 3
+    base = 0x3000_0000
+    for distance in (1, 2, 3):
+        for round_ in range(2):
+            slot = (distance * 16 + round_ * 5) & 0x7F
+            first = base | slot | (distance << 12) | (round_ << 16)
+            send(0x100 + distance, first)
+            for filler in range(distance - 1):
+                send(0x100 + distance, base + 0x10_0000 + (distance << 12) + (round_ << 16) + slot + 1 + filler)
+            send(0x100 + distance, first)
+            send(0x100 + distance, first | 0x80)
+            for filler in range(distance - 1):
+                send(0x100 + distance, base + 0x20_0000 + (distance << 12) + (round_ << 16) + slot + 1 + filler)
+            send(0x100 + distance, first | 0x80)
+            send(0x100 + distance, first)
+    case.sync()
+
+    # 0x005, 0x006 and 0x085 in a row
+    for reqid in (0x005, 0x006, 0x085, 0x005, 0x085, 0x006):
+        send(0x110, reqid)
+    case.sync()
+
+    # Oldest way replaced, then retried at distances 1 to 3
+    for distance in (1, 2, 3):
+        slot = 0x40 + distance
+        tags = [0x5000_0000 + (distance << 20) + (n << 7) + slot for n in range(6)]
+        for tag in tags[:5]:
+            send(0x120, tag)
+        for filler in range(distance - 1):
+            send(0x120, 0x6000_0000 + (distance << 20) + (filler << 7) + 0x70)
+        send(0x120, tags[0])
+        for filler in range(distance - 1):
+            send(0x120, 0x6100_0000 + (distance << 20) + (filler << 7) + 0x71)
+        send(0x120, tags[1])
+        send(0x120, tags[4])
+        send(0x120, tags[3])
+        send(0x120, tags[2])
+    case.sync()
+
+    # Contexts back to back
+    for distance in (1, 2, 3):
+        msgs = [0x200 + 8 * n + distance for n in range(distance)]
+        for step in range(4):
+            for msg in msgs:
+                send(msg, None, msglen=256)
+    for msg in (0x300, 0x308, 0x310):
+        for msglen in (64, 128, 128, 64):
+            send(msg, None, msglen=msglen)
+    for msg in (0x320, 0x321):
+        for msglen in (192, 192, 64, 192):
+            send(msg, None, msglen=msglen)
+    case.sync()
+
+    # Error counters stop at 0xFFFF
+    first = single(case, 0x390, key)
+    case.sync()
+    case.bulk(65540, 0x391, 0, 64, key[0], 0, 0x1234_5678, 1)
+    case.bulk(65540, 0x392, 0, 128, key[0], 128, first.packet.header.reqid, 1)
+    case.bogus_fill(count=65540)
+    case.sync()
+    case.counters()
+
+    # Duplicates and contexts mixed at full rate
+    recent = []
+    for number in range(300):
+        if recent and case.rng.random() < 0.3:
+            reqid = case.rng.choice(recent[-8:])
+        elif case.rng.random() < 0.3:
+            reqid = 0x4000_0000 + case.rng.randrange(6) * 128 + 9
+        else:
+            reqid = case.fresh_id()
+        if not case.in_filter(reqid):
+            recent.append(reqid)
+        send(0x380 + case.rng.randrange(4) * 8, reqid)
+    case.sync()
+
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# ordering: completions behind slow write responses
+# ----------------------------------------------------------------------
+
+def case_ordering():
+    case = Case("ordering", 17)
+    case.mode(ring=20)
+    keys = [case.new_key() for n in range(3)]
+    warm(case, keys)
+
+    # Completion, then a duplicate of its own packet
+    case.mode(b=(120, 200), bresp_every=3, ring=20)
+    for number in range(6):
+        records = send_message(case, 10 + number, keys[number % 3], 256, sizes=[128, 128])
+        resend(case, records[-1])
+        resend(case, records[0])
+    case.sync()
+
+    for number in range(12):
+        single(case, 30 + number, keys[number % 3])
+        if number % 2:
+            case.pkt(60, 0x100, 64, keys[0][0], 0)
+    case.sync()
+
+    # Single-packet messages behind slow responses
+    case.mode(b=(100, 100), ring=20)
+    for number in range(40):
+        single(case, 200 + number, keys[number % 3])
+    case.sync()
+    case.mode(b=(120, 200), bresp_every=3, ring=20)
+
+    # Outstanding bursts capped by CTRL
+    case.write(REG_CTRL, 0x0000_0201)
+    case.outstanding_mark()
+    for number in range(16):
+        single(case, 70 + number, keys[number % 3])
+    case.sync()
+    case.outstanding_check(2, 2)
+
+    case.write(REG_CTRL, 0x0000_0101)
+    case.outstanding_mark()
+    for number in range(8):
+        send_message(case, 90 + number, keys[number % 3], 200, sizes=[100, 100])
+    case.sync()
+    case.outstanding_check(1, 1)
+
+    case.write(REG_CTRL, 0x0000_0001)
+    case.outstanding_mark()
+    for number in range(40):
+        single(case, 110 + number // 4, keys[number % 3], msglen=256)
+    case.sync()
+    case.outstanding_check(6, 32)
+    case.write(REG_CTRL, CTRL_RESET)
+
+    case.mode(ring=20)
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# core_reset: core reset alone in mid-traffic
+# ----------------------------------------------------------------------
+
+def case_core_reset():
+    case = Case("core_reset", 18)
+    case.mode(ring=40)
+    keys = [case.new_key(page=n) for n in range(4)]
+    warm(case, keys)
+    case.write(REG_CTRL, 0x0000_1001)
+
+    before = []
+    for number in range(8):
+        before += send_message(case, 10 + number, keys[number % 4], 700, largest=256)
+    case.sync()
+
+    # Reset with bursts, completions and misses in flight
+    case.mode(w=50, cpl=30, b=(40, 80), miss=(30, 60), ring=40)
+    case.core_reset(400, 12)
+    cold = [case.new_key() for n in range(3)]
+    for number in range(10):
+        send_message(case, 20 + number, keys[number % 4], 4096, sizes=[4096])
+        send_message(case, 40 + number, cold[number % 3], 300, largest=120)
+    case.core_wait()
+
+    # Transfers in the first cycle after it
+    case.mode(ring=40)
+    first = case.new_key()
+    single(case, 10, first, reqid=before[0].packet.header.reqid)
+    case.bogus_fill(3)
+    case.sync()
+    case.read(REG_CTRL, 0x0000_1001)
+
+    # Filter, contexts and cache start empty, flush works
+    warm(case, keys)
+    case.flush()
+    single(case, 7, keys[2])
+    case.sync()
+    warm(case, [keys[0], keys[1], keys[3]])
+    for number, record in enumerate(before[1:21]):
+        single(case, 10 + number % 3, keys[number % 4], msglen=128,
+               reqid=record.packet.header.reqid)
+    case.sync()
+    case.counters()
+
+    # Second reset, short, ring traffic running through it
+    case.mode(w=70, aw=70, b=(0, 20), ring=70)
+    case.core_reset(150, 4)
+    for number in range(6):
+        send_message(case, 50 + number, keys[number % 4], 4096, sizes=[2048, 2048])
+    case.core_wait()
+    case.mode(ring=40)
+    single(case, 60, keys[1])
+    case.sync()
+    case.read(REG_CTRL, 0x0000_1001)
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# ring_reset: ring reset alone in mid-traffic
+# ----------------------------------------------------------------------
+
+def case_ring_reset():
+    case = Case("ring_reset", 19)
+    case.mode(ring=60)
+    keys = [case.new_key() for n in range(4)]
+    warm(case, keys)
+    for number in range(8):
+        single(case, 90 + number, keys[number % 4])
+    case.sync()
+    case.write(REG_CTRL, 0x0000_0401)
+
+    case.mode(aw=80, w=80, cpl=70, b=(0, 40), ring=70)
+    case.ring_reset(30, 6)
+    for number in range(30):
+        send_message(case, 10 + number, keys[number % 4], 1500, largest=700, order="shuffle")
+    case.ring_wait()
+    for number in range(20):
+        send_message(case, 50 + number, keys[number % 4], 700, largest=700)
+    case.sync()
+    case.read(REG_CTRL, CTRL_RESET)
+    case.counters()
+
+    # The core took the defaults again
+    case.mode(b=(90, 90), ring=60)
+    case.outstanding_mark()
+    for number in range(24):
+        single(case, 100 + number // 4, keys[number % 4], msglen=256)
+    case.sync()
+    case.outstanding_check(6, 32)
+    case.mode(ring=60)
+
+    # Second reset while idle, a long one
+    case.ring_reset(5, 40, address=REG_ID)
+    case.ring_wait()
+    case.read(REG_CTRL, CTRL_RESET)
+    single(case, 80, keys[0])
+    case.sync()
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# config: configuration after one and after two writes, each reset alone
+# ----------------------------------------------------------------------
+
+def case_config():
+    case = Case("config", 20)
+    case.mode(ring=30)
+    keys = [case.new_key() for n in range(2)]
+    case.read(REG_CTRL, CTRL_RESET)
+    warm(case, keys)
+    msg = [0]
+
+    def burst_test(count, low, high):
+        case.mode(b=(90, 90), ring=30)
+        case.outstanding_mark()
+        for number in range(count):
+            single(case, msg[0] % 1000, keys[number % 2], msglen=256)
+            if number % 4 == 3:
+                msg[0] += 1
+        case.sync()
+        case.outstanding_check(low, high)
+        case.mode(ring=30)
+
+    def core_reset():
+        case.core_reset(10, 8)
+        case.core_wait()
+        case.idle(400)
+
+    # One write, core reset
+    case.write(REG_CTRL, 0x0000_0201)
+    core_reset()
+    case.read(REG_CTRL, 0x0000_0201)
+    warm(case, keys)
+    burst_test(12, 2, 2)
+
+    # Two writes, core reset
+    case.write(REG_CTRL, 0x0000_0101)
+    case.write(REG_CTRL, 0x0000_0301)
+    core_reset()
+    case.read(REG_CTRL, 0x0000_0301)
+    warm(case, keys)
+    burst_test(12, 3, 3)
+
+    # One write disabling, core reset keeps it disabled
+    case.write(REG_CTRL, 0x0000_0200)
+    core_reset()
+    case.read(REG_CTRL, 0x0000_0200)
+    single(case, 900, keys[0])
+    case.blocked(400)
+
+    # Ring reset restores the defaults and releases ingress
+    case.ring_reset(10, 8)
+    case.ring_wait()
+    case.sync()
+    warm(case, keys[1:])
+    burst_test(24, 6, 32)
+
+    # Two writes, ring reset
+    case.write(REG_CTRL, 0x0000_0100)
+    case.write(REG_CTRL, 0x0000_0200)
+    case.ring_reset(10, 8)
+    case.ring_wait()
+    case.read(REG_CTRL, CTRL_RESET)
+    burst_test(24, 6, 32)
+
+    # One write, ring reset
+    case.write(REG_CTRL, 0x0000_0201)
+    case.ring_reset(10, 8)
+    case.ring_wait()
+    burst_test(24, 6, 32)
+
+    # Counters hold through a core reset, a write made during it applies after
+    case.core_reset(10, 300)
+    case.idle(100)
+    case.read(REG_PACKETS)
+    case.read(REG_COMPLETIONS)
+    case.write(REG_CTRL, 0x0000_0401)
+    case.core_wait()
+    case.idle(400)
+    case.read(REG_CTRL, 0x0000_0401)
+    case.read(REG_PACKETS, 0)
+    warm(case, keys)
+    burst_test(16, 4, 4)
+
+    # Two writes, core reset, limit of five
+    case.write(REG_CTRL, 0x0000_0500)
+    case.write(REG_CTRL, 0x0000_0501)
+    core_reset()
+    case.read(REG_CTRL, 0x0000_0501)
+    warm(case, keys)
+    burst_test(16, 5, 5)
+
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# cache: round-robin replacement and flush
+# ----------------------------------------------------------------------
+
+def case_cache():
+    case = Case("cache", 21)
+    case.mode(ring=30)
+    msg = [0]
+
+    def probe(key):
+        single(case, msg[0] % 1000, key)
+        msg[0] += 1
+        case.sync()
+
+    # Round-robin over the ways of one set
+    same = [case.page(0x20 * n + 0x13, 4) for n in range(8)]
+    elsewhere = [case.page(0x20 * n + 0x05, 2) for n in range(4)]
+    for key in same[:4] + same[:4]:
+        probe(key)
+    probe(same[4])
+    probe(elsewhere[0])
+    probe(same[5])
+    for key in (same[1], same[3], same[4], same[5]):
+        probe(key)
+    for key in (same[0], same[2], same[3]):
+        probe(key)
+
+    # One counter for every set
+    lone = case.page(0x0016, 1)
+    probe(lone)
+    for key in elsewhere[1:4]:
+        probe(key)
+    probe(case.page(0x0036, 1))
+    probe(lone)
+
+    # Decisions meeting the response for their key
+    for delay in range(14):
+        case.mode(miss=(delay, delay), ring=30)
+        sweep = case.new_key()
+        for number in range(14):
+            single(case, 700 + delay, sweep, msglen=14 * 64)
+        case.sync()
+    case.mode(ring=30)
+
+    # Flush clears every entry
+    hot = case.page(0x0044, 0)
+    probe(hot)
+    probe(hot)
+    case.flush()
+    probe(hot)
+    probe(hot)
+
+    # Flush between a miss and its fill
+    moved = case.page(0x0055, 3, 0x0123456, 0x0654321, 0x0111111)
+    case.hold()
+    single(case, 600, moved, msglen=192)
+    case.miss_wait(1)
+    case.flush()
+    case.release()
+    case.sync()
+    single(case, 600, moved, msglen=192)
+    case.sync()
+    single(case, 600, moved, msglen=192)
+    case.sync()
+
+    # Flush with several held keys
+    held = [case.page(0x0060 + n, 5, 0x0200000 + n, 0x0300000 + n) for n in range(3)]
+    case.hold()
+    for number, key in enumerate(held):
+        single(case, 610 + number, key)
+        single(case, 620 + number, key)
+    case.miss_wait(3)
+    case.flush()
+    case.release()
+    case.sync()
+    for number, key in enumerate(held):
+        single(case, 630 + number, key)
+    case.sync()
+
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# mix: random traffic
+# ----------------------------------------------------------------------
+
+def case_mix(seed):
+    case = Case(f"mix_{seed}", 100 + seed)
+    rng = case.rng
+    case.mode(ring=30)
+    keys = [case.new_key() for n in range(8)]
+    warm(case, keys)
+    msg = 0
+    sent = []
+    for number in range(8):
+        sent += send_message(case, msg, keys[number], 512, sizes=[64] * 8)
+        msg += 1
+    case.sync()
+
+    for phase in range(6):
+        case.mode(aw=rng.choice([100, 80, 50]), w=rng.choice([100, 70, 40]),
+                  cpl=rng.choice([100, 60, 20]), mreq=rng.choice([100, 50]),
+                  b=rng.choice([(0, 0), (0, 30), (40, 120)]),
+                  miss=(rng.randint(0, 20), rng.randint(20, 120)),
+                  bubble=rng.choice([0, 5, 30]), bresp_every=rng.choice([0, 0, 5]), ring=30)
+        for item in range(rng.randint(4, 9)):
+            key = case.new_key() if rng.random() < 0.15 else rng.choice(keys)
+            length = rng.choice([64, 200, 1000, 4096, rng.randint(1, 9000)])
+            sent += send_message(case, msg, key, length, largest=rng.choice([256, 1024, 4096]),
+                                 order=rng.choice(["forward", "reverse", "shuffle"]),
+                                 skew=rng.randrange(64), gap=rng.choice([0, 0, 3]))
+            msg = (msg + 1) % 1000
+            if rng.random() < 0.3:
+                old = rng.choice(sent)
+                if case.in_filter(old.packet.header.reqid):
+                    resend(case, old, beats=rng.choice([beats_of(old.packet.header.length), 1]))
+            if rng.random() < 0.1:
+                case.pkt(999, 0, 64, keys[0][0], 4097 + rng.randrange(100), beats=rng.randint(1, 70))
+        case.sync()
+        if rng.random() < 0.3:
+            case.flush()
+        if rng.random() < 0.3:
+            case.bogus_fill()
+    case.mode(ring=30)
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# Model against itself
+# ----------------------------------------------------------------------
+
+def replay(case, rng):
+    """The case's events again, with requests answered at random legal times."""
+    model = Rxpe()
+    hold = False
+    phys_of = {}
+    issued = Counter()
+    completions = []
+    reads = []
+    cut = False
+
+    def answer(request):
+        fill = model.respond(request, phys_of.pop(id(request)))
+        for packet in fill.placed:
+            if packet.completion:
+                completions.append(packet.completion)
+
+    for event in case.events:
+        kind = event[0]
+        if kind == "pkt":
+            header, beats, seed, maybe = event[1:]
+            if maybe and (cut or rng.random() < 0.05):
+                cut = True
+                continue
+            for request in list(model.requests):
+                if not hold and rng.random() < 0.3:
+                    answer(request)
+            before = model.issued
+            packet = model.packet(header, beats, seed)
+            if model.issued != before:
+                table = case.pages[header.key]
+                phys_of[id(packet.request)] = table[min(issued[header.key], len(table) - 1)]
+                issued[header.key] += 1
+            if packet.completion:
+                completions.append(packet.completion)
+        elif kind == "sync":
+            pending = list(model.requests)
+            rng.shuffle(pending)
+            for request in pending:
+                answer(request)
+        elif kind == "hold":
+            hold = True
+        elif kind == "release":
+            hold = False
+        elif kind == "flush":
+            model.flush()
+        elif kind == "bogus":
+            model.unmatched_response()
+        elif kind == "ring":
+            write, address, data, value, mask = event[1:]
+            if write:
+                model.write(address, data)
+            else:
+                reads.append((address, model.read(address) & mask, value))
+        elif kind == "ring_reset":
+            model.reset_ring()
+        elif kind == "core_reset_begin":
+            completions.append("reset")
+            hold = False
+        elif kind == "core_reset_end":
+            model.reset_core()
+            completions.append("reset")
+            cut = False
+    return completions, reads
+
+
+def selfcheck(case, trials):
+    """Order-free results must agree over random schedules."""
+    allowed = {}
+    expected = Counter()
+    for item in case.items:
+        if isinstance(item, CompletionRecord):
+            c = item.completion
+            allowed.setdefault((c.msg, c.length, c.handle), set()).update([c.reqid, *item.alternatives])
+            if not item.optional:
+                expected[(c.msg, c.length, c.handle)] += 1
+    for trial in range(trials):
+        completions, reads = replay(case, random.Random(trial))
+        for address, value, stated in reads:
+            if value != stated:
+                raise CaseError(f"{case.name}: schedule {trial} reads {value:#x} at {address:#x}, "
+                                f"the case expects {stated:#x}")
+        inside = False
+        seen = Counter()
+        for c in completions:
+            if c == "reset":
+                inside = not inside
+                continue
+            key = (c.msg, c.length, c.handle)
+            if not inside:
+                seen[key] += 1
+                if key in allowed and c.reqid not in allowed[key]:
+                    raise CaseError(f"{case.name}: schedule {trial} completes {key} by {c.reqid:#x}")
+        for key, count in expected.items():
+            if seen[key] < count:
+                raise CaseError(f"{case.name}: schedule {trial} lacks completion {key}")
+
+
+# ----------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------
+
+BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
+            case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
+            case_cache, lambda: case_mix(1)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the rxpe testbench cases.")
+    parser.add_argument("--check", type=int, default=0, metavar="N",
+                        help="also replay each case under N random response schedules")
+    args = parser.parse_args()
+    CASES.mkdir(parents=True, exist_ok=True)
+    for builder in BUILDERS:
+        case = builder()
+        path, count = case.save()
+        note = ""
+        if args.check:
+            selfcheck(case, args.check)
+            note = f", {args.check} schedules agree"
+        print(f"{path.relative_to(ROOT)}: {count} records{note}")
+
+
+if __name__ == "__main__":
+    main()
