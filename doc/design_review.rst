@@ -46,14 +46,14 @@ plusargs), model or check that covers it.
      - The header's length governs. Ingress discards surplus beats, pads a
        short packet with zero-strobe beats and records either case in
        ``ERRORS_A.LENGTH``.
-     - ``+test=length_errors``, followed by normal traffic that must pass
+     - ``+test=lengths``, followed by normal traffic that must pass
    * - R3
      - High
      - A 4 KB duplicate writes 64 slots and is dropped at D3, and nothing
        reads those slots again. Two such duplicates stop the port for good.
      - A packet dropped at D3 hands its slot chain to a discard path, which
        returns the slots to the free list.
-     - ``+test=discards``, with duplicates and malformed headers of every
+     - ``+test=lengths``, with duplicates and malformed headers of every
        length, then a full-buffer packet that must be admitted
    * - R4
      - High
@@ -64,7 +64,7 @@ plusargs), model or check that covers it.
      - The filter's set read-modify-write has the same two bypasses as the
        context, matched on the set index and carrying the replacement
        pointer.
-     - ``model/header_pipeline.m`` and ``+test=filter_collisions``, at
+     - ``model/header_pipeline.m`` and ``+test=collisions``, at
        distances 1, 2 and 3
    * - R5
      - High
@@ -94,7 +94,7 @@ plusargs), model or check that covers it.
      - Each completion records the number of bursts issued up to its
        decision, its own included, and is released once that many
        responses have returned.
-     - ``+test=completion_order``, with completions and later duplicates
+     - ``+test=ordering``, with completions and later duplicates
        among slow write responses
    * - R8
      - High
@@ -113,7 +113,7 @@ plusargs), model or check that covers it.
      - A flush marks every outstanding request, and a marked fill serves
        its waiting packets but is not cached. A fill whose tag names no
        waiting entry is dropped and counted.
-     - ``model/miss_protocol.m`` and ``+test=flush``, with a flush between
+     - ``model/miss_protocol.m`` and ``+test=cache``, with a flush between
        a miss and its fill
    * - R10
      - Medium
@@ -123,7 +123,7 @@ plusargs), model or check that covers it.
        the parity of earlier writes.
      - A four-phase handshake, idle at both ends after either reset, and a
        whole configuration transfer whenever either domain leaves reset.
-     - ``+test=ring_reset`` and ``+test=config_after_reset``, each after
+     - ``+test=ring_reset`` and ``+test=config``, each after
        one and after two writes
    * - R11
      - Medium
