@@ -118,11 +118,12 @@ module miss_hold #(
         end
     end
 
-    // Request already waiting on this key
+    // Unmarked request already waiting on this key. A marked request may
+    // carry a page from before the flush, so a later miss sends its own.
     always_comb begin
         merge_index = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
-            merge_hit[entry] = busy[entry] & ~ready[entry] & requester[entry]
+            merge_hit[entry] = busy[entry] & ~ready[entry] & requester[entry] & ~marked[entry]
                              & (entry_key[entry] == alloc_key);
             if (merge_hit[entry]) begin
                 merge_index = merge_index | 4'(entry);
