@@ -373,8 +373,9 @@ module hdr_pipe #(
         l2_tag           <= l1_tag;
     end
 
-    // A header that read the cache before a fill's write takes the fill's page
-    assign l2_fill_match = (l2_kind == OP_HEADER) & (l1_kind == OP_FILL)
+    // A header that read the cache before a fill's write takes the fill's
+    // page. A marked fill writes no cache and serves only its own entries.
+    assign l2_fill_match = (l2_kind == OP_HEADER) & (l1_kind == OP_FILL) & ~l1_marked
                          & (l2_handle == l1_handle) & (l2_offset[23:21] == l1_offset[23:21]);
 
     // Fill at L2
