@@ -247,6 +247,7 @@ class Rxpe:
         self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
         self.fills = 0
         self.requests = []
+        self.before_flush = {}
         self.issued = 0
         self.bursts = 0
         self.host = {}
@@ -280,10 +281,34 @@ class Rxpe:
         return None
 
     def outstanding(self, key):
+        """The unmarked request on key. A marked one is never joined."""
         for request in self.requests:
             if request.key == key and not request.marked:
                 return request
         return None
+
+    # ------------------------------------------------------------------
+    # Admission
+    # ------------------------------------------------------------------
+
+    def held(self):
+        return [packet for request in self.requests for packet in request.waiting]
+
+    def admits(self, header, undecided=0):
+        """Whether the packet is taken once the outputs have drained.
+
+        Held packets keep their holding entry and their slots. The packet
+        needs slots for all its beats and one holding entry for itself and
+        for each of the undecided packets admitted before it.
+        """
+        if not self.ctrl & 1:
+            return False
+        if not well_formed(header):
+            return True
+        held = self.held()
+        slots = sum(beats_of(packet.header.length) for packet in held)
+        return (slots + beats_of(header.length) <= BUFFER_BEATS and
+                len(held) + 1 + undecided <= HOLDING_ENTRIES)
 
     def packet(self, header, beats, seed=0):
         packet = Packet(header, beats, seed)
@@ -344,7 +369,12 @@ class Rxpe:
     # ------------------------------------------------------------------
 
     def respond(self, request, phys):
-        """A response to a request still outstanding: fill, then replay in order."""
+        """A response to a request still outstanding: fill, then replay in order.
+
+        The page serves the packets waiting on this request only, and a
+        marked request does not write the cache. Packets that joined the
+        request before a flush are therefore placed with the old page.
+        """
         self.requests.remove(request)
         fill = Fill(request, not request.marked)
         if fill.written:
@@ -362,9 +392,25 @@ class Rxpe:
         self._saturate("fill")
 
     def flush(self):
-        self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.before_flush = {}
+        for ways in self.cache:
+            for entry in ways:
+                if entry is not None:
+                    self.before_flush[entry.key] = entry
         for request in self.requests:
+            if not request.marked:
+                self.before_flush[request.key] = request
             request.marked = True
+        self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+
+    def old_mapping(self, key):
+        """What a packet on key looked up just before the last flush used.
+
+        A packet whose lookup races the flush can be placed with the page
+        of that cache entry, or of that request (now marked) once it is
+        answered. None when such a packet would have sent its own request.
+        """
+        return self.before_flush.get(key)
 
     # ------------------------------------------------------------------
     # Register ring
@@ -442,6 +488,50 @@ def _selftest():
         model.packet(Header(0, 5 + 128 * step, 64 * step, 0, 1, 64), 1)
     assert model.packet(Header(0, 5, 0, 0, 1, 64), 1).kind != "duplicate"
     assert model.packet(Header(0, 5 + 128 * 4, 0, 0, 1, 64), 1).kind == "duplicate"
+
+    # Marked request never joined, fill serves its own packets
+    for first in (0, 1):
+        model = Rxpe()
+        older = model.packet(Header(9, 0x900, 0x600000, 192, 0x44, 64), 1)
+        model.flush()
+        newer = model.packet(Header(9, 0x901, 0x600040, 192, 0x44, 64), 1)
+        assert newer.request is not older.request and model.counters["misses"] == 2
+        later = model.packet(Header(9, 0x902, 0x600080, 192, 0x44, 64), 1)
+        assert later.request is newer.request and len(model.requests) == 2
+        requests = [older.request, newer.request]
+        fill = model.respond(requests[first], 0x100 + first)
+        assert [item.phys for item in fill.placed] == [0x100 + first] * len(fill.placed)
+        assert fill.written == (first == 1)
+        model.respond(requests[1 - first], 0x101 - first)
+        assert (older.phys, newer.phys, later.phys) == (0x100, 0x101, 0x101)
+        assert model.lookup(older.header.key).phys == 0x101 and model.counters["fill"] == 0
+    assert model.old_mapping(older.header.key) is requests[0]
+    model.flush()
+    assert model.old_mapping(older.header.key).phys == 0x101
+
+    # One request per key until its fill
+    model = Rxpe()
+    first = model.packet(Header(1, 0xA00, 0, 0, 0x45, 64), 1)
+    second = model.packet(Header(1, 0xA01, 64, 0, 0x45, 64), 1)
+    model.respond(first.request, 0x200)
+    third = model.packet(Header(1, 0xA02, 128, 0, 0x45, 64), 1)
+    assert second.phys == 0x200 and third.kind == "hit" and model.counters["misses"] == 1
+
+    # Admission: holding entries, slots, enable
+    model = Rxpe()
+    probe = Header(2, 0xB00, 0, 0, 0x46, 64)
+    for number in range(HOLDING_ENTRIES):
+        assert model.admits(probe)
+        assert not model.admits(probe, undecided=HOLDING_ENTRIES - number)
+        model.packet(Header(2, 0xB01 + number, 0, 0, 0x100 + number, 64), 1)
+    assert not model.admits(probe) and model.admits(Header(2, 0xB10, 0, 0, 0x46, 0))
+    model = Rxpe()
+    model.packet(Header(3, 0xC00, 0, 0, 0x47, BLOCK_BYTES), 64)
+    assert model.admits(Header(3, 0xC01, 0, 0, 0x48, BLOCK_BYTES))
+    model.packet(Header(3, 0xC01, 0, 0, 0x48, BLOCK_BYTES), 64)
+    assert not model.admits(probe)
+    model.write(REG_CTRL, 0)
+    assert not model.admits(Header(2, 0xB10, 0, 0, 0x46, 0))
     print("rxpe_ref self-test passed")
 
 
