@@ -14,6 +14,7 @@ module rxpe_tb;
   localparam int MAX_LATENCY  = 10;
   localparam int SETTLE_LIMIT = 6000;
   localparam int WAIT_LIMIT   = 8000;
+  localparam longint HELD_AT  = 64'h7FFF_FFFF_FFFF;
 
   localparam logic [7:0] OP_HEAD   = 8'h01;
   localparam logic [7:0] OP_MODE   = 8'h02;
@@ -21,6 +22,7 @@ module rxpe_tb;
   localparam logic [7:0] OP_PKT    = 8'h10;
   localparam logic [7:0] OP_CPL    = 8'h11;
   localparam logic [7:0] OP_ALT    = 8'h12;
+  localparam logic [7:0] OP_OLD    = 8'h13;
   localparam logic [7:0] OP_SYNC   = 8'h20;
   localparam logic [7:0] OP_RING   = 8'h30;
   localparam logic [7:0] OP_RRESET = 8'h31;
@@ -28,6 +30,7 @@ module rxpe_tb;
   localparam logic [7:0] OP_CWAIT  = 8'h33;
   localparam logic [7:0] OP_FLUSH  = 8'h34;
   localparam logic [7:0] OP_RWAIT  = 8'h35;
+  localparam logic [7:0] OP_FWAIT  = 8'h36;
   localparam logic [7:0] OP_MHOLD  = 8'h40;
   localparam logic [7:0] OP_MREL   = 8'h41;
   localparam logic [7:0] OP_MWAIT  = 8'h42;
@@ -269,6 +272,10 @@ module rxpe_tb;
     int           gap;
     int           fate;
     logic [26:0]  phys;
+    logic [26:0]  phys_old;
+    logic [26:0]  phys_written;
+    bit           has_old;
+    int           flush_number;
     int           group;
     int           cpl;
     logic [31:0]  checksum;
@@ -276,6 +283,7 @@ module rxpe_tb;
     int           length;
     logic [23:0]  offset;
     logic [47:0]  awaddr;
+    logic [47:0]  awaddr_old;
     int           awlen;
     int           received;
     int           epoch;
@@ -516,7 +524,13 @@ module rxpe_tb;
   int          bogus_count;
   logic [3:0]  bogus_tag;
   int          miss_requests;
-  real         flush_mark_until;
+  int          flush_requests;
+  int          flush_unsent;
+  int          flushes_done;
+  longint      flush_cycle;
+  int          flush_reach;
+  int          flush_early;
+  bit          flush_busy;
 
   // ====================================================================
   // Pass-through history
@@ -703,7 +717,15 @@ module rxpe_tb;
     bogus_count = 0;
     bogus_tag = 0;
     miss_requests = 0;
-    flush_mark_until = 0.0;
+    flush_requests = 0;
+    flush_unsent = 0;
+    flushes_done = 0;
+    flush_cycle = 0;
+    flush_busy = 0;
+    // FLUSH reaches the core within 12 ring cycles, and the frame is seen
+    // one ring cycle after it executed
+    flush_reach = int'(60.0 / period_ns) + 2;
+    flush_early = MAX_LATENCY + int'(5.0 / period_ns) + 2;
     miss_active = '{tag: 0, key: 0, phys: 0, respond_at: 0, marked: 0, bogus: 0};
 
     pt_seen_1 = '0;
@@ -778,7 +800,7 @@ module rxpe_tb;
   // Packet bookkeeping
   // ====================================================================
 
-  task automatic register_bytes(int index);
+  task automatic register_bytes(int index, logic [26:0] phys, bit optional);
     longint base;
     longint address;
     longint line;
@@ -786,7 +808,7 @@ module rxpe_tb;
     int     k;
     packet_t p;
     p = packets[index];
-    base = longint'({p.phys, 21'b0}) | longint'(p.offset[20:0]);
+    base = longint'({phys, 21'b0}) | longint'(p.offset[20:0]);
     k = 0;
     while (k < p.received) begin
       address = base + k;
@@ -801,9 +823,19 @@ module rxpe_tb;
       if (exp_mask[line][lane])
         fail($sformatf("case file places host byte %h twice", address));
       exp_mask[line][lane] = 1'b1;
-      if (p.fate == FATE_MAYBE)
+      if (p.fate == FATE_MAYBE || optional)
         opt_mask[line][lane] = 1'b1;
       k++;
+    end
+  endtask
+
+  task automatic mark_optional(int index);
+    longint base;
+    longint line;
+    base = longint'({packets[index].phys, 21'b0}) | longint'(packets[index].offset[20:0]);
+    for (int k = 0; k < packets[index].received; k++) begin
+      line = (base + k) >>> 6;
+      opt_mask[line][int'((base + k) & 63)] = 1'b1;
     end
   endtask
 
@@ -814,6 +846,11 @@ module rxpe_tb;
     p.awaddr = {p.phys, p.offset[20:6], 6'b0};
     p.awlen = (int'(p.offset[5:0]) + p.length + 63) / 64 - 1;
     p.received = (p.length < 64 * p.beats) ? p.length : 64 * p.beats;
+    p.awaddr_old = '0;
+    p.phys_old = '0;
+    p.phys_written = p.phys;
+    p.has_old = 0;
+    p.flush_number = 0;
     p.epoch = epoch;
     p.first_handshake = -1;
     p.started = 0;
@@ -822,7 +859,7 @@ module rxpe_tb;
     packets.push_back(p);
     index = packets.size() - 1;
     if (p.fate != FATE_DROPPED)
-      register_bytes(index);
+      register_bytes(index, p.phys, 0);
     if (p.fate == FATE_PLACED)
       definite_pushed++;
     if (!(maybe_window && epoch != maybe_epoch))
@@ -858,13 +895,24 @@ module rxpe_tb;
     logic [31:0] word;
     logic [31:0] words[17];
     int          first_word;
+    bit          old_page;
 
     foreach (awaiting_burst[n]) begin
       index = awaiting_burst[n];
-      if (packets[index].awaddr == aw.addr && packets[index].awlen == aw.len)
+      if ((packets[index].awaddr == aw.addr || (packets[index].has_old && packets[index].awaddr_old == aw.addr)) &&
+          packets[index].awlen == aw.len)
         candidates.push_back(n);
     end
     if (candidates.size() == 0) begin
+      foreach (awaiting_burst[n]) begin
+        index = awaiting_burst[n];
+        if (packets[index].awaddr[20:0] == aw.addr[20:0] && packets[index].awlen == aw.len) begin
+          fail($sformatf("packet %0d (reqid %h) written to page %h, expected page %h%s (4.4)", index,
+                         packets[index].tuser[41:10], aw.addr[47:21], packets[index].phys,
+                         packets[index].has_old ? $sformatf(" or %h", packets[index].phys_old) : ""));
+          return;
+        end
+      end
       fail($sformatf("burst at %h with awlen %0d matches no placed packet (4.5)", aw.addr, aw.len));
       return;
     end
@@ -877,6 +925,24 @@ module rxpe_tb;
         end
     awaiting_burst.delete(candidates[0]);
     packets[index].burst_seen = 1;
+
+    // Flush window
+    if (packets[index].has_old) begin
+      old_page = packets[index].awaddr_old == aw.addr;
+      packets[index].phys_written = old_page ? packets[index].phys_old : packets[index].phys;
+      if (verbose)
+        $display("%0d: packet %0d placed with the %s page, admitted %0d cycles from FLUSH", cyc, index,
+                 old_page ? "old" : "new", flushes_done < packets[index].flush_number ? -1 :
+                 packets[index].first_handshake - flush_cycle);
+      if (old_page && flushes_done >= packets[index].flush_number &&
+          packets[index].first_handshake > flush_cycle + flush_reach)
+        fail($sformatf("packet %0d (reqid %h) admitted %0d cycles after FLUSH executed was placed with the old page (4.4)",
+                       index, packets[index].tuser[41:10], packets[index].first_handshake - flush_cycle));
+      if (!old_page && (flushes_done < packets[index].flush_number ||
+                        packets[index].first_handshake < flush_cycle - flush_early))
+        fail($sformatf("packet %0d (reqid %h) decided before FLUSH executed was placed with a new page (4.4)",
+                       index, packets[index].tuser[41:10]));
+    end
 
     // Order of decisions
     if (packets[index].group != 0) begin
@@ -1060,6 +1126,27 @@ module rxpe_tb;
         count++;
     return count;
   endfunction
+
+  // Held requests stay in the order they were sent until the full release
+  task automatic release_held(int skip, int count);
+    int seen;
+    int freed;
+    seen = 0;
+    freed = 0;
+    foreach (miss_list[n])
+      if (miss_list[n].respond_at == HELD_AT) begin
+        if (seen >= skip && freed < count) begin
+          miss_list[n].respond_at = cyc;
+          freed++;
+          if (verbose)
+            $display("%0d: release tag %0d", cyc, miss_list[n].tag);
+        end
+        seen++;
+      end
+    if (freed != count)
+      fail($sformatf("%0d held translation requests, a release of %0d after the first %0d needs more (4.4)",
+                     seen, count, skip));
+  endtask
 
   // ====================================================================
   // Core clock: checks, handshakes, then next values
@@ -1306,8 +1393,10 @@ module rxpe_tb;
           page_uses[key] = page_uses[key] + 1;
           delay = between(miss_delay_min, miss_delay_max);
           miss_list.push_back('{tag: miss_req_tag, key: key, phys: page_table[{key, pick[7:0]}],
-                                respond_at: miss_hold ? 64'h7FFF_FFFF_FFFF : cyc + delay,
-                                marked: $realtime < flush_mark_until, bogus: 0});
+                                respond_at: miss_hold ? HELD_AT : cyc + delay,
+                                marked: flush_unsent > 0, bogus: 0});
+          if (flush_unsent > 0)
+            flush_unsent--;
         end
       end
 
@@ -1457,7 +1546,14 @@ module rxpe_tb;
         miss_list[n].marked = 1;
       if (miss_presenting)
         miss_active.marked = 1;
-      flush_mark_until = $realtime + 90.0;
+      flushes_done++;
+      flush_cycle = cyc;
+      // Requests made before the flush but still inside the block are
+      // marked as they come out
+      flush_unsent = flush_requests - miss_outstanding();
+      if (flush_unsent < 0)
+        fail($sformatf("%0d translation requests outstanding at FLUSH, the case expects %0d (4.4)",
+                       miss_outstanding(), flush_requests));
     end
   endtask
 
@@ -1641,7 +1737,7 @@ module rxpe_tb;
     end
     foreach (packets[n])
       if (packets[n].fate == FATE_PLACED && packets[n].has_checksum) begin
-        base = longint'({packets[n].phys, 21'b0}) | longint'(packets[n].offset[20:0]);
+        base = longint'({packets[n].phys_written, 21'b0}) | longint'(packets[n].offset[20:0]);
         total = 32'h811C_9DC5;
         for (int k = 0; k < packets[n].received; k++) begin
           address = base + k;
@@ -1864,9 +1960,40 @@ module rxpe_tb;
         end
 
         OP_FLUSH: begin
-          settle_ingress();
-          ring_access({1'b1, 1'b0, 6'd0, REG_FLUSH, 32'h0}, 0, 0, 0);
-          repeat (16) @(posedge ring_clk);
+          flush_requests = int'(word[31:24]);
+          if (word[32]) begin
+            flush_busy = 1;
+            fork
+              racing_flush(int'(word[48:33]));
+            join_none
+          end else begin
+            settle_ingress();
+            ring_access({1'b1, 1'b0, 6'd0, REG_FLUSH, 32'h0}, 0, 0, 0);
+            if (word[7:0] != 0) begin
+              wait_core(int'(word[23:8]));
+              release_held(0, int'(word[7:0]));
+            end
+            repeat (16) @(posedge ring_clk);
+          end
+        end
+
+        OP_FWAIT: begin
+          waited = 0;
+          while (flush_busy && waited < WAIT_LIMIT) begin
+            @(posedge clk);
+            waited++;
+          end
+          if (flush_busy)
+            fail("FLUSH issued amid traffic got no answer");
+        end
+
+        OP_OLD: begin
+          packets[last_pushed].phys_old = word[26:0];
+          packets[last_pushed].flush_number = int'(word[42:27]);
+          packets[last_pushed].has_old = 1;
+          packets[last_pushed].awaddr_old = {word[26:0], packets[last_pushed].offset[20:6], 6'b0};
+          mark_optional(last_pushed);
+          register_bytes(last_pushed, word[26:0], 1);
         end
 
         OP_RRESET: begin
@@ -1909,7 +2036,22 @@ module rxpe_tb;
         OP_MHOLD:
           miss_hold = 1;
 
-        OP_MREL: begin
+        OP_MREL: if (word[7:0] != 0) begin
+          if (word[16]) begin
+            target = last_pushed - int'(word[32:17]);
+            waited = 0;
+            while (packets[target].first_handshake < 0 && waited < WAIT_LIMIT) begin
+              @(posedge clk);
+              waited++;
+            end
+            if (packets[target].first_handshake < 0)
+              fail($sformatf("packet %0d, the anchor of a release, was never admitted (3.3)", target));
+            while (cyc < packets[target].first_handshake + longint'(word[48:33]))
+              @(posedge clk);
+          end else
+            wait_core(int'(word[48:33]));
+          release_held(int'(word[15:8]), int'(word[7:0]));
+        end else begin
           miss_hold = 0;
           for (int n = miss_list.size() - 1; n > 0; n--) begin
             miss_entry_t swap;
@@ -1923,6 +2065,8 @@ module rxpe_tb;
         end
 
         OP_MWAIT: begin
+          if (word[8])
+            settle_ingress();
           target = int'(word[7:0]);
           waited = 0;
           while (miss_outstanding() < target && waited < WAIT_LIMIT) begin
@@ -2039,6 +2183,14 @@ module rxpe_tb;
     $finish;
   end
 
+  // FLUSH written while the packets queued after it are admitted
+  task automatic racing_flush(int lead);
+    wait_core(lead);
+    ring_access({1'b1, 1'b0, 6'd0, REG_FLUSH, 32'h0}, 0, 0, 0);
+    repeat (16) @(posedge ring_clk);
+    flush_busy = 0;
+  endtask
+
   task automatic settle_ingress();
     int waited;
     waited = 0;
@@ -2046,6 +2198,9 @@ module rxpe_tb;
       @(posedge clk);
       waited++;
     end
+    if (waited >= SETTLE_LIMIT)
+      fail($sformatf("ingress stopped: %0d packets not taken after %0d cycles (3.3)",
+                     ingress_queue.size() + (ingress_current >= 0), SETTLE_LIMIT));
     wait_core(40);
   endtask
 

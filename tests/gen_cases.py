@@ -13,9 +13,9 @@ ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "model"))
 
 from rxpe_ref import (  # noqa: E402
-    BLOCK_BYTES, BUFFER_BEATS, CTRL_MASK, CTRL_RESET, HOLDING_ENTRIES, ID_VALUE, M32, MISS_DEPTH,
+    BLOCK_BYTES, CTRL_MASK, CTRL_RESET, HOLDING_ENTRIES, ID_VALUE, M32, MISS_DEPTH,
     REG_COMPLETIONS, REG_CTRL, REG_DUPLICATES, REG_ERRORS_A, REG_ERRORS_B, REG_FLUSH,
-    REG_ID, REG_MISSES, REG_PACKETS, REG_STATUS, Header, Rxpe, beats_of,
+    REG_ID, REG_MISSES, REG_PACKETS, REG_STATUS, CacheEntry, Header, Rxpe, beats_of,
     cache_set, checksum, frame, payload_byte,
 )
 
@@ -32,6 +32,7 @@ OP_PAGE   = 0x03
 OP_PKT    = 0x10
 OP_CPL    = 0x11
 OP_ALT    = 0x12
+OP_OLD    = 0x13
 OP_SYNC   = 0x20
 OP_RING   = 0x30
 OP_RRESET = 0x31
@@ -39,6 +40,7 @@ OP_CRESET = 0x32
 OP_CWAIT  = 0x33
 OP_FLUSH  = 0x34
 OP_RWAIT  = 0x35
+OP_FWAIT  = 0x36
 OP_MHOLD  = 0x40
 OP_MREL   = 0x41
 OP_MWAIT  = 0x42
@@ -90,6 +92,8 @@ class PacketRecord:
         self.completion = 0
         self.uncertain = False
         self.phys_hint = 0
+        self.index = 0
+        self.admissible = True
 
     @property
     def fate(self):
@@ -158,6 +162,12 @@ class Case:
         self.used_ids = set()
         self.sets = set()
         self.flushed = False
+        self.fill_count_unsure = False
+        self.flushes = 0
+        self.racing = False
+        self.stuck = False
+        self.pushed = 0
+        self.last_record = None
         self.next_handle = 0x0100 + 0x1000 * (seed % 8)
         self.records = {}
         self.new_phase()
@@ -271,11 +281,15 @@ class Case:
         key = header.key
         settled = key not in self.touched
         issued = self.model.issued
-        held = [packet for request in self.model.requests for packet in request.waiting]
-        room = (len(held) < HOLDING_ENTRIES and
-                sum(beats_of(item.header.length) for item in held) + beats_of(length) <= BUFFER_BEATS)
+        room = self.model.admits(header)
         packet = self.model.packet(header, beats, seed)
         record = PacketRecord(packet, gap, self.maybe)
+        record.index = self.pushed
+        record.admissible = room
+        if not room and not self.auto:
+            self.stuck = True
+        self.pushed += 1
+        self.last_record = record
         self.records[id(packet)] = record
         self.items.append(record)
         self.phase_packets.append(record)
@@ -301,25 +315,42 @@ class Case:
             if self.maybe and len(self.pages[key]) > 1:
                 raise CaseError(f"key {key} of several pages used before a reset")
             record.phys_hint = self.request_phys[id(request)]
-            if not self.auto and not self.maybe and room:
+            if not self.auto and not self.maybe and not self.racing and room:
                 group = self.groups.setdefault(id(request), self.next_group)
                 if group == self.next_group:
                     self.next_group += 1
                 record.group = group
             if self.maybe:
                 self.unsure_occurrence.add(key)
+        if self.racing and packet.kind != "malformed":
+            self._racing(record)
         return record
 
-    def _placed(self, record, replay):
+    def _racing(self, record):
+        """The page the packet keeps if its lookup came before the flush."""
         packet = record.packet
-        header = packet.header
-        base = packet.phys << 21 | (header.offset & 0x1FFFFF)
+        old = self.model.old_mapping(packet.header.key)
+        if old is None or packet.kind != "miss":
+            raise CaseError(f"packet on {packet.header.key} in a flush window must miss after it")
+        phys = old.phys if isinstance(old, CacheEntry) else self.request_phys.get(id(old))
+        if phys is None:
+            raise CaseError(f"old request of {packet.header.key} was answered in its flush window")
+        self._claim(phys, packet)
+        self.items.append(pack(OP_OLD, [(phys, 27), (self.flushes, 16)]))
+
+    def _claim(self, phys, packet):
+        base = phys << 21 | (packet.header.offset & 0x1FFFFF)
         for k in range(packet.received):
             line, lane = divmod(base + k, 64)
             mask = self.host_lines.get(line, 0)
             if mask >> lane & 1:
                 raise CaseError(f"host byte {base + k:#x} placed twice")
             self.host_lines[line] = mask | 1 << lane
+
+    def _placed(self, record, replay):
+        packet = record.packet
+        header = packet.header
+        self._claim(packet.phys, packet)
 
         if packet.completion is None:
             return
@@ -359,6 +390,8 @@ class Case:
         for fill, before, position in self.phase_fills:
             others = [entry for entry in before if entry.key != fill.request.key]
             key = fill.request.key
+            if others and self.fill_count_unsure:
+                raise CaseError(f"fill of {key} may evict, and the way counter is unsure")
             if many:
                 if others:
                     raise CaseError(f"fill of {key} may evict, and the fill order is free")
@@ -374,9 +407,13 @@ class Case:
                     raise CaseError(f"key {fill.evicted.key} is evicted while in use")
         self.phase_fills = []
 
+    def drainable(self):
+        if self.stuck:
+            raise CaseError("ingress cannot drain while a packet waits for a release")
+
     def sync(self, idle=40):
-        if not self.auto:
-            raise CaseError("sync while misses are held")
+        if not self.auto or self.racing:
+            raise CaseError("sync while misses are held or a flush is racing")
         self.events.append(("sync",))
         self._respond(list(self.model.requests))
         self._settle_fills()
@@ -388,14 +425,34 @@ class Case:
         self.auto = False
         self.emit(OP_MHOLD)
 
-    def release(self):
-        self.events.append(("release",))
-        self.auto = True
-        self.emit(OP_MREL)
-        self._respond(list(self.model.requests))
+    def release(self, count=0, skip=0, anchor=None, delay=0):
+        """Answer the held requests, or count of them after the first skip.
 
-    def miss_wait(self, count):
-        self.emit(OP_MWAIT, [(count, 8)])
+        With an anchor, the answers go out delay cycles after the anchor
+        packet's first beat is taken.
+        """
+        back = 0
+        if anchor is not None:
+            back = self.pushed - 1 - anchor.index
+        self.events.append(("release", count, skip))
+        self.emit(OP_MREL, [(count, 8), (skip, 8), (int(anchor is not None), 1), (back, 16),
+                            (delay, 16)])
+        if count == 0:
+            self.auto = True
+            self.stuck = False
+            self._respond(list(self.model.requests))
+            return
+        chosen = self.model.requests[skip:skip + count]
+        if len(chosen) != count:
+            raise CaseError(f"release of {count} after {skip}, {len(self.model.requests)} held")
+        self._respond(chosen)
+
+    def miss_wait(self, count, drain=False):
+        if not self.auto and len(self.model.requests) != count:
+            raise CaseError(f"{count} requests expected held, the model holds {len(self.model.requests)}")
+        if drain:
+            self.drainable()
+        self.emit(OP_MWAIT, [(count, 8), (int(drain), 1)])
 
     def bogus_fill(self, tag=None, count=1):
         for number in range(count):
@@ -411,6 +468,8 @@ class Case:
         word = frame(write, address, data)
         if write and address == REG_FLUSH:
             raise CaseError("use flush() for FLUSH")
+        if self.racing:
+            raise CaseError("ring access while a flush is racing")
         if write:
             self.model.write(address, data)
         value = self.model.read(address) if expect is None else expect
@@ -435,12 +494,35 @@ class Case:
                         REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A, REG_ERRORS_B):
             self.read(address)
 
-    def flush(self):
-        self.events.append(("flush",))
+    def flush(self, release=0, delay=0, race=False, lead=0):
+        """FLUSH, then the first release held requests answered delay cycles after it executes.
+
+        Such an answer can be taken before the flush reaches the core and
+        then writes the cache, so the way counter is unsure afterwards.
+        With race, FLUSH is written lead cycles after the record while the
+        packets that follow go in, up to flush_wait().
+        """
+        if self.racing:
+            raise CaseError("flush while a flush is racing")
+        if not race:
+            self.drainable()
+        self.events.append(("flush", release))
+        self.emit(OP_FLUSH, [(release, 8), (delay, 16), (len(self.model.requests), 8),
+                             (int(race), 1), (lead, 16)])
+        self.flushes += 1
+        self.racing = race
         self.model.flush()
         self.uncertain_ways.clear()
         self.flushed = True
-        self.emit(OP_FLUSH)
+        if release:
+            if self.auto or len(self.model.requests) < release:
+                raise CaseError("flush releases requests that are not held")
+            self.fill_count_unsure = True
+            self._respond(self.model.requests[:release])
+
+    def flush_wait(self):
+        self.racing = False
+        self.emit(OP_FWAIT)
 
     def ring_reset(self, delay, length, address=REG_CTRL):
         """Ring reset after delay ring cycles, then a read in its first free cycle."""
@@ -458,8 +540,11 @@ class Case:
     # ------------------------------------------------------------------
 
     def core_reset(self, delay, length):
+        if self.racing:
+            raise CaseError("core reset while a flush is racing")
         if not self.auto:
             self.auto = True
+            self.stuck = False
         self.events.append(("core_reset_begin",))
         self.maybe = True
         self.emit(OP_CRESET, [(delay, 16), (length, 16)])
@@ -483,6 +568,9 @@ class Case:
     # ------------------------------------------------------------------
 
     def blocked(self, cycles):
+        record = self.last_record
+        if record is None or record.index != self.pushed - 1 or record.admissible:
+            raise CaseError("the packet checked as blocked can be admitted")
         self.emit(OP_BLOCK, [(cycles, 16)])
 
     def ingress_wait(self, left):
@@ -518,6 +606,7 @@ class Case:
         ordered = not self.phase_missed
         first_index = self.epoch_completions
         first_burst = self.model.bursts
+        self.pushed += count
         for number in range(count):
             message, piece = divmod(number, per)
             header = Header((msg + message) % 1024, reqid + number, offset + number * 64,
@@ -538,6 +627,7 @@ class Case:
     def bulk(self, count, msg, offset, msglen, handle, length, reqid, beats):
         """count copies of one packet that the model drops."""
         header = Header(msg, reqid, offset, msglen, handle, length)
+        self.pushed += count
         for number in range(count):
             self.events.append(("pkt", header, beats, 0, False))
             if self.model.packet(header, beats).kind not in ("malformed", "duplicate"):
@@ -1363,6 +1453,138 @@ def case_cache():
         single(case, 630 + number, key)
     case.sync()
 
+    # A request the model does not expect gets a page no packet is placed with
+    def moving_key():
+        return case.new_key(*(case.rng.randrange(1, 1 << 27) for number in range(3)))
+
+    def on(key, msg, msglen, gap=0):
+        return case.pkt(msg, case.region(key, 64), msglen, key[0], 64, gap=gap)
+
+    def probe(key):
+        on(key, 690, 64)
+        case.sync()
+
+    # C1: miss while the marked request is unanswered
+    for count in (1, 3):
+        key = moving_key()
+        case.hold()
+        on(key, 640, 64 * (count + 1))
+        case.miss_wait(1)
+        case.flush()
+        for number in range(count):
+            on(key, 640, 64 * (count + 1))
+        case.miss_wait(2)
+        case.release()
+        case.sync()
+        probe(key)
+
+    # Marked fill racing the flush
+    # The flush crosses into the core at a time the ports cannot see, so the
+    # answer to tag 0 is swept over the first 72 cycles after FLUSH executes.
+    # It lands before, with and after the flush, and during the sweep. A fill
+    # that wrote the cache after the flush would show in the probe.
+    for delay in range(72):
+        key = moving_key()
+        case.hold()
+        on(key, 641, 128)
+        case.miss_wait(1)
+        case.flush(release=1, delay=delay)
+        on(key, 641, 128)
+        case.miss_wait(1, drain=True)
+        case.release()
+        case.sync()
+        probe(key)
+    case.counters()
+
+    # C2: fill serves its own request, either answered first
+    for skip in (0, 1):
+        key = moving_key()
+        case.hold()
+        for number in range(2):
+            on(key, 650, 256)
+        case.miss_wait(1)
+        case.flush()
+        for number in range(2):
+            on(key, 650, 256)
+        case.miss_wait(2)
+        case.release(count=1, skip=skip)
+        case.idle(200)
+        case.miss_wait(1)
+        case.release()
+        case.sync()
+        probe(key)
+        case.idle(80)
+        case.read(REG_MISSES)
+        case.read(REG_ERRORS_B)
+
+    # C3: marked fill in the decision cycle of B
+    # The answer to tag 0 is timed from a malformed marker that goes in just
+    # ahead of B, and swept from before B's lookup to after its decision.
+    for delay in range(18):
+        key = moving_key()
+        case.hold()
+        on(key, 660, 128)
+        case.miss_wait(1)
+        case.flush()
+        marker = case.pkt(661, 0, 64, key[0], 0)
+        on(key, 660, 128, gap=4)
+        case.release(count=1, anchor=marker, delay=delay)
+        case.miss_wait(1, drain=True)
+        case.release()
+        case.sync()
+        probe(key)
+    case.counters()
+
+    # C4: lookup just before the fill's cache write
+    # B follows A after a swept gap, so its lookup passes the fill's L1 cycle.
+    # A second request would be answered with the key's second page.
+    for delay in (0, 3):
+        case.mode(miss=(delay, delay), ring=30)
+        for gap in range(14):
+            key = moving_key()
+            on(key, 670, 128)
+            on(key, 670, 128, gap=gap)
+            case.sync(120)
+            case.read(REG_MISSES)
+    case.mode(ring=30)
+
+    # Flush window, cached key
+    # FLUSH is written amid hits on a cached key. Those decided before it keep
+    # the old page and later ones miss and take the new one, so the write is
+    # moved along the train.
+    for lead in range(0, 64, 4):
+        cached = moving_key()
+        warm(case, [cached])
+        case.flush(race=True, lead=lead)
+        for number in range(12):
+            on(cached, 680, 13 * 64, gap=5)
+        case.flush_wait()
+        on(cached, 680, 13 * 64)
+        case.sync()
+        probe(cached)
+        case.idle(80)
+        case.read(REG_MISSES)
+
+    # Flush window, held key
+    # Packets decided before the flush join the request that it then marks,
+    # later ones send their own. At most MISS_DEPTH packets are held.
+    for lead in range(0, 64, 4):
+        held = moving_key()
+        case.hold()
+        on(held, 681, 4 * 64)
+        case.miss_wait(1)
+        case.flush(race=True, lead=lead)
+        for number in range(2):
+            on(held, 681, 4 * 64, gap=12)
+        case.flush_wait()
+        on(held, 681, 4 * 64)
+        case.miss_wait(2, drain=True)
+        case.release()
+        case.sync()
+        probe(held)
+        case.idle(80)
+        case.read(REG_MISSES)
+
     case.counters()
     case.end()
     return case
@@ -1461,9 +1683,16 @@ def replay(case, rng):
         elif kind == "hold":
             hold = True
         elif kind == "release":
-            hold = False
+            count, skip = event[1:]
+            if count:
+                for request in model.requests[skip:skip + count]:
+                    answer(request)
+            else:
+                hold = False
         elif kind == "flush":
             model.flush()
+            for request in model.requests[:event[1]]:
+                answer(request)
         elif kind == "bogus":
             model.unmatched_response()
         elif kind == "ring":
