@@ -33,7 +33,14 @@ module hdr_pipe #(
     input  logic [6:0]   header_beats,
     output logic         header_admit,
     input  logic         ingress_quiet,
+
+    // Admission at the port
     output logic         admission_open,
+    output logic         room_for_one,
+    output logic         room_for_two,
+    input  logic         header_taken,
+    input  logic         header_dropped,
+    input  logic         port_ready,
 
     // Stage L1 to the lookup units
     output logic         filter_lookup,
@@ -58,6 +65,7 @@ module hdr_pipe #(
     input  logic         complete,
     input  logic [23:0]  context_length,
     input  logic [15:0]  context_handle,
+    input  logic         lookup_hit,
     input  logic         cache_hit,
     input  logic [26:0]  cache_physical,
 
@@ -203,6 +211,7 @@ module hdr_pipe #(
     logic [6:0]  l2_beats;
     logic [26:0] l2_physical;
     logic [3:0]  l2_tag;
+    logic        l2_fill_match;
 
     logic [1:0]  d3_kind;
     logic [9:0]  d3_message;
@@ -218,14 +227,65 @@ module hdr_pipe #(
     logic        d3_fill_match;
 
     // ------------------------------------------------------------------
-    // Admission and arbitration
+    // Admission credits
     // ------------------------------------------------------------------
 
-    logic [1:0] reserved_entries;
-    logic [1:0] reserved_slots;
-    logic       entry_room;
-    logic       queue_room;
-    logic       cpl_room;
+    logic [4:0] undecided;
+    logic [5:0] open_headers;
+    logic [1:0] replays_in_flight;
+    logic       d3_settled;
+    logic       l2_settled;
+    logic [5:0] entries_claimed;
+    logic [5:0] queue_claimed;
+    logic [5:0] replay_claimed;
+    logic       entry_one;
+    logic       entry_two;
+    logic       replay_room;
+
+    // Headers taken and not yet decided. The port reports a header one
+    // cycle after its handshake, so that one is added here.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            undecided <= 5'd0;
+        end else begin
+            undecided <= undecided + 5'(header_taken) - 5'(d3_kind == OP_HEADER) - 5'(header_dropped);
+        end
+    end
+
+    assign open_headers = 6'(undecided) + 6'(header_taken);
+
+    assign replays_in_flight = 2'(l1_kind == OP_REPLAY) + 2'(l2_kind == OP_REPLAY) + 2'(d3_kind == OP_REPLAY);
+
+    // The header in D3 is decided on this edge and the one in L2 on the next,
+    // which is the edge of the handshake being allowed. The L2 cache compare
+    // takes one holding entry off the claim, so hits flow with MISS_DEPTH
+    // entries held.
+    assign d3_settled = (d3_kind == OP_HEADER) & (duplicate | cache_hit | d3_fill_match);
+    assign l2_settled = (l2_kind == OP_HEADER) & (lookup_hit | l2_fill_match);
+
+    assign entries_claimed = 6'(entries_used) + open_headers - 6'(d3_settled);
+    assign entry_one       = l2_settled ? (entries_claimed <= 6'(ENTRIES)) : (entries_claimed < 6'(ENTRIES));
+    assign entry_two       = l2_settled ? (entries_claimed < 6'(ENTRIES)) : (entries_claimed + 6'd1 < 6'(ENTRIES));
+
+    // Write and completion queue entries for every undecided header, every
+    // replay in flight and a replay that may start now
+    assign queue_claimed = open_headers + 6'(replays_in_flight) + 6'(replay_valid);
+
+    assign room_for_one = entry_one
+                        & (6'(queue_free) > queue_claimed)
+                        & (6'(cpl_free) > queue_claimed);
+    assign room_for_two = entry_two
+                        & (6'(queue_free) > queue_claimed + 6'd1)
+                        & (6'(cpl_free) > queue_claimed + 6'd1);
+
+    // A replay leaves room for the header that may be taken at the port now
+    assign replay_claimed = open_headers + 6'(replays_in_flight) + 6'(port_ready);
+    assign replay_room    = (6'(queue_free) > replay_claimed) & (6'(cpl_free) > replay_claimed);
+
+    // ------------------------------------------------------------------
+    // Arbitration
+    // ------------------------------------------------------------------
+
     logic       header_ok;
     logic       replay_ok;
     logic       fill_ok;
@@ -235,18 +295,8 @@ module hdr_pipe #(
     logic       grant_fill;
     logic       last_background;
 
-    // Every header from L1 to D3 holds an entry, and every header or replay a queue slot
-    assign reserved_entries = 2'(l1_kind == OP_HEADER) + 2'(l2_kind == OP_HEADER) + 2'(d3_kind == OP_HEADER);
-    assign reserved_slots   = 2'(l1_kind == OP_HEADER || l1_kind == OP_REPLAY)
-                            + 2'(l2_kind == OP_HEADER || l2_kind == OP_REPLAY)
-                            + 2'(d3_kind == OP_HEADER || d3_kind == OP_REPLAY);
-
-    assign entry_room = (6'(entries_used) + 6'(reserved_entries)) < 6'(ENTRIES);
-    assign queue_room = queue_free > 5'(reserved_slots);
-    assign cpl_room   = cpl_free > (5'(reserved_slots) + 5'd1);
-
-    assign header_ok = header_valid & entry_room & queue_room & cpl_room & ~sweep_active;
-    assign replay_ok = replay_valid & queue_room & cpl_room;
+    assign header_ok = header_valid & ~sweep_active;
+    assign replay_ok = replay_valid & replay_room;
     assign fill_ok   = response_valid & response_known & ~flush_pending & ~sweep_active;
 
     // Fills and replays leave every other cycle to a waiting header
@@ -266,10 +316,7 @@ module hdr_pipe #(
             admission_open  <= 1'b0;
         end else begin
             last_background <= grant_fill | grant_replay;
-            admission_open  <= cfg_valid & cfg_enable & init_done & ~flush_pending & ~sweep_active
-                             & (entries_used <= 5'(MISS_DEPTH))
-                             & (queue_free >= 5'(reserved_slots) + 5'd3)
-                             & (cpl_free >= 5'(reserved_slots) + 5'd3);
+            admission_open  <= cfg_valid & cfg_enable & init_done & ~flush_pending & ~sweep_active;
         end
     end
 
@@ -343,7 +390,6 @@ module hdr_pipe #(
     // ------------------------------------------------------------------
 
     logic l2_clock;
-    logic l2_fill_match;
 
     always_ff @(posedge clk) begin
         if (reset) begin

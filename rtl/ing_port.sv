@@ -14,8 +14,12 @@ module ing_port (
     input  logic         ing_tlast,
     input  logic [159:0] ing_tuser,
 
-    // First beats are taken only while admission is open
+    // Admission, decided before the handshake of a first beat
     input  logic         admission_open,
+    input  logic         room_for_one,
+    input  logic         room_for_two,
+    output logic         header_taken,
+    output logic         header_dropped,
     output logic         ingress_quiet,
 
     // Header at I0
@@ -74,7 +78,7 @@ module ing_port (
     logic         port_in_packet_next;
     logic         head_clock;
     logic         spare_clock;
-    logic         slot_room;
+    logic         ready_next;
 
     assign port_take  = ing_tvalid & ing_tready;
     assign head_open  = ~head_valid | head_pop;
@@ -84,7 +88,6 @@ module ing_port (
     assign spare_valid_next    = head_open ? (spare_valid & port_take) : (spare_valid | port_take);
     assign port_in_packet_next = port_take ? ~ing_tlast : port_in_packet;
 
-    // Ready is registered, so it looks one beat ahead
     always_ff @(posedge clk) begin
         if (reset) begin
             head_valid     <= 1'b0;
@@ -97,7 +100,7 @@ module ing_port (
             end
             spare_valid    <= spare_valid_next;
             port_in_packet <= port_in_packet_next;
-            ing_tready     <= ~spare_valid_next & (port_in_packet_next | (admission_open & slot_room));
+            ing_tready     <= ready_next;
         end
     end
 
@@ -139,6 +142,7 @@ module ing_port (
 
     logic [13:0] block_end;
     logic        malformed;
+    logic        oversize;
 
     assign header_message       = head_user[9:0];
     assign header_request       = head_user[41:10];
@@ -150,6 +154,7 @@ module ing_port (
     // Well formed: 1 to 4096 bytes inside one 4 KB block
     assign block_end = 14'(header_offset[11:0]) + 14'(header_packet_length);
     assign malformed = (header_packet_length == 13'd0) | (block_end > 14'd4096);
+    assign oversize  = header_packet_length[12] & (|header_packet_length[11:0]);
 
     assign header_beats = header_packet_length[12:6] + 7'(header_packet_length[5:0] != 6'd0);
 
@@ -159,7 +164,6 @@ module ing_port (
 
     logic [1:0] mode;
     logic [6:0] beats_left;
-    logic [7:0] slot_credit;
     logic       current_valid;
     logic [6:0] current_slot;
     logic       at_header;
@@ -173,9 +177,8 @@ module ing_port (
     assign final_beat = (mode == MODE_HEADER) ? (header_beats == 7'd1) : (beats_left == 7'd1);
     assign write_room = current_valid & (alloc_valid | final_beat);
 
-    // A header needs slots for all its beats
-    assign header_valid = at_header & ~malformed & current_valid & alloc_valid
-                        & (slot_credit >= 8'(header_beats));
+    // Slots and credits were reserved at the handshake
+    assign header_valid = at_header & ~malformed & write_room;
     assign header_head  = current_slot;
 
     assign body_write = head_valid & (mode == MODE_BODY) & write_room;
@@ -246,18 +249,134 @@ module ing_port (
         end
     end
 
-    // Slots not promised to an admitted packet. A new packet is taken at the
-    // port only while its largest size still fits, because its length is
-    // not known before the handshake.
+    // ------------------------------------------------------------------
+    // Admission
+    // ------------------------------------------------------------------
+
+    logic [12:0] offered_length;
+    logic        offered_oversize;
+    logic        offered_multiple;
+    logic        offered_fits;
+    logic        first_take;
+    logic        taken_fresh;
+    logic [12:0] port_length;
+    logic        port_oversize;
+    logic [6:0]  port_beats;
+    logic [6:0]  port_count;
+    logic [6:0]  refund_beats;
+    logic [7:0]  slot_free;
+    logic        slot_short;
+    logic [7:0]  slot_spare;
+    logic        slot_plenty;
+    logic        slot_ample;
+    logic        next_fits;
+    logic        pad_start;
+    logic        pad_hold;
+    logic        pad_hold_next;
+    logic        head_idle;
+
+    assign first_take     = port_take & ~port_in_packet;
+    assign header_taken   = taken_fresh;
+    assign header_dropped = at_header & malformed;
+
+    // Length of the last header taken, and beats taken of its packet
     always_ff @(posedge clk) begin
         if (reset) begin
-            slot_credit <= 8'd128;
-            slot_room   <= 1'b0;
+            taken_fresh <= 1'b0;
         end else begin
-            slot_credit <= slot_credit - (header_admit ? 8'(header_beats) : 8'd0) + 8'(slot_release);
-            slot_room   <= (slot_credit >= 8'd65);
+            taken_fresh <= first_take;
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (first_take) begin
+            port_length <= offered_length;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            port_count <= 7'd0;
+        end else if (first_take) begin
+            port_count <= 7'd1;
+        end else if (port_take & (port_count != 7'd127)) begin
+            port_count <= port_count + 7'd1;
+        end
+    end
+
+    // Slots of a header, none for a malformed length above 4 KB
+    assign port_oversize = port_length[12] & (|port_length[11:0]);
+    assign port_beats    = port_oversize ? 7'd0 : port_length[12:6] + 7'(port_length[5:0] != 6'd0);
+
+    // Slots not promised to a packet. A malformed header gives its slots
+    // back at I0.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot_free    <= 8'd128;
+            refund_beats <= 7'd0;
+        end else begin
+            slot_free    <= slot_free - (taken_fresh ? 8'(port_beats) : 8'd0) + 8'(refund_beats) + 8'(slot_release);
+            refund_beats <= (header_dropped & ~oversize) ? header_beats : 7'd0;
+        end
+    end
+
+    // The header taken on the last edge has at most two beats wherever a
+    // first beat may follow it (more would be a body beat or padding), so
+    // two slots stand in for its count until it comes off.
+    assign slot_short  = taken_fresh & (slot_free < 8'd2);
+    assign slot_spare  = slot_short ? 8'd0 : slot_free - (taken_fresh ? 8'd2 : 8'd0);
+    assign slot_plenty = (slot_spare >= 8'd64);
+    assign slot_ample  = (slot_spare >= 8'd65);
+
+    // Header waiting at the port. Below 64 free slots it fits only with a
+    // length under 4 KB, so six bits of the beat count are compared.
+    assign offered_length   = ing_tuser[118:106];
+    assign offered_oversize = offered_length[12] & (|offered_length[11:0]);
+    assign offered_multiple = ~offered_oversize & ((|offered_length[12:7]) | (offered_length[6] & (|offered_length[5:0])));
+
+    always_comb begin
+        if (offered_oversize | slot_plenty) begin
+            offered_fits = 1'b1;
+        end else if (offered_length[12]) begin
+            offered_fits = 1'b0;
+        end else if (offered_length[5:0] != 6'd0) begin
+            offered_fits = offered_length[11:6] < slot_spare[5:0];
+        end else begin
+            offered_fits = offered_length[11:6] <= slot_spare[5:0];
+        end
+    end
+
+    // No first beat is taken while a short packet is padded, so the next
+    // header does not wait behind the pad beats.
+    assign pad_start     = port_take & ing_tlast
+                         & (port_in_packet ? (8'(port_count) + 8'd1 < 8'(port_beats)) : offered_multiple);
+    assign head_idle     = (mode == MODE_HEADER) & ~head_valid;
+    assign pad_hold_next = pad_start | (pad_hold & ~head_idle);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            pad_hold <= 1'b0;
+        end else begin
+            pad_hold <= pad_hold_next;
+        end
+    end
+
+    // Ready is registered, so it looks one beat ahead. A first beat may
+    // come next, and a header taken now without padding has one beat at
+    // most while the next one may be a largest packet.
+    always_comb begin
+        if (first_take) begin
+            next_fits = room_for_two & slot_ample;
+        end else if (port_take) begin
+            next_fits = room_for_one & slot_plenty;
+        end else if (ing_tvalid & ~port_in_packet) begin
+            next_fits = room_for_one & offered_fits;
+        end else begin
+            next_fits = room_for_one & slot_plenty;
+        end
+    end
+
+    assign ready_next = ~spare_valid_next & (port_in_packet_next | (admission_open & ~pad_hold_next & next_fits));
 
     assign ingress_quiet = ~at_header & ~spare_valid;
 

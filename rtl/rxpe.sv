@@ -97,6 +97,10 @@ module rxpe #(
     logic [7:0]   sweep_index;
 
     logic         admission_open;
+    logic         room_for_one;
+    logic         room_for_two;
+    logic         header_taken;
+    logic         header_dropped;
     logic         ingress_quiet;
     logic         header_valid;
     logic [9:0]   header_message;
@@ -144,6 +148,7 @@ module rxpe #(
     logic         complete;
     logic [23:0]  context_length;
     logic [15:0]  context_handle;
+    logic         lookup_hit;
     logic         cache_hit;
     logic [26:0]  cache_physical;
 
@@ -227,6 +232,10 @@ module rxpe #(
         .ing_tlast            (ing_tlast),
         .ing_tuser            (ing_tuser),
         .admission_open       (admission_open),
+        .room_for_one         (room_for_one),
+        .room_for_two         (room_for_two),
+        .header_taken         (header_taken),
+        .header_dropped       (header_dropped),
         .ingress_quiet        (ingress_quiet),
         .header_valid         (header_valid),
         .header_message       (header_message),
@@ -302,6 +311,11 @@ module rxpe #(
         .header_admit          (header_admit),
         .ingress_quiet         (ingress_quiet),
         .admission_open        (admission_open),
+        .room_for_one          (room_for_one),
+        .room_for_two          (room_for_two),
+        .header_taken          (header_taken),
+        .header_dropped        (header_dropped),
+        .port_ready            (ing_tready),
         .filter_lookup         (filter_lookup),
         .context_lookup        (context_lookup),
         .cache_lookup          (cache_lookup),
@@ -320,6 +334,7 @@ module rxpe #(
         .complete              (complete),
         .context_length        (context_length),
         .context_handle        (context_handle),
+        .lookup_hit            (lookup_hit),
         .cache_hit             (cache_hit),
         .cache_physical        (cache_physical),
         .response_valid        (response_valid),
@@ -405,6 +420,7 @@ module rxpe #(
         .key_handle    (l1_handle),
         .key_page      (l1_page),
         .fill_physical (l1_physical),
+        .lookup_hit    (lookup_hit),
         .hit           (cache_hit),
         .physical      (cache_physical)
     );

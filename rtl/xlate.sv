@@ -17,6 +17,9 @@ module xlate (
     input  logic [2:0]  key_page,
     input  logic [26:0] fill_physical,
 
+    // Stage L2, compare only
+    output logic        lookup_hit,
+
     // Stage D3
     output logic        hit,
     output logic [26:0] physical
@@ -77,9 +80,11 @@ module xlate (
         end
     end
 
+    assign lookup_hit = |way_hit;
+
     // L2 to D3
     always_ff @(posedge clk) begin
-        hit      <= |way_hit;
+        hit      <= lookup_hit;
         physical <= way_physical;
     end
 
