@@ -67,15 +67,19 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 $(BUILD)/scan_stitch.odb: $(BUILD)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call layout_stage,scan_stitch)
 
+place_repair: $(BUILD)/place_repair.odb
+$(BUILD)/place_repair.odb: $(BUILD)/scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON)
+	$(call layout_stage,place_repair)
+
 place: $(BUILD)/place_detail.odb
-$(BUILD)/place_detail.odb: $(BUILD)/scan_stitch.odb flow/place_detail.tcl $(FLOW_COMMON)
+$(BUILD)/place_detail.odb: $(BUILD)/place_repair.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call layout_stage,place_detail)
 
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
-# Constraints, macros and supply of the placed design
+# Constraints, macros, supply and Vt mix of the placed design
 check-placed: $(BUILD)/check_placed.ok
 $(BUILD)/check_placed.ok: $(BUILD)/place_detail.odb flow/check_placed.tcl flow/macros.tcl $(FLOW_COMMON)
 	$(call layout_stage,check_placed)
@@ -112,6 +116,17 @@ $(BUILD)/place_detail.png: $(BUILD)/place_detail.odb flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
 	  > $(BUILD)/logs/save_image.log 2>&1
 
+# Trial global route of the placement, outside CI: overflow, timing on
+# the routes, and a congestion picture
+groute: $(BUILD)/groute.json $(BUILD)/groute.png
+$(BUILD)/groute.json: $(BUILD)/place_detail.odb flow/groute.tcl $(FLOW_COMMON)
+	$(call layout_stage,groute)
+	@cat $@
+
+$(BUILD)/groute.png: $(BUILD)/groute.json flow/save_congestion.tcl
+	QT_QPA_PLATFORM=offscreen timeout 900 openroad -threads $(THREADS) -no_splash -exit flow/save_congestion.tcl \
+	  > $(BUILD)/logs/save_congestion.log 2>&1
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -135,5 +150,5 @@ ci: ci-function ci-flow
 
 .PHONY: ci ci-function cases model
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place \
-        check-placed check-floorplan check-floorplan-case early equiv ci-flow image clean-flow
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
+        check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# check_placed.tcl  Constraints, macros and supply of the placed design
+# check_placed.tcl  Constraints, macros, supply and Vt mix when placed
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -129,6 +129,26 @@ foreach net {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------
+# Threshold mix
+# ----------------------------------------------------------------------
+
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+if {$slvt > $slvt_share_limit * $cells} {
+    lappend faults [format "%d of %d cells are SLVT (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+}
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
@@ -138,4 +158,4 @@ foreach fault $faults {
 if {[llength $faults]} {
     error "check_placed: [llength $faults] faults"
 }
-puts "check_placed: constraints, macros and supply pass"
+puts "check_placed: constraints, macros, supply and threshold mix pass"

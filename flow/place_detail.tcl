@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-load_checkpoint scan_stitch
+load_checkpoint place_repair
 
 set block [ord::get_db_block]
 
@@ -23,6 +23,16 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
+
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Worst paths of every group, and the scan enable tree in func mode
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $report_dir/place_detail_paths.txt
+report_checks -path_delay max -from [get_ports $scan_enable_port] -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $report_dir/place_detail_scan_en.txt
+report_checks -path_delay min -group_path_count 5 -format end > $report_dir/place_detail_hold.txt
 
 # Cells by kind and threshold flavour
 set cells 0

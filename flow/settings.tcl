@@ -73,6 +73,15 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.60
 
+# Setup repair after global placement aims 30 ps past zero. Wires that
+# run over the south macro row, such as the scan outputs of the eastern
+# chains, read up to 48 ps slower on the trial global route than on the
+# placement estimate.
+set setup_margin       30
+
+# SLVT share of the placed cells, taps aside
+set slvt_share_limit   0.25
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
