@@ -1,0 +1,12 @@
+run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_area_um2,utilization_pct,slvt_pct,source,note
+001a,n/a,place,-56.4,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,"earlier report, no log","MISS_DEPTH 8, first placement"
+001b,a4e4e16,groute,-61.4,-1324.9,26.1,-72.1,0,n/a,57864,9621.4,55.0,10.0,"earlier run log, rerun matched",MISS_DEPTH 8
+002,6982c46,groute,-61.3,-296.0,27.0,-43.7,0,n/a,55856,9185.9,54.9,9.6,earlier run log,MISS_DEPTH 4
+003a,6982c46 (working tree),place,-1.6,-1.6,27.0,n/a,n/a,n/a,55541,9193.8,54.9,9.4,run log,flow of 6982c46; rtl/ may have held uncommitted edits
+003b,6982c46 (working tree),place,28.4,0.0,24.4,n/a,n/a,n/a,56292,9173.5,54.8,6.5,run log,repair stage of 4fabffd with a 10 ps margin; ci-flow passed
+003c,c795ebd,place,-1.4,-2.0,27.4,n/a,n/a,n/a,55711,9152.1,54.7,11.0,run log,flow of c795ebd
+003d,c795ebd,groute,33.4,0.0,27.4,0.8,0,n/a,54661,9101.7,54.6,10.2,run log,flow of 4fabffd with a 10 ps margin; scan_out[12] at 0.8 ps on the trial route
+003e,c795ebd,groute,41.9,0.0,23.7,44.6,0,n/a,56021,9255.5,55.1,12.3,run log,flow of 4fabffd
+003f,c795ebd,groute,39.7,0.0,27.4,16.2,0,n/a,54523,9109.5,54.6,10.2,run log,flow of 4fabffd with 20% slew and load margins added
+003g,4fabffd,place,-77.5,-6228.5,26.6,n/a,n/a,n/a,55687,9201.9,54.8,9.7,run log,flow of c795ebd on the RTL of 4fabffd
+003h,4fabffd,groute,41.4,0.0,25.5,39.8,0,n/a,56361,9199.5,54.8,5.9,run log,closure run; ci-flow passed
