@@ -461,6 +461,7 @@ module rxpe_tb;
   // MAX_BURSTS in force at the core, with a window around each change
   int  max_new;
   int  max_old;
+  int  min_old;
   real max_until;
 
   function automatic int decode_max(logic [31:0] ctrl);
@@ -474,6 +475,21 @@ module rxpe_tb;
       return (max_old > max_new) ? max_old : max_new;
     return max_new;
   endfunction
+
+  // Within the window the core may still hold the smaller value, so
+  // addresses count as waiting from the smaller one
+  function automatic int least_bursts();
+    if ($realtime < max_until)
+      return (min_old < max_new) ? min_old : max_new;
+    return max_new;
+  endfunction
+
+  task automatic change_bursts(int value);
+    max_old = allowed_bursts();
+    min_old = least_bursts();
+    max_new = value;
+    max_until = $realtime + 90.0;
+  endtask
 
   // ====================================================================
   // Completion sink state
@@ -705,6 +721,7 @@ module rxpe_tb;
     b_last_ready = 0;
     max_new = 32;
     max_old = 32;
+    min_old = 32;
     max_until = 0.0;
 
     epoch_completions = 0;
@@ -1302,7 +1319,7 @@ module rxpe_tb;
       end
 
       // Write address, held back since the last block until the port idles
-      if (!hw_awready || outstanding >= allowed_bursts() - 1)
+      if (!hw_awready || outstanding >= least_bursts() - 1)
         aw_congested = 1;
       else if (hw_awvalid !== 1)
         aw_congested = 0;
@@ -1536,10 +1553,8 @@ module rxpe_tb;
       fail($sformatf("ring read of register %h returned %h, expected %h under mask %h (6.2)",
                      sent[39:32], seen[31:0], want, mask));
     if (sent[47] && sent[39:32] == REG_CTRL) begin
-      max_old = allowed_bursts();
       ring_ctrl = sent[31:0] & 32'h0000_3F01;
-      max_new = decode_max(ring_ctrl);
-      max_until = $realtime + 90.0;
+      change_bursts(decode_max(ring_ctrl));
     end
     if (sent[47] && sent[39:32] == REG_FLUSH) begin
       foreach (miss_list[n])
@@ -1568,9 +1583,7 @@ module rxpe_tb;
     end
     if (ring_rst_n && !ring_rst_seen) begin
       ring_rise = rcyc;
-      max_old = allowed_bursts();
-      max_new = 32;
-      max_until = $realtime + 90.0;
+      change_bursts(32);
       ring_ctrl = CTRL_RESET;
     end
     ring_rst_seen = ring_rst_n;
