@@ -430,6 +430,15 @@ def check_chains(placed, masters, faults):
         faults.append("%d flops are not scan flops, such as %s" % (len(plain), plain[0]))
 
 
+def default_lefs():
+    """Cell and macro LEF files of the platform."""
+    platform = os.environ.get("PLATFORM_DIR",
+                              os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
+    lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeram_256x64")]
+    return lefs
+
+
 def read_settings(path):
     settings = {}
     with open(path) as handle:
@@ -449,13 +458,7 @@ def main():
                         help="LEF files; default the platform's in $PLATFORM_DIR")
     args = parser.parse_args()
 
-    lefs = args.lef
-    if not lefs:
-        platform = os.environ.get("PLATFORM_DIR",
-                                  os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
-        lefs = sorted(glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
-        lefs += [os.path.join(platform, "lef", name + ".lef") for name in ("fakeregfile_128x64", "fakeram_256x64")]
-    masters = read_lef(lefs)
+    masters = read_lef(args.lef or default_lefs())
     settings = read_settings(args.settings)
 
     faults = []
