@@ -152,3 +152,104 @@ ci: ci-function ci-flow
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
         check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
+
+# ----------------------------------------------------------------------
+# Own sign-off checks, outside CI
+# ----------------------------------------------------------------------
+
+# The routed netlist once it exists, else the placed one
+NETLIST      ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place_detail.v)
+FINAL_DEF    ?= $(BUILD)/final.def
+OWN_DIR      := $(BUILD)/own
+SIM_SEED     ?= 1
+MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram_256x64.sv
+
+# File list of one simulation: folder, sources with kit cells, testbench
+# files. The kit's L and SL cells map to its RVT models.
+define sim_files
+	@mkdir -p $(1)
+	@python3 tests/kit_cells.py --wrappers $(1)/kit_wrappers.v --list $(1)/kit_cells.f $(2) > $(1)/setup.log
+	@{ cat $(1)/kit_cells.f; printf '%s\n' $(MACRO_MODELS) $(2) $(3); } > $(1)/files.f
+endef
+
+# Scan shift through every chain: netlist, folder
+define scan_run
+	$(call sim_files,$(2),$(1),$(2)/scan_chain_table.sv tests/scan/scan_shift_tb.sv)
+	@python3 tests/scan/scan_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(1) \
+	  --out $(2)/scan_chain_table.sv >> $(2)/setup.log
+	@$(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SIM_SEED)) > $(2)/sim.log 2>&1; echo $$? > $(2)/status
+	@grep -h '^note' $(2)/setup.log || true
+	@grep -E '^(chain|SCAN)|^ +[0-9]+ ' $(2)/sim.log || tail -20 $(2)/sim.log
+endef
+
+# Reset check from X: name, sources, folder, simulation command
+define xcheck_run
+	$(call sim_files,$(3),$(2),tests/xprop/reset_xcheck_tb.sv)
+	@$(call $(4),$(3)/files.f,reset_xcheck_tb,$(SIM_SEED)) > $(3)/sim.log 2>&1; echo $$? > $(3)/status
+	@echo "xcheck $(1):"
+	@grep -vE '^(ERROR|  +Time)' $(3)/sim.log | tail -40
+endef
+
+# A run passes on exit 0 with its pass line, and a case on a failed
+# run that shows the expected lines: folder, pass line, expected lines
+passed = { test "$$(cat $(1)/status)" = 0 && grep -q '^$(2)' $(1)/sim.log; }
+define failed_as_expected
+	@! $(call passed,$(1),$(2)) || { echo "$(1): the fault was not found"; exit 1; }
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(1)/sim.log || { echo "$(1): missing '$$line'"; exit 1; }; \
+	done < $(3)
+endef
+
+scan-sim:
+	$(call scan_run,$(NETLIST),$(OWN_DIR)/scan)
+	@$(call passed,$(OWN_DIR)/scan,SCAN PASS)
+
+# The netlist with one chain link cut
+scan-sim-case:
+	@mkdir -p $(OWN_DIR)/scan_case
+	@sed -f tests/faults/scan_link.sed $(NETLIST) > $(OWN_DIR)/scan_case/rxpe.v
+	@! cmp -s $(NETLIST) $(OWN_DIR)/scan_case/rxpe.v || { echo "scan_link.sed changed nothing"; exit 1; }
+	$(call scan_run,$(OWN_DIR)/scan_case/rxpe.v,$(OWN_DIR)/scan_case)
+	$(call failed_as_expected,$(OWN_DIR)/scan_case,SCAN PASS,tests/faults/scan_link.expected)
+	@echo "cut scan chain fails as expected"
+
+# Both runs go ahead even when the first fails
+xcheck:
+	$(call xcheck_run,rtl,$(RTL_FILES),$(OWN_DIR)/xcheck_rtl,run_sim)
+	$(call xcheck_run,netlist,$(NETLIST),$(OWN_DIR)/xcheck_netlist,run_gate_sim)
+	@$(call passed,$(OWN_DIR)/xcheck_rtl,XCHECK PASS) && $(call passed,$(OWN_DIR)/xcheck_netlist,XCHECK PASS)
+
+# The RTL with one control register's reset taken out
+XCHECK_CASE := $(OWN_DIR)/xcheck_case
+xcheck-case:
+	@rm -rf $(XCHECK_CASE) && mkdir -p $(XCHECK_CASE)
+	@cp -r rtl $(XCHECK_CASE)/
+	@patch -s -p1 -d $(XCHECK_CASE) < tests/faults/cpl_head_reset.patch
+	$(call xcheck_run,rtl with the fault,$(addprefix $(XCHECK_CASE)/,$(RTL_FILES)),$(XCHECK_CASE),run_sim)
+	$(call failed_as_expected,$(XCHECK_CASE),XCHECK PASS,tests/faults/cpl_head_reset.expected)
+	@echo "missing reset fails as expected"
+
+# Outline, pin edges and threshold mix of the routed layout
+check-targets:
+	python3 scripts/check_targets.py --floorplan $(BUILD)/scan_swap.def --final $(FINAL_DEF)
+
+check-targets-case:
+	@mkdir -p $(OWN_DIR)
+	@python3 scripts/check_targets.py --floorplan tests/cases/targets/slvt_heavy.def \
+	    --final tests/cases/targets/slvt_heavy.def > $(OWN_DIR)/slvt_heavy.log; \
+	  test $$? -eq 1 || { echo "slvt_heavy passed the check"; exit 1; }
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(OWN_DIR)/slvt_heavy.log || { echo "slvt_heavy: missing '$$line'"; exit 1; }; \
+	done < tests/cases/targets/slvt_heavy.expected
+	@echo "slvt_heavy fails as expected"
+
+# Every own check and its failing case, each run even after a failure
+OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case
+own-checks:
+	@failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
+
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks
