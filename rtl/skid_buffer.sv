@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------
 
 module skid_buffer #(
-    parameter int WIDTH = 8
+    parameter int WIDTH      = 8,
+    parameter bit CLEAR_DATA = 1'b0
 ) (
     input  logic             clk,
     input  logic             reset,
@@ -40,15 +41,20 @@ module skid_buffer #(
         end
     end
 
-    // Data
+    // Data, cleared by reset only where it drives a control output
     always_ff @(posedge clk) begin
-        if (out_open & spare_valid) begin
-            out_data <= spare_data;
-        end else if (out_open & in_fire) begin
-            out_data <= in_data;
-        end
-        if (~out_open & in_fire) begin
-            spare_data <= in_data;
+        if (CLEAR_DATA & reset) begin
+            out_data   <= '0;
+            spare_data <= '0;
+        end else begin
+            if (out_open & spare_valid) begin
+                out_data <= spare_data;
+            end else if (out_open & in_fire) begin
+                out_data <= in_data;
+            end
+            if (~out_open & in_fire) begin
+                spare_data <= in_data;
+            end
         end
     end
 

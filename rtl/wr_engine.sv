@@ -401,19 +401,38 @@ module wr_engine (
     end
 
     skid_buffer #(
-        .WIDTH (577)
+        .WIDTH (576)
     ) data_skid (
         .clk       (clk),
         .reset     (reset),
         .in_valid  (rotated_valid),
         .in_ready  (advance),
-        .in_data   ({merged_data, merged_strb, rotated_last}),
+        .in_data   ({merged_data, merged_strb}),
         .out_valid (hw_wvalid),
         .out_ready (hw_wready),
-        .out_data  ({hw_wdata, hw_wstrb, hw_wlast})
+        .out_data  ({hw_wdata, hw_wstrb})
+    );
+
+    // hw_wlast must be known from reset on, so it runs in a cleared copy of
+    // the data skid that moves in step with it.
+    logic last_in_ready;
+    logic last_out_valid;
+
+    skid_buffer #(
+        .WIDTH      (1),
+        .CLEAR_DATA (1'b1)
+    ) last_skid (
+        .clk       (clk),
+        .reset     (reset),
+        .in_valid  (rotated_valid),
+        .in_ready  (last_in_ready),
+        .in_data   (rotated_last),
+        .out_valid (last_out_valid),
+        .out_ready (hw_wready),
+        .out_data  (hw_wlast)
     );
 
     logic unused_side;
-    assign unused_side = |rotated_side[15:9];
+    assign unused_side = |rotated_side[15:9] | last_in_ready | last_out_valid;
 
 endmodule
