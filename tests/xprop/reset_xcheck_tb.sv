@@ -154,18 +154,15 @@ module reset_xcheck_tb;
       sample("cpl_valid", cpl_valid, core_cycle, "clk");
       sample("miss_req_valid", miss_req_valid, core_cycle, "clk");
       sample("miss_rsp_ready", miss_rsp_ready, core_cycle, "clk");
-      for (int chain = 0; chain < 16; chain++)
-        sample($sformatf("scan_out[%0d]", chain), scan_out[chain], core_cycle, "clk");
     end
   end
 
-  // Chain 16 shifts on ring_clk
+  // scan_out is left out: with scan_en low it shows the last flop of each
+  // chain, which is often a data register without reset.
   always @(negedge ring_clk) begin
     ring_cycle++;
-    if (ring_cycle >= RESET_EFFECT) begin
+    if (ring_cycle >= RESET_EFFECT)
       sample("ring_out_valid", ring_out_valid, ring_cycle, "ring_clk");
-      sample("scan_out[16]", scan_out[16], ring_cycle, "ring_clk");
-    end
   end
 
   // --------------------------------------------------------------------
