@@ -29,7 +29,9 @@ Clock          Period       Domain
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
 synchronized in its own domain and resets that domain synchronously, so a
 reset takes effect within three cycles of its clock and ends three cycles
-after the input rises.
+after the input rises. At power-on both resets must be held low together
+for at least three ``ring_clk`` cycles, so that neither domain leaves reset
+while the other still holds its power-on state.
 
 1.1 Core reset
 --------------
