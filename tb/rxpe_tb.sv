@@ -41,6 +41,7 @@ module rxpe_tb;
   localparam logic [7:0] OP_IDLE   = 8'h53;
   localparam logic [7:0] OP_OMARK  = 8'h54;
   localparam logic [7:0] OP_OCHECK = 8'h55;
+  localparam logic [7:0] OP_WROTE  = 8'h56;
   localparam logic [7:0] OP_STREAM = 8'h60;
   localparam logic [7:0] OP_BULK   = 8'h61;
   localparam logic [7:0] OP_END    = 8'h7F;
@@ -539,6 +540,9 @@ module rxpe_tb;
   bit          miss_hold;
   int          bogus_count;
   logic [3:0]  bogus_tag;
+  int          echo_count;
+  bit          echo_due;
+  logic [3:0]  echo_tag;
   int          miss_requests;
   int          flush_requests;
   int          flush_unsent;
@@ -733,6 +737,9 @@ module rxpe_tb;
     miss_hold = 0;
     bogus_count = 0;
     bogus_tag = 0;
+    echo_count = 0;
+    echo_due = 0;
+    echo_tag = 0;
     miss_requests = 0;
     flush_requests = 0;
     flush_unsent = 0;
@@ -1236,6 +1243,8 @@ module rxpe_tb;
       miss_presenting = 0;
       miss_hold = 0;
       bogus_count = 0;
+      echo_count = 0;
+      echo_due = 0;
       cpl_presenting = 0;
       aw_presenting = 0;
     end
@@ -1475,13 +1484,24 @@ module rxpe_tb;
       mrsp_valid_next = 0;
       pick = -1;
       foreach (miss_list[n])
-        if (miss_list[n].respond_at <= cyc) begin
+        if (!echo_due && miss_list[n].respond_at <= cyc) begin
           pick = n;
           break;
         end
-      if (pick >= 0) begin
+      if (echo_due) begin
+        echo_due = 0;
+        miss_active = '{tag: echo_tag, key: 0, phys: 27'h2A5A5A5, respond_at: cyc, marked: 0, bogus: 1};
+        pick = 0;
+      end else if (pick >= 0) begin
         miss_active = miss_list[pick];
         miss_list.delete(pick);
+
+        // Same tag again in the next cycle, once the request is answered
+        if (echo_count > 0) begin
+          echo_count--;
+          echo_due = 1;
+          echo_tag = miss_active.tag;
+        end
       end else if (bogus_count > 0) begin
         bogus_count--;
         miss_active = '{tag: bogus_tag, key: 0, phys: 27'h5A5A5A5, respond_at: cyc, marked: 0, bogus: 1};
@@ -1708,9 +1728,9 @@ module rxpe_tb;
   endtask
 
   function automatic bit settled();
-    return bogus_count == 0 && ingress_queue.size() == 0 && ingress_current < 0 && !ing_tvalid &&
-           definite_responded == definite_pushed && aw_queue.size() == 0 &&
-           w_data_queue.size() == 0 && b_queue.size() == 0 && !hw_bvalid &&
+    return bogus_count == 0 && echo_count == 0 && !echo_due && ingress_queue.size() == 0 &&
+           ingress_current < 0 && !ing_tvalid && definite_responded == definite_pushed &&
+           aw_queue.size() == 0 && w_data_queue.size() == 0 && b_queue.size() == 0 && !hw_bvalid &&
            miss_outstanding() == 0 && !miss_presenting && !cpl_presenting;
   endfunction
 
@@ -2092,12 +2112,16 @@ module rxpe_tb;
         end
 
         OP_MFILL: begin
-          bogus_tag = word[3:0];
-          if (!word[4])
-            for (int tag = HOLDING - 1; tag >= 0; tag--)
-              if (!tag_outstanding(4'(tag)))
-                bogus_tag = 4'(tag);
-          bogus_count += int'(word[36:5]);
+          if (word[37])
+            echo_count += int'(word[36:5]);
+          else begin
+            bogus_tag = word[3:0];
+            if (!word[4])
+              for (int tag = HOLDING - 1; tag >= 0; tag--)
+                if (!tag_outstanding(4'(tag)))
+                  bogus_tag = 4'(tag);
+            bogus_count += int'(word[36:5]);
+          end
         end
 
         OP_BULK: begin
@@ -2164,6 +2188,16 @@ module rxpe_tb;
 
         OP_OMARK:
           outstanding_peak = outstanding;
+
+        OP_WROTE: begin
+          target = last_pushed - int'(word[15:0]);
+          for (int n = target - int'(word[31:16]) + 1; n <= target; n++)
+            if (packets[n].fate == FATE_PLACED && packets[n].epoch == epoch && !packets[n].burst_seen) begin
+              fail($sformatf("packet %0d (reqid %h) not yet written %0d cycles after its first beat (3.3)",
+                             n, packets[n].tuser[41:10], cyc - packets[n].first_handshake));
+              break;
+            end
+        end
 
         OP_OCHECK:
           if (outstanding_peak < int'(word[7:0]) || outstanding_peak > int'(word[15:8]))

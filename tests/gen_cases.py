@@ -51,6 +51,7 @@ OP_RATE   = 0x52
 OP_IDLE   = 0x53
 OP_OMARK  = 0x54
 OP_OCHECK = 0x55
+OP_WROTE  = 0x56
 OP_STREAM = 0x60
 OP_BULK   = 0x61
 OP_END    = 0x7F
@@ -460,6 +461,13 @@ class Case:
             self.model.unmatched_response()
         self.emit(OP_MFILL, [(tag or 0, 4), (int(tag is not None), 1), (count, 32)])
 
+    def echo_fill(self, count=1):
+        """The next count responses each sent again with the same tag in the next cycle."""
+        for number in range(count):
+            self.events.append(("bogus",))
+            self.model.unmatched_response()
+        self.emit(OP_MFILL, [(0, 4), (0, 1), (count, 32), (1, 1)])
+
     # ------------------------------------------------------------------
     # Ring
     # ------------------------------------------------------------------
@@ -587,6 +595,13 @@ class Case:
 
     def outstanding_check(self, low, high):
         self.emit(OP_OCHECK, [(low, 8), (high, 8)])
+
+    def written(self, records):
+        """The consecutive packets of records, where placed, have their bursts by now."""
+        first, last = records[0].index, records[-1].index
+        if [record.index for record in records] != list(range(first, last + 1)):
+            raise CaseError("packets checked as written are not consecutive")
+        self.emit(OP_WROTE, [(self.pushed - 1 - last, 16), (len(records), 16)])
 
     # ------------------------------------------------------------------
     # Sustained stream
@@ -850,8 +865,7 @@ def case_misses():
     case.mode(ring=20)
     depth = [case.new_key() for n in range(MISS_DEPTH)]
     case.hold()
-    for number, key in enumerate(depth):
-        single(case, 100 + number, key)
+    held = [single(case, 100 + number, key) for number, key in enumerate(depth)]
     case.miss_wait(MISS_DEPTH)
     case.stream(260, hot, 260, 120, 0x1000, align=64)
     case.rate(200, 2, 198)
@@ -859,6 +873,10 @@ def case_misses():
     case.ingress_wait(150)
     case.release()
     case.stream(200, hot, 40, 141, 0x3000, align=64)
+
+    # Fills and replays do not wait for the hits to stop
+    case.ingress_wait(150)
+    case.written(held)
     case.sync()
 
     # Every holding entry in use
@@ -898,6 +916,17 @@ def case_misses():
     case.release()
     case.sync()
     case.bogus_fill()
+    case.sync()
+
+    # The same tag again right behind its answer
+    echoed = case.new_key()
+    case.hold()
+    single(case, 182, echoed)
+    case.miss_wait(1)
+    case.echo_fill()
+    case.release()
+    case.sync()
+    single(case, 183, echoed)
     case.sync()
 
     case.counters()
@@ -1004,6 +1033,18 @@ def case_lengths():
     case.miss_wait(2)
     single(case, 142, keys[0])
     case.blocked(300)
+    case.release()
+    case.sync()
+
+    # One slot left beside the held payload
+    held = [case.new_key() for n in range(2)]
+    case.hold()
+    single(case, 143, held[0], msglen=4096, length=4096)
+    single(case, 144, held[1], msglen=4032, length=4032)
+    case.miss_wait(2)
+    last = single(case, 145, keys[1])
+    case.idle(100)
+    case.written([last])
     case.release()
     case.sync()
 
