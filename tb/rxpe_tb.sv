@@ -698,8 +698,12 @@ module rxpe_tb;
     reset_delay = 0;
     reset_length = 0;
     reset_armed = 0;
-    initial_core_release = 12 + (seed % 7) * 9;
     epoch = 0;
+
+    // Both resets stay low together for three ring cycles at power-on
+    initial_core_release = 12 + (seed % 7) * 9;
+    if (initial_core_release < int'(15.0 / period_ns) + 2)
+      initial_core_release = int'(15.0 / period_ns) + 2;
 
     ingress_current = -1;
     ingress_beat = 0;
