@@ -136,7 +136,7 @@ clean-flow:
 
 # Bench on the RTL, with mutants, through the sign-off command
 ci-function:
-	signoff run $(SIGNOFF_CFG) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Directed cases from the reference model
 cases:
