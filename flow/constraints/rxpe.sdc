@@ -131,6 +131,15 @@ if {$sdc_mode eq "func"} {
     # ring_clk: scan chain 16, half the period
     set_port_budget $ring_outside [expr {0.5 * $ring_period}] $ring_scan_in $ring_scan_out
 
+    # scan_en also enables the ring_clk chain, so it gets that chain's
+    # budget on ring_clk as well. Each clock's copy of the delay times
+    # only the flops of its own domain, since the enable is set up against
+    # each chain's own shift clock.
+    set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
+    set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
 } else {
 
     # clk: every interface at 40% of the shift period
