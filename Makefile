@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# Makefile  rxpe build from RTL through detailed placement
+# Makefile  rxpe build from RTL to GDS and sign-off
 # ----------------------------------------------------------------------
 
 DESIGN      := rxpe
@@ -75,6 +75,28 @@ place: $(BUILD)/place_detail.odb
 $(BUILD)/place_detail.odb: $(BUILD)/place_repair.odb flow/place_detail.tcl $(FLOW_COMMON)
 	$(call layout_stage,place_detail)
 
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/place_detail.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call layout_stage,cts)
+
+route: $(BUILD)/route.odb
+$(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call layout_stage,route)
+
+finish: $(BUILD)/final.gds
+$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+	$(call layout_stage,finish)
+
+# The layout as streamed from the final DEF, with the cells' own GDS
+$(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
+	@echo "stage gds"
+	@start=$$(date +%s); \
+	  $(PYTHON_EXE) flow/merge_gds.py --def $(BUILD)/final.def --out $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --empty $(MACRO_MASTERS) > $(BUILD)/logs/gds.log 2>&1 \
+	    || { tail -40 $(BUILD)/logs/gds.log; exit 1; }; \
+	  echo "gds $$(( $$(date +%s) - start ))" >> $(BUILD)/logs/runtimes.txt
+
 # ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
@@ -104,17 +126,26 @@ check-floorplan-case:
 early: $(BUILD)/place_detail.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place_detail.def --out build/signoff-early
 
+# Full sign-off of the routed layout, outside CI
+signoff: $(BUILD)/final.gds
+	signoff run $(SIGNOFF_CFG) --out build/signoff-full
+
 # Netlist of the placed design against the RTL
 equiv: $(BUILD)/place_detail.odb
 	$(call run_equiv,$(BUILD)/place_detail.v)
 
 ci-flow: check-placed check-floorplan check-floorplan-case early equiv
 
-# Layout picture of the detailed placement
+# Layout pictures of the detailed placement and the final layout
 image: $(BUILD)/place_detail.png
 $(BUILD)/place_detail.png: $(BUILD)/place_detail.odb flow/save_image.tcl
 	QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
 	  > $(BUILD)/logs/save_image.log 2>&1
+
+final-image: $(BUILD)/final.png
+$(BUILD)/final.png: $(BUILD)/final.odb flow/save_image.tcl
+	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
+	  > $(BUILD)/logs/save_final_image.log 2>&1
 
 # Trial global route of the placement, outside CI: overflow, timing on
 # the routes, and a congestion picture
@@ -151,7 +182,7 @@ ci: ci-function ci-flow
 .PHONY: ci ci-function cases model
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
-        check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
+        cts route finish signoff final-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
 
 # ----------------------------------------------------------------------
 # Own sign-off checks, outside CI

@@ -28,6 +28,10 @@ TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEFS    := $(foreach vt,$(VT_FLAVOURS),$(LEF_DIR)/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
 MACRO_LEFS   := $(foreach m,$(MACRO_MASTERS),$(LEF_DIR)/$(m).lef)
 
+# Cell layouts; the SRAMs have none and stay black boxes
+CELL_GDS     := $(foreach vt,$(VT_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PYTHON_EXE   ?= python3
+
 # Cells kept out of synthesis and repair: the platform's thin and
 # fractional drives, and DFFHQx4, which has no scan twin
 DONT_USE     := DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*

@@ -83,6 +83,37 @@ set setup_margin       30
 set slvt_share_limit   0.25
 
 # ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# The platform's clock wire is 51 ohm/um; the tree runs on M5 at 19
+set clock_wire_layer   M5
+set clock_buffers      {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+
+# Port registers must stay within 30 ps of the mean arrival
+set clock_max_skew     25
+
+# SRAM clock pins, hung on the register tree after it is built
+set macro_clock_pins   {clk rclk wclk}
+
+# The SRAM views ask about 50 ps of hold at every corner
+set hold_margin        10
+set cts_setup_margin   20
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_threads      8
+
+# Each threshold flavour has its own implant, so its own fillers
+set filler_masters     {}
+foreach flavour {L R SL} {
+    lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
+# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 
@@ -117,8 +148,23 @@ proc read_layers {} {
     }
 }
 
-proc load_checkpoint {stage} {
-    read_libraries
+# Slow and fast corners, each with the macros' typical views
+proc read_corner_libraries {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+proc load_checkpoint {stage {corners slow}} {
+    if {$corners eq "both"} {
+        read_corner_libraries
+    } else {
+        read_libraries
+    }
     read_db $::build_dir/$stage.odb
     read_sdc $::sdc_file
     source $::platform_dir/setRC.tcl
@@ -136,6 +182,30 @@ proc save_checkpoint {stage args} {
     if {"verilog" in $args} {
         write_verilog $::build_dir/$stage.v
     }
+}
+
+# Worst slack of one corner in ps, over every path group
+proc worst_slack_ps {side corner} {
+    with_output_to_variable text {report_checks -path_delay $side -scenes $corner -format slack_only -digits 2}
+    set worst ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*\S.*\s(-?[0-9]+\.[0-9]+)\s*$} $line -> slack]} {
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+    }
+    if {$worst eq ""} {
+        error "no $side slack at $corner:\n$text"
+    }
+    return $worst
+}
+
+proc report_corner_slacks {} {
+    foreach {side corner} {max slow min slow max fast min fast} {
+        puts [format "%-4s %-5s %8.2f ps" $side $corner [worst_slack_ps $side $corner]]
+    }
+    report_tns
 }
 
 proc um {dbu} {
