@@ -132,13 +132,14 @@ if {$sdc_mode eq "func"} {
     set_port_budget $ring_outside [expr {0.5 * $ring_period}] $ring_scan_in $ring_scan_out
 
     # scan_en also enables the ring_clk chain, so it gets that chain's
-    # budget on ring_clk as well. Each clock's copy of the delay times
-    # only the flops of its own domain, since the enable is set up against
-    # each chain's own shift clock.
+    # budget on ring_clk as well. The copy of each clock reaching the other
+    # domain's flops is a crossing of a signal that is static in this mode,
+    # so it keeps a bound of one ring_clk period instead of the 909 ps of
+    # the data crossings below.
     set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-    set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 } else {
 
