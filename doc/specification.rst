@@ -50,6 +50,10 @@ and a boundary across the 512-bit datapath would need budgets on more than
 
 The one sizing parameter is ``MISS_DEPTH`` (section 5.1).
 
+The RTL is frozen at commit d0c3fe3. At the 52% starting utilization it
+gives a core of 224.856 x 140.4 um inside a die of 229.176 x 144.72 um
+(33,166 um2), as laid out in run 004.
+
 2. Units and pipeline
 =====================
 
