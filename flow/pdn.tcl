@@ -29,16 +29,20 @@ add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_sp
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_strap_pitch -offset 0.513
 
-# M8 and M9 mesh
+# M7 straps, and the M8 and M9 mesh
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
+    -pitch $m7_strap_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -pitch $m8_strap_pitch -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width $m9_strap_width -pitch $m9_strap_pitch -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M6 and M8 both run east-west, so the mesh meets the M5 straps, through
-# a stack of V5 to V7 cuts at each crossing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $stack_cut_pitch
+# The mesh reaches M6 over M7 straps. A stack from the M5 straps to M8
+# fed the SRAM rows at only a few points (57% static drop at the north
+# register files), and its 1.5 um landing pads broke the M6 width rule.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # ----------------------------------------------------------------------

@@ -46,6 +46,9 @@ set m5_strap_pitch     5.4
 set m6_strap_width     0.288
 set m6_strap_spacing   0.096
 set m6_strap_pitch     5.4
+set m7_strap_width     0.544
+set m7_strap_spacing   0.544
+set m7_strap_pitch     10.8
 set m8_strap_width     1.6
 set m8_strap_pitch     20.0
 set m9_strap_width     1.6
@@ -53,9 +56,9 @@ set m9_strap_pitch     20.0
 set macro_strap_width  0.12
 set macro_strap_pitch  2.16
 
-# Via pitches that keep cuts apart: V8 needs 0.114, and the stack from M5
-# to M8 takes the same pitch for V6 and V7, which need 0.078
-set stack_cut_pitch    0.114
+# Via pitches that keep cuts apart: V6 and V7 need 0.078, V8 needs 0.114
+set m6_m7_cut_pitch    0.078
+set m7_m8_cut_pitch    0.078
 set m8_m9_cut_pitch    0.114
 
 # Under the rows' halo, so the rail beside a macro still meets a strap
