@@ -144,7 +144,7 @@ $(BUILD)/place_detail.png: $(BUILD)/place_detail.odb flow/save_image.tcl
 
 final-image: $(BUILD)/final.png
 $(BUILD)/final.png: $(BUILD)/final.odb flow/save_image.tcl
-	IMAGE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
+	IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_HIDE="M1 M2 M3 M4" QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
 	  > $(BUILD)/logs/save_final_image.log 2>&1
 
 # Trial global route of the placement, outside CI: overflow, timing on

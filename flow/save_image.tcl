@@ -5,6 +5,7 @@
 
 set stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "place_detail"}]
 set build_dir $::env(BUILD_DIR)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
@@ -12,8 +13,16 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $build_dir/$stage.def
 
+# Layers left out of a routed picture, which is unreadable with all of them
+set hidden {}
+if {[info exists ::env(IMAGE_HIDE)]} {
+    foreach layer $::env(IMAGE_HIDE) {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
+}
+
 # Cells and signal wires, without the supply grid
-save_image -resolution 0.1 \
+save_image -resolution $resolution {*}$hidden \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {Layers/M8 false} \
