@@ -10,3 +10,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 003f,c795ebd,groute,39.7,0.0,27.4,16.2,0,n/a,54523,9109.5,54.6,10.2,run log,flow of 4fabffd with 20% slew and load margins added
 003g,4fabffd,place,-77.5,-6228.5,26.6,n/a,n/a,n/a,55687,9201.9,54.8,9.7,run log,flow of c795ebd on the RTL of 4fabffd
 003h,4fabffd,groute,41.4,0.0,25.5,39.8,0,n/a,56361,9199.5,54.8,5.9,run log,closure run; ci-flow passed
+004a,2d60d2a,signoff,32.0,0.0,5.7,21.1,0,89,63958,9954.0,56.9,n/a,sign-off report,"first full pass; 3,290 router markers, IR drop 57.2%; route_wns is the global route after repair"
+004b,1ec0049,signoff,41.1,0.0,7.8,23.9,0,6,62230,9841.1,56.1,2.4,"sign-off report, partial","M7 straps in the grid, structure allowances; 3,141 router markers, IR drop 2.93%; SDC of edbeb43"
