@@ -74,7 +74,7 @@ before repair was -57 ps (``payload.lanes[0]`` write data), and the hold
 repair added 4,853 buffers.
 
 The detailed route left shorts, so the layout tool's extraction refused
-the layout (RCX-0577) and its last figures rest on placement estimates.
+the layout and its last figures rest on placement estimates.
 The sign-off extraction ran.
 
 3. Sign-off of run 004a
