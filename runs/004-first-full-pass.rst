@@ -31,11 +31,11 @@ detailed route.
 Stage                  Seconds
 =====================  ==========
 Synthesis              17
-Floorplan to placed    84
+Floorplan to placed    70
 Clock trees, repair    71
 Route                  114
 Fill and final views   7
-GDS merge              12
+GDS merge (004b)       12
 Sign-off, all checks   4,173
 =====================  ==========
 
