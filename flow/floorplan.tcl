@@ -107,6 +107,8 @@ foreach name [dict keys $macro_names] {
 
 # Pairs stand back to back, pins outward, with a channel before each
 # pair and after the last
+set pin_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_via_layer]]
+lassign [$pin_tracks getGridPatternX 0] pin_track_origin track_count pin_track_step
 dict for {row insts} $rows {
     if {[llength $insts] % 2} {
         error "floorplan: the $row row has an odd number of macros"
@@ -116,6 +118,7 @@ dict for {row insts} $rows {
     set row_low  $core_uy
     set row_high $core_ly
     foreach {west east} $insts {
+        set pin_centres {}
         foreach inst [list $west $east] orient [list $west_orient $east_orient] {
             set width  [um [[$inst getMaster] getWidth]]
             set height [um [[$inst getMaster] getHeight]]
@@ -126,10 +129,34 @@ dict for {row insts} $rows {
             }
             place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
             $inst setPlacementStatus FIRM
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] eq "SIGNAL"} {
+                    set pin_box [$iterm getBBox]
+                    lappend pin_centres [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+                    break
+                }
+            }
             set x [expr {$x + $width}]
             set row_low  [expr {min($row_low, $y)}]
             set row_high [expr {max($row_high, $y + $height)}]
         }
+
+        # Shift the pair east until the east macro's pins lie midway
+        # between two M5 tracks, which leaves the west macro's pins 16 nm
+        # from the nearest track. An M5 track across or just inside a
+        # register file pin draws a V4 via there, and the via's M4 landing
+        # comes within 5 to 13 nm of the macro's own M4 supply stripes.
+        # The pair stays abutted, because macros a few nm apart break the
+        # spacing of their M1 to M4 obstructions.
+        set pin_x [lindex $pin_centres end]
+        set pair_shift [expr {($pin_track_origin + $pin_track_step / 2 - $pin_x) % $pin_track_step}]
+        foreach inst [list $west $east] {
+            lassign [$inst getLocation] inst_x inst_y
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {$inst_x + $pair_shift}] $inst_y
+            $inst setPlacementStatus FIRM
+        }
+        set x [expr {$x + [um $pair_shift]}]
         set x [expr {$x + $channel_width}]
     }
     if {$x > $core_ux} {

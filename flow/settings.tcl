@@ -32,6 +32,9 @@ set channel_width      12.0
 set macro_halo         2.0
 set channel_density    30
 
+# Register file pins sit between the tracks of this layer
+set pin_via_layer      M5
+
 set tap_master         TAPCELL_ASAP7_75t_L
 set tap_distance       25
 
