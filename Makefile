@@ -127,8 +127,12 @@ early: $(BUILD)/place_detail.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place_detail.def --out build/signoff-early
 
 # Full sign-off of the routed layout, outside CI
+# The sign-off command, then the project's own checks, which run even
+# when the command fails
 signoff: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CFG) --out build/signoff-full
+	signoff run $(SIGNOFF_CFG) --out build/signoff-full; status=$$?; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  exit $$status
 
 # Netlist of the placed design against the RTL
 equiv: $(BUILD)/place_detail.odb

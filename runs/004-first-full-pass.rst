@@ -198,11 +198,49 @@ hour, and was stopped.
 The picture shows the routed layout of run 004b on M5 to M7, without the
 supply nets.
 
-6. Not checked
+6. Run 004c: whole sign-off of the rebuilt commit
+==================================================
+
+Run 004c rebuilds commit 3d84117 (the flow of 004b with the bounded
+``scan_en`` crossings of edbeb43) from a clean clone, synthesis to GDS, and
+runs the whole sign-off command with ``--record``. Its layout equals that of
+run 004b: the same 3,141 router markers, 13 shorts and 2 opens. The verdict
+line::
+
+    SIGNOFF FAIL rxpe (not signed off): 23 passed; failed: routing, parasitics,
+    constrained, record; open: drc, lvs; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Constrained and record failed only on their pending rows, which no longer
+had anything under them (the crossings are now bounded, and the record was
+written by this run), and the rows were removed. Parasitics failed on the
+two open nets of routing. Every other check passed, among them bench,
+coverage, mutants, gate simulation, equivalence, rtl, structure,
+crossings, slack, clocks, electrical, power, ir, sdc and exceptions.
+
+=================================  ===============
+Figure (run 004c)                  Value
+=================================  ===============
+Setup SS, func                     +41.1 ps
+Hold SS, func                      +24.7 ps
+Hold FF, func                      +7.8 ps
+Clock skew, port register skew     25.6 ps, 12.9 ps
+Power (SRAMs from their views)     230.0 mW
+Static drop VDD                    2.93%
+Placed cells                       62,230
+Utilization                        56.6%
+=================================  ===============
+
+The project's own checks ran on the same build and all passed: the scan
+shift through all 17 chains, the four-state reset check on the RTL and on
+the final netlist, and the targets check (starting utilization 52.00%,
+aspect 1.602, pin edges, SLVT 2.4%). Each of their failing cases failed as
+expected.
+
+7. Not checked
 ==============
 
 Run 004b did not run the function, logic (other than structure), sdc,
-constrained, exceptions and clocks checks, so those results are those of
-run 004a. The detailed router's markers at the register file pins are not
-cured, and every layout figure stands until they are. The record check
-needs a first run with ``--record`` on a layout that passes.
+constrained, exceptions and clocks checks, and run 004c covers them. The
+detailed router's markers at the register file pins are not cured in this
+run. Run 005 takes them from 3,141 to 32 at sign-off.

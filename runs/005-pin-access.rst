@@ -169,13 +169,42 @@ pins are reached on M4, from vias on the first M5 track outside the macro
 edge or further into the channel, so the landings end 37 nm or more from
 the stripes.
 
-5. Not checked
+5. Sign-off of the layout
+=========================
+
+Commit d88c943 was then rebuilt from a clean clone to GDS and the sign-off
+command ran its routing, lvs, drc, parasitics and slack checks on it. The
+verdict line::
+
+    SIGNOFF FAIL rxpe (not signed off): 2 passed; failed: lvs; open: routing,
+    drc
+
+lvs failed only on the pending row for opens, which had nothing under it
+any more, and the row was removed. The figures are given below, against
+the whole sign-off of run 004c.
+
+=================================  ===============  ===============
+Figure                             004c             005c
+=================================  ===============  ===============
+Router markers, sign-off           3,141            32
+Shorts, routing check              340 (004a)       13
+LVS shorts and opens               13 and 2         6 and 0
+DRC markers beyond stock           6                1
+Parasitics                         2 nets missing   pass
+Setup SS, func                     +41.1 ps         +46.3 ps
+Hold SS, func                      +24.7 ps         +15.8 ps
+Hold FF, func                      +7.8 ps          +0.2 ps
+=================================  ===============  ===============
+
+The one DRC marker (V6.S.1-2-3 at 158.45 38.16 um) lies in a via array of
+the grid. Hold at FF is met by 0.2 ps, so the next repair needs more hold
+margin.
+
+6. Not checked
 ==============
 
-Run 005c did not run fill, the GDS merge or any sign-off check, so its
-DRC, LVS and timing at sign-off are not known. The LVS shorts of run 004b
-were at the same pin edges, and are expected to fall with the markers,
-which only a sign-off run will show. The 41 markers and 14 shorts remain,
-and the hold at FF on placement estimates fell by 3.3 ps. The placed
+On run 005c the sign-off command ran only the checks named above, so its
+function, logic, power, ir, clocks and constraint checks are those of run
+004c. The 32 markers, 13 shorts and 6 LVS shorts remain open. The placed
 checks, the floorplan checks, the early sign-off run and the equivalence
 of the placed netlist passed on run 005c.

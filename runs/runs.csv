@@ -12,6 +12,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 003h,4fabffd,groute,41.4,0.0,25.5,39.8,0,n/a,56361,9199.5,54.8,5.9,run log,closure run; ci-flow passed
 004a,2d60d2a,signoff,32.0,0.0,5.7,21.1,0,89,63958,9954.0,56.9,n/a,sign-off report,"first full pass; 3,290 router markers, IR drop 57.2%; route_wns is the global route after repair"
 004b,1ec0049,signoff,41.1,0.0,7.8,23.9,0,6,62230,9841.1,56.1,2.4,"sign-off report, partial","M7 straps in the grid, structure allowances; 3,141 router markers, IR drop 2.93%; SDC of edbeb43"
+004c,3d84117,signoff,41.1,0.0,7.8,23.9,0,6,62230,9841.1,56.6,2.4,sign-off report,"clean rebuild with --record; whole sign-off: 23 passed; 3,141 router markers, 13 LVS shorts, 2 opens"
 005a,3d84117 (working tree),route,13.4,0.0,4.6,21.9,0,36,n/a,n/a,n/a,n/a,router report,"trial: register file pins midway between M5 tracks, 8 nm gap inside each pair; 29 markers from the gaps; timing on placement estimates"
 005b,3d84117 (working tree),route,27.6,0.0,7.9,n/a,0,524,n/a,n/a,n/a,n/a,router report,"trial: pairs abutted, pins 20 nm from the M5 tracks; 454 markers at four east pin edges"
-005c,54dae18,route,34.4,0.0,3.5,35.1,0,41,63119,9918.1,56.3,n/a,"router report, route DEF","east pins midway between M5 tracks, pairs abutted; 3,121 to 41 router markers, 14 shorts; timing on placement estimates (shorts stop extraction); ci-flow passed"
+005c,d88c943,signoff,46.3,0.0,0.2,35.1,0,1,63119,9918.1,56.3,n/a,"sign-off report, partial","east pins midway between M5 tracks, pairs abutted; 32 router markers and 13 shorts at sign-off (41 in the router), 6 LVS shorts; routing, lvs, drc, parasitics and slack only"
