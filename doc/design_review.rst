@@ -14,6 +14,9 @@ finding was checked against the plan, the plan was fixed as stated below,
 and no requirement was eased. A later change to the architecture is
 reviewed in the same way and adds its rows here.
 
+1. First review
+===============
+
 The findings are listed below, each with the testbench run (named by its
 plusargs), model or check that covers it.
 
@@ -136,3 +139,87 @@ plusargs), model or check that covers it.
        the rxpe design specification, section 5.4.
      - ``+test=misses``, with ``MISS_DEPTH`` misses held while hits flow,
        and the buffer filled with held payload
+
+2. Second review
+================
+
+A second reading of the plan against the requirements worked six more
+cases through it. The specification had already closed two of them (R12
+and R13). The other four changed the design before the late change, and the
+rules are in the rxpe design specification, sections 4 to 6 and 9. Each case
+has a testbench run that would show the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R12
+     - High
+     - A misses on key K and sends a request, and the host answers it with
+       the old page P0 late. K is then remapped to P1 and flushed, which
+       marks A's request. B for K misses, merges with A's request and is
+       written to P0.
+     - A miss never merges with a marked request, and a fill serves only
+       the entries waiting on its own tag (model cases C1 and C2). Both
+       were in the specification already.
+     - ``model/miss_protocol.m`` and ``+test=cache``
+   * - R13
+     - High
+     - A held packet gives back its write request and completion credits at
+       D3. Hits then fill the write request queue behind a low
+       ``hw_awready``, the fill arrives and the replay reaches D3 with the
+       queue full. Its write request is lost while its bytes are counted.
+     - A replay enters L1 only when a write queue entry and a completion
+       entry are free beyond those held for every header and replay from
+       I0 to D3. This was in the specification already.
+     - ``+test=review``, with the write queue and then the completion
+       queue full when the fill arrives
+   * - R14
+     - High
+     - In the late change, an overrun completes message 5 with an error
+       while packet A of it is held. The host frees the buffer and reuses
+       ID 5, and A's replay is then written into the freed buffer and
+       counted in the new message.
+     - An errored context encoding (length 0, count not zero) for the late
+       change, free because a header with message length 0 is now
+       malformed. A ``CLEAR`` register returns a context to idle after its
+       held packets have drained, and its completion has status 3.
+     - ``+test=review``, with a clear that waits for a held packet, and
+       the late change's test plan (design specification,
+       section 9)
+   * - R15
+     - Medium
+     - Every base completion has status 0, so synthesis would reduce the
+       status bits of the completion queue to constants, and the late
+       change would need new flip-flops and multiplexers in the queue.
+     - The clear completion uses status 3, so both status bits come live
+       from the count-update stage through every queue and skid entry.
+     - ``+test=review``, with the status 3 record at five positions among
+       successful completions behind a low ``cpl_ready``
+   * - R16
+     - High
+     - A late packet names a deregistered buffer, and the host has no page
+       for it. Without an answer its holding entry and slots are never
+       freed, and two 4 KB packets stop the port. With a made-up page the
+       payload lands outside the buffer and is cached.
+     - ``miss_rsp_error`` on the miss response. The waiting packets are
+       dropped through the discard path, uncounted, the cache is not
+       written and ``ERRORS_B.FILL`` counts the response.
+     - ``+test=review``, with two held 4 KB packets answered with an
+       error and a third that must then be admitted
+   * - R17
+     - Medium
+     - A hit's write to page P0 waits behind a low ``hw_awready`` while
+       software flushes the cache and gives P0 to another owner. The write
+       then lands in P0, and so do packets held on marked requests,
+       with no status to tell software when none remain.
+     - ``STATUS.FLUSHING`` stays 1 until every packet admitted before the
+       flush, held ones included, is placed or dropped and every burst of
+       them has its write response.
+     - ``+test=review`` and ``+test=cache``, with writes stuck behind a
+       low ``hw_awready`` and packets held on marked requests

@@ -118,6 +118,7 @@ Port                  Width  Dir  Edge   Use
 ``miss_rsp_ready``    1      out  E      Translation response ready
 ``miss_rsp_tag``      4      in   E      Tag of the request answered
 ``miss_rsp_page``     27     in   E      Physical 2 MB page, address bits 47:21
+``miss_rsp_error``    1      in   E      No translation exists for the request
 ``pt_in``             576    in   N      Pass-through bus in
 ``pt_out``            576    out  S      Pass-through bus out
 ``ring_clk``          1      in   N      Ring clock
@@ -152,10 +153,11 @@ Packet length     118:106     Payload bytes of this packet
 Reserved          159:119     Ignored
 ================  ==========  ===================================================
 
-A header is well formed when its packet length is 1 to 4,096 and the packet
-lies within one 4 KB-aligned block of its buffer
-(offset[11:0] + packet length <= 4,096). A header that is not well formed is
-malformed.
+A header is well formed when its packet length is 1 to 4,096, its message
+length is not zero and the packet lies within one 4 KB-aligned block of its
+buffer (offset[11:0] + packet length <= 4,096). A header that is not well
+formed is malformed. A message length of zero is excluded because an open
+context never has a zero length (section 4.3).
 
 3.2 Beats
 ---------
@@ -213,7 +215,9 @@ Each admitted packet is handled by the first rule below that applies.
 #. Duplicate. Its request ID is one of the last 512 inserted (section 4.2).
    Dropped, ``DUPLICATES`` plus one. Not placed and not counted.
 #. Miss. No translation for (handle, offset[23:21]) is cached. The request ID
-   is inserted, and the packet is held (section 4.4).
+   is inserted, and the packet is held (section 4.4). At its replay it is
+   placed and counted as a hit, or dropped when its request was answered
+   with ``miss_rsp_error``.
 #. Hit. The request ID is inserted, the packet is placed (section 4.5) and
    counted (section 4.3). ``PACKETS`` plus one.
 
@@ -268,6 +272,12 @@ the payload buffer. There are MISS_DEPTH + 4 holding entries (MISS_DEPTH is
   the request was outstanding when a flush started (a marked request).
 * A response whose tag names no outstanding request is dropped and adds one
   to ``ERRORS_B.FILL``.
+* A response with ``miss_rsp_error`` set says that no translation exists. It
+  is not written into the cache, the packets waiting on its request are
+  dropped at their replay (not placed and not counted, and their payload is
+  discarded), and it adds one to ``ERRORS_B.FILL``. ``miss_rsp_page`` is
+  ignored. The message of such a packet stays open, because its bytes are
+  never counted, until a ``CLEAR`` (section 4.7).
 * Each held packet is then replayed. It is placed with the response's page
   and counted at its replay, as a hit would be, and ``PACKETS`` adds one. Its
   request ID is not looked up again.
@@ -276,7 +286,9 @@ Packets held on one key are replayed in the order of their first beats.
 How replays interleave with the decisions of newer packets is free. Whether a
 packet decided while a response arrives for its key hits or is held and
 served by that response is free as well, and in both cases it is placed with
-the response's page.
+the response's page. For a response with ``miss_rsp_error``, such a packet
+is either dropped with the packets waiting on the request or sends a request
+of its own, and which of the two is free.
 
 The responder must answer every request exactly once, in any order and with
 any delay. Replacement in a cache set is round-robin over the four ways, by
@@ -288,6 +300,20 @@ waiting on them but are not cached. Packets decided after the flush miss
 and send new requests. A packet is placed with the mapping current at its
 lookup or a newer one, so packets looked up before a flush can still be
 written with the old page until every marked request has been answered.
+
+``STATUS.FLUSHING`` tells software when the old mappings are out of use. It
+is 1 from the time the write reaches the core until all of the following
+hold:
+
+* the cache has been cleared,
+* every packet admitted before the write reached the core has been placed or
+  dropped, including the packets held on marked requests,
+* every burst of those packets has its write response.
+
+When ``FLUSHING`` falls, no write that uses a mapping removed by the flush is
+outstanding or still to come. Because of the crossing (section 6.3), the bit
+is valid from 24 ``ring_clk`` cycles after the ``FLUSH`` frame was executed,
+and a read before then can return 0.
 
 4.5 Host write
 --------------
@@ -320,6 +346,31 @@ A hit packet's ``hw_awvalid`` rises at most 10 ``clk`` cycles after the
 handshake of its first beat, when ``hw_awready`` is high and no earlier
 burst's address is waiting.
 
+4.7 Clearing a context
+----------------------
+
+A write of the ``CLEAR`` register returns one context to idle, so that its
+message ID can be used again for a message that will not complete, such as
+one whose packets were dropped for lack of a translation. The write names
+the message ID in its data bits 9:0. The clear is carried out as follows.
+
+#. Every packet admitted before the write reached the core is decided
+   first, and a packet of it that is held is replayed and placed or dropped
+   before the clear. Whether a packet admitted later is decided before or
+   after the clear is free. Packets keep being admitted meanwhile.
+#. The context becomes idle.
+#. A completion with status 3 is produced (section 5). It carries the
+   message length and handle that the context held, which are zero for a
+   context that was already idle, and request ID 0. It is released by the
+   rule of section 5, so when it is sent, every burst of the packets decided
+   before the clear has its write response.
+
+A packet of the message decided after the clear opens the context again as
+the first packet of a new message. Only one clear is carried out at a time.
+Software writes ``CLEAR`` again only after the completion of the previous
+one has arrived. Whether a ``CLEAR`` written earlier is carried out is
+free, and when it is, it produces its own completion.
+
 5. Completions
 ==============
 
@@ -331,11 +382,13 @@ record is laid out as follows.
 ================  ==========  ===================================================
 Field             Bits        Value
 ================  ==========  ===================================================
-Message ID        9:0         From the completing packet
-Status            11:10       0 for success. Codes 1 to 3 are reserved
+Message ID        9:0         From the completing packet, or of the ``CLEAR``
+Status            11:10       0 for success, 3 for a cleared context. Codes 1
+                              and 2 are reserved
 Message length    35:12       The context's expected length
 Buffer handle     51:36       The context's handle
-Request ID        83:52       Of the packet that completed the message
+Request ID        83:52       Of the packet that completed the message, 0 for a
+                              cleared context
 Reserved          127:84      Zero
 ================  ==========  ===================================================
 
@@ -384,8 +437,12 @@ Address  Name            Type  Reset         Fields
 0x07     COMPLETIONS     RO    0             Completions produced
 0x08     ERRORS_A        RO    0             [15:0] MALFORMED, [31:16] LENGTH
 0x09     ERRORS_B        RO    0             [15:0] FILL, [31:16] WRITE
+0x0A     CLEAR           WO    0             [9:0] message ID of a context to clear
 =======  ==============  ====  ============  ===========================================
 
+``STATUS.FLUSHING`` is defined in section 4.4. ``ERRORS_B.FILL`` counts the
+responses on the miss port that placed nothing, because their tag named no
+outstanding request or ``miss_rsp_error`` was set.
 ``CTRL.MAX_BURSTS`` takes 1 to 32, and 0 or a value above 32 acts as 32.
 Unused CTRL bits read 0. ``PACKETS`` to ``COMPLETIONS`` wrap at 2^32, and
 the 16-bit error counters stop at 0xFFFF. A core reset clears them.
@@ -394,9 +451,9 @@ The reserved STATUS bits read 0.
 6.3 Crossing
 ------------
 
-A write of CTRL or FLUSH reaches the core within 12 ``ring_clk`` cycles of
-the frame's execution. A FLUSH write is lost when a reset of either domain
-comes before it has reached the core. A core reset clears the cache anyway,
+A write of CTRL, FLUSH or CLEAR reaches the core within 12 ``ring_clk``
+cycles of the frame's execution. A FLUSH or CLEAR write is lost when a
+reset of either domain comes before it has reached the core. A core reset clears the cache anyway,
 and after a ring reset the write must be repeated. The status and counter registers are copies that the
 core refreshes continuously, so a read returns values that the core held at
 most 12 ``ring_clk`` cycles before the read, and never waits for the core.

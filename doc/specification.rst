@@ -300,7 +300,9 @@ Either case adds one to ``ERRORS_A.LENGTH``, and the packet is counted as
 its header states, because its count and write request were committed at D3.
 
 A malformed header (section 3.1 of the rxpe interface specification) is
-recognized at ingress from its fields and dropped there. Its beats are
+recognized at ingress from its fields and dropped there. A message length of
+zero makes a header malformed, so that a context that is open always has a
+non-zero length and the late change can use the encoding of section 9. Its beats are
 consumed up to ``ing_tlast`` and not written, because a length of 0 or above
 4,096 gives no slot count to reserve. It is counted in
 ``ERRORS_A.MALFORMED``, never enters the header stages, and its request ID
@@ -372,6 +374,16 @@ sweep. Fills wait until the sweep ends. A marked fill serves its waiting
 packets but is not written into the cache, so a mapping that the flush
 removed cannot return.
 
+A response with ``miss_rsp_error`` takes the L1 slot like a fill but writes
+no cache and joins no header in L2. It readies the entries waiting on its
+tag with an error flag, and each of them replays as a drop. The replay
+skips the context update and is queued for the write engine without a
+burst, so its slots are released by the discard path of section 4.3. The
+replay still reserves a write queue entry and a completion queue entry,
+because the drop is decided only at D3. Without the error flag the
+responder could only hold back its answer, which keeps the entry and its
+slots for good, or send a page that the packet does not belong to.
+
 5.3 Replay
 ----------
 
@@ -391,13 +403,46 @@ held 4 KB packets take all 128 slots, and a packet is admitted only when
 slots for all of its beats are free. Later packets of any size then wait
 at ingress until a fill returns and the held packets' beats are read out.
 
-5.5 Protocol models
+5.5 Drains
+----------
+
+Two operations wait for the packets already in the block, and they share
+one drain tracker in ``hdr_pipe``. The tracker copies the busy flags of the
+holding entries into a mask and keeps adding the entries taken during the
+next 8 cycles, which covers every header admitted before the start. It
+clears a mask bit when that entry's replay enters L1. The drain has ended
+when the mask is empty, so every packet held before the start has been
+replayed into L1 ahead of whatever follows the drain.
+
+``STATUS.FLUSHING`` is 1 from the flush request until the sweep has ended,
+the drain that starts with the request has ended, and every burst decided
+up to 3 cycles after that has its write response. Admission stops at the
+request, so the 8-cycle window takes in every header still undecided. The last
+step compares the write engine's count of decided bursts, taken when the
+drain ends, with the count of write responses, as the completion queue
+does. After ``FLUSHING`` falls, no write with a removed mapping remains.
+
+A ``CLEAR`` request starts a drain as it arrives from the ring node.
+Admission is not stopped. When the drain ends, a clear operation takes the
+L1 slot after fills and replays, with the credits of a replay. It reads
+the context at L1 like a replay and, at D3, writes the idle word and pushes
+a completion with status 3 and request ID 0. The completion compare sees
+the clear as a completing packet, so the bypasses of section 2.5 carry the
+idle word to the packets that follow. One clear is carried out at a time,
+and a request that arrives while one is in progress is dropped. A start of
+either kind during a drain extends the drain in progress. In the ring node,
+a ``CLEAR`` write that has not yet been sent to the core is replaced by a
+later one.
+
+5.6 Protocol models
 -------------------
 
 Two Murphi models, run by ``make model`` outside CI, were written before
 the RTL of this section. The message model (``model/miss_protocol.m``)
 checks the request, merge, fill, flush and replay rules with two keys in
-one cache set, three holding entries and three packets. The pipeline model
+one cache set, three holding entries and three packets. The error response
+and the clear drain were added to it later, at the same sizes, alongside
+their RTL. The pipeline model
 (``model/header_pipeline.m``) steps I0 to D3 cycle by cycle with both
 read-modify-write bypasses, fill slots and replay interleave, on a context
 table of two rows, a filter of two sets of two ways and one cache way. The
@@ -468,6 +513,13 @@ wider than the largest number of bursts that can be decided and not yet
 answered, so the comparison is unambiguous. Completions leave in the
 order they were produced.
 
+The status field of the completion has two codes in the base revision: 0
+for a message that completed and 3 for a context returned to idle by
+``CLEAR``. Both status bits therefore come from the count-update stage and
+are stored in every completion queue entry and both output skid entries.
+The late change uses code 1 and drives bit 10 from its overrun as well
+(section 9).
+
 7. Clocks, resets and modes
 ===========================
 
@@ -530,8 +582,9 @@ synchronizers are the only crossings. They are listed below.
 =======================  =================  =================================================
 Crossing                 Direction          Method
 =======================  =================  =================================================
-Configuration            ``ring_clk`` to    Four-phase handshake. CTRL fields and a flush
-                         ``clk``            request, held stable while the request is high
+Configuration            ``ring_clk`` to    Four-phase handshake. CTRL fields, a flush
+                         ``clk``            request and a clear request with its message
+                                            ID, held stable while the request is high
 Status and counters      ``clk`` to         Four-phase handshake. STATUS and the six
                          ``ring_clk``       counters, held stable while the request is high
 ``rst_n``                Input to ``clk``   Two-flop synchronizer
@@ -558,8 +611,8 @@ Two reset hazards are covered. A core reset can drop the status request
 before the ring end has seen it fall, so the core holds off its first
 status load for 24 core cycles, which outlast three ring cycles. The first
 configuration transfer after a core reset may repeat one taken before it,
-so its flush count is ignored, and the reset has cleared the cache
-anyway.
+so its flush count and its clear request are ignored, and the reset has
+cleared the cache and the contexts anyway.
 
 The ring reads only its mirrors, so a ring read never waits on the core.
 The reserved bits of the status word pass through this handshake in kept
@@ -573,8 +626,15 @@ A later revision adds an overrun check in the count-update stage, of about
 frozen, and at most 250 cells may be added or resized and 400 moved. The
 base revision prepares for it as follows.
 
-* The completion carries a 2-bit status, 0 for success, so a new code needs
-  no new field.
+* The completion carries a 2-bit status, so a new code needs no new
+  field. Both bits already carry the clear code 3 (section 6.2), so each has
+  a live path from the count-update stage through the completion queue and
+  its skid entries. The overrun uses code 1 and only adds an OR into bit 10.
+* A header with a message length of zero is malformed at ingress, so a context with
+  length 0 and a non-zero count never occurs in the base revision. The late
+  change uses that encoding for an errored message.
+* ``CLEAR`` returns any context to idle after its held packets have drained,
+  so an errored context can be reused.
 * An overrun packet can leave through the discard path that duplicates use,
   and its completion, which has no burst of its own, is released in order
   by the rule of section 6.2.
@@ -586,6 +646,29 @@ base revision prepares for it as follows.
   free, so that the new cells fit without moving more than 400 cells.
 * The new flip-flops join an existing clock leaf near the count-update
   stage and the nearest scan chain.
+
+The late change is specified below, so that the base revision can be
+checked against it.
+
+* A packet whose offset plus packet length exceeds the expected length (the
+  context's, or the header's for an idle context) is an overrun. It is
+  dropped at D3 through the discard path, not placed and not counted.
+* The overrun completes its message with status 1. The context is written
+  errored: length 0, with the new count, which is not zero.
+* A packet or replay that finds its context errored is dropped in the same
+  way, with no completion. An errored context stays so until a ``CLEAR``,
+  which drains the held packets first. Without this state, a packet held
+  before the overrun and replayed after the completion would be written
+  into a buffer that the host had already freed, and would be counted in
+  the next message with that ID.
+* ``STATUS`` bit 16 (OVERRUN) is set by any overrun and cleared by a core
+  reset.
+
+The late change's test plan has these cases: an overrun alone, an overrun
+behind a burst still waiting for its response (review row R7), a packet
+held before an overrun and replayed after its completion, a hit after the
+error completion, a ``CLEAR`` of the errored context followed by a new
+message with the same ID, and the sticky flag read on the ring.
 
 10. Timing budgets
 ==================
