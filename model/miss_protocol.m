@@ -1,12 +1,14 @@
 -- ---------------------------------------------------------------------
--- miss_protocol.m  Miss, fill, replay and invalidate messages
+-- miss_protocol.m  Miss, fill, replay, invalidate and clear messages
 -- ---------------------------------------------------------------------
 
 -- Both keys share the one cache set, which has one way, so a fill of
 -- one key evicts the other. Packets 0 and 1 belong to message 0 and
 -- packet 2 to message 1. A version number stands for the physical page:
 -- every invalidate follows a new mapping of both keys, and a page is
--- current when its version equals the global one.
+-- current when its version equals the global one. The responder may
+-- answer any request with an error, and software may clear either
+-- message once in each run of traffic.
 
 const
   KEY_COUNT        : 2;
@@ -25,16 +27,29 @@ type
   version_t : 0 .. INVALIDATE_LIMIT;
   length_t  : 0 .. PACKET_COUNT;
 
-  packet_state_t : enum { ARRIVING, LOOKED_UP, HELD, PLACED };
+  -- The page field of an error response is not valid, and its key and
+  -- version stay undefined
+  page_rec : record
+    valid   : boolean;
+    key     : key_t;
+    version : version_t;
+  end;
 
-  -- A packet between lookup and decision sits in L2 or D3
+  packet_state_t : enum { ARRIVING, LOOKED_UP, HELD, PLACED, DROPPED };
+
+  -- A packet between lookup and decision sits in L2 or D3. The clear
+  -- fields are defined only while a clear is pending or done. Field
+  -- before_clear records admission before the clear write, and draining
+  -- is the packet's bit in the drain mask.
   packet_rec : record
-    state  : packet_state_t;
-    key    : key_t;
-    seen   : version_t;
-    hit    : boolean;
-    filled : boolean;
-    page   : version_t;
+    state        : packet_state_t;
+    key          : key_t;
+    seen         : version_t;
+    hit          : boolean;
+    filled       : boolean;
+    page         : page_rec;
+    before_clear : boolean;
+    draining     : boolean;
   end;
 
   entry_state_t : enum { FREE, WAITING, READY };
@@ -45,7 +60,8 @@ type
     key    : key_t;
     tag    : entry_t;
     marked : boolean;
-    page   : version_t;
+    drop   : boolean;
+    page   : page_rec;
   end;
 
   request_state_t : enum { IDLE, QUEUED, SENT, ANSWERED };
@@ -55,6 +71,8 @@ type
     state  : request_state_t;
     key    : key_t;
   end;
+
+  clear_state_t : enum { NO_CLEAR, CLEAR_DRAINING, CLEAR_DONE };
 
 var
   packets        : array [packet_t] of packet_rec;
@@ -66,11 +84,12 @@ var
 
   response_valid : boolean;
   response_tag   : entry_t;
-  response_page  : version_t;
+  response_error : boolean;
+  response_page  : page_rec;
 
   cache_valid    : boolean;
   cache_key      : key_t;
-  cache_page     : version_t;
+  cache_page     : page_rec;
 
   version        : version_t;
   invalidates    : 0 .. INVALIDATE_LIMIT;
@@ -78,6 +97,9 @@ var
 
   counts         : array [message_t] of length_t;
   completions    : array [message_t] of 0 .. 1;
+
+  clear_state    : clear_state_t;
+  clear_message  : message_t;
 
 -- ---------------------------------------------------------------------
 -- Helpers
@@ -97,6 +119,11 @@ begin
     return 2;
   end;
   return PACKET_COUNT - 2;
+end;
+
+function pending(p : packet_t) : boolean;
+begin
+  return packets[p].state = LOOKED_UP | packets[p].state = HELD;
 end;
 
 function free_entries() : 0 .. ENTRY_COUNT;
@@ -130,6 +157,15 @@ begin
   end;
 end;
 
+function current_page(k : key_t) : page_rec;
+var g : page_rec;
+begin
+  g.valid := true;
+  g.key := k;
+  g.version := version;
+  return g;
+end;
+
 procedure clear_entry(e : entry_t);
 begin
   entries[e].state := FREE;
@@ -137,6 +173,7 @@ begin
   undefine entries[e].key;
   undefine entries[e].tag;
   undefine entries[e].marked;
+  undefine entries[e].drop;
   undefine entries[e].page;
 end;
 
@@ -150,6 +187,7 @@ procedure clear_response();
 begin
   response_valid := false;
   undefine response_tag;
+  undefine response_error;
   undefine response_page;
 end;
 
@@ -162,6 +200,8 @@ begin
     undefine packets[p].hit;
     undefine packets[p].filled;
     undefine packets[p].page;
+    undefine packets[p].before_clear;
+    undefine packets[p].draining;
   end;
   for e : entry_t do
     clear_entry(e);
@@ -180,18 +220,39 @@ begin
     counts[m] := 0;
     completions[m] := 0;
   end;
+  clear_state := NO_CLEAR;
+  undefine clear_message;
+end;
+
+-- A packet leaves the drain mask when it is placed or dropped
+procedure finish(p : packet_t; state : packet_state_t);
+begin
+  packets[p].state := state;
+  undefine packets[p].hit;
+  undefine packets[p].filled;
+  undefine packets[p].before_clear;
+  if clear_state = CLEAR_DRAINING then
+    packets[p].draining := false;
+  end;
 end;
 
 -- Placement is the write request, which also counts the packet
-procedure place(p : packet_t; page : version_t);
+procedure place(p : packet_t; page : page_rec);
 var m : message_t;
 begin
-  assert page >= packets[p].seen "packet placed with a page older than its lookup";
-  packets[p].state := PLACED;
-  packets[p].page := page;
-  undefine packets[p].hit;
-  undefine packets[p].filled;
+  assert packets[p].state != DROPPED "dropped packet is placed";
+  assert packets[p].state != PLACED "packet placed twice";
+  assert page.valid "packet placed with the page field of an error response";
+  assert page.key = packets[p].key "packet placed with the page of another key";
+  assert page.version >= packets[p].seen "packet placed with a page older than its lookup";
   m := message_of(p);
+  if clear_state = CLEAR_DONE & clear_message = m then
+    assert !packets[p].before_clear "packet admitted before the clear is counted after it";
+    cover "packet of a cleared message opens it again" true;
+  end;
+
+  finish(p, PLACED);
+  packets[p].page := page;
   counts[m] := counts[m] + 1;
   if counts[m] = message_length(m) then
     for q : packet_t do
@@ -203,6 +264,14 @@ begin
     completions[m] := 1;
     counts[m] := 0;
   end;
+end;
+
+-- A dropped packet is neither written nor counted
+procedure drop(p : packet_t);
+begin
+  assert packets[p].state = HELD "drop of a packet that is not held";
+  finish(p, DROPPED);
+  undefine packets[p].page;
 end;
 
 startstate "reset"
@@ -234,8 +303,15 @@ ruleset k : key_t do
     packets[p].filled := false;
     packets[p].hit := cache_valid & cache_key = k;
     if packets[p].hit then
-      assert cache_page = version "stale mapping hit";
+      assert cache_page.valid & cache_page.key = k & cache_page.version = version
+        "stale mapping hit";
       packets[p].page := cache_page;
+    end;
+    if clear_state != NO_CLEAR then
+      packets[p].before_clear := false;
+    end;
+    if clear_state = CLEAR_DRAINING then
+      packets[p].draining := false;
     end;
   end;
 end;
@@ -271,6 +347,7 @@ begin
     if packets[p].filled then
       cover "miss served by a fill during its decision" true;
       entries[e].state := READY;
+      entries[e].drop := false;
       entries[e].page := packets[p].page;
     else
       entries[e].state := WAITING;
@@ -322,8 +399,9 @@ begin
   undefine request_queue[queue_length];
 end;
 
--- The responder answers outstanding requests in any order
-ruleset t : entry_t do
+-- The responder answers outstanding requests in any order, each with
+-- the current page or with an error
+ruleset t : entry_t; errored : boolean do
   rule "respond"
     requests[t].state = SENT & !response_valid
   ==>
@@ -331,7 +409,12 @@ ruleset t : entry_t do
     requests[t].state := ANSWERED;
     response_valid := true;
     response_tag := t;
-    response_page := version;
+    response_error := errored;
+    if errored then
+      response_page.valid := false;
+    else
+      response_page := current_page(requests[t].key);
+    end;
   end;
 end;
 
@@ -353,10 +436,12 @@ rule "fill"
 ==>
 var t : entry_t;
 var k : key_t;
-var page : version_t;
+var errored : boolean;
+var page : page_rec;
 var marked : boolean;
 begin
   t := response_tag;
+  errored := response_error;
   page := response_page;
 
   -- The block would drop this fill and count it, but an answered
@@ -369,8 +454,9 @@ begin
   marked := entries[t].marked;
 
   -- Cache write
-  cover "marked fill served its packets" marked;
-  if !marked then
+  cover "marked fill served its packets" marked & !errored;
+  cover "error response on a marked request" marked & errored;
+  if !marked & !errored then
     cover "fill evicts the other key" cache_valid;
     assert !(cache_valid & cache_key = k) "second fill of a mapping already cached";
     cache_valid := true;
@@ -382,18 +468,25 @@ begin
   for e : entry_t do
     if entries[e].state = WAITING & entries[e].tag = t then
       entries[e].state := READY;
-      entries[e].page := page;
+      entries[e].drop := errored;
+      if !errored then
+        entries[e].page := page;
+      end;
       undefine entries[e].tag;
       undefine entries[e].marked;
     end;
   end;
 
   for p : packet_t do
-    if !marked & packets[p].state = LOOKED_UP & !packets[p].hit & packets[p].key = k then
+    if !marked & !errored & packets[p].state = LOOKED_UP & !packets[p].hit & packets[p].key = k then
       packets[p].filled := true;
       packets[p].page := page;
     end;
   end;
+  cover "error response while a miss on its key is being decided"
+    errored & exists p : packet_t do
+      packets[p].state = LOOKED_UP & !packets[p].hit & packets[p].key = k
+    end;
 
   clear_request(t);
   clear_response();
@@ -411,7 +504,12 @@ ruleset e : entry_t do
   begin
     p := entries[e].packet;
     assert packets[p].state = HELD "replay of a packet that is not held";
-    place(p, entries[e].page);
+    if entries[e].drop then
+      cover "held packet dropped" true;
+      drop(p);
+    else
+      place(p, entries[e].page);
+    end;
     clear_entry(e);
   end;
 end;
@@ -434,13 +532,67 @@ begin
   end;
 end;
 
--- Restart, so that the end of traffic is not a deadlock
+-- ---------------------------------------------------------------------
+-- Clear
+-- ---------------------------------------------------------------------
+
+-- The drain mask takes every packet admitted and not yet placed or
+-- dropped, whether still being decided or held
+ruleset m : message_t do
+  rule "clear write"
+    clear_state = NO_CLEAR
+  ==>
+  begin
+    clear_state := CLEAR_DRAINING;
+    clear_message := m;
+    for p : packet_t do
+      packets[p].draining := pending(p);
+      if pending(p) then
+        packets[p].before_clear := true;
+      end;
+    end;
+  end;
+end;
+
+rule "clear"
+  clear_state = CLEAR_DRAINING
+  & forall p : packet_t do !packets[p].draining end
+==>
+begin
+  cover "clear after a drop" exists p : packet_t do
+    message_of(p) = clear_message & packets[p].state = DROPPED
+  end;
+  cover "clear while a later packet is held" exists p : packet_t do
+    packets[p].state = HELD
+  end;
+  counts[clear_message] := 0;
+  clear_state := CLEAR_DONE;
+  for p : packet_t do
+    undefine packets[p].draining;
+  end;
+end;
+
+-- ---------------------------------------------------------------------
+-- End of traffic
+-- ---------------------------------------------------------------------
+
+-- Restart, so that the end of traffic is not a deadlock. A message
+-- with a dropped packet stays open, and one that was cleared may have
+-- lost the count of its earlier packets.
 rule "traffic done"
-  forall p : packet_t do packets[p].state = PLACED end
+  forall p : packet_t do packets[p].state = PLACED | packets[p].state = DROPPED end
+  & clear_state != CLEAR_DRAINING
 ==>
 begin
   for m : message_t do
-    assert completions[m] = 1 "message never completed";
+    if (forall p : packet_t do message_of(p) = m -> packets[p].state = PLACED end)
+       & !(clear_state = CLEAR_DONE & clear_message = m) then
+      assert completions[m] = 1 "message never completed";
+    end;
+  end;
+  for e : entry_t do
+    assert entries[e].state = FREE "holding entry left after the traffic";
+    assert requests[e].state = IDLE "request left after the traffic";
   end;
   reset_all();
 end;
@@ -485,7 +637,11 @@ invariant "one live request per key"
   end end;
 
 invariant "cached mapping is current"
-  cache_valid -> cache_page = version;
+  cache_valid ->
+    (cache_page.valid & cache_page.key = cache_key & cache_page.version = version);
 
-liveness "every packet is written"
-  forall p : packet_t do packets[p].state = PLACED end;
+liveness "every packet is placed or dropped"
+  forall p : packet_t do packets[p].state = PLACED | packets[p].state = DROPPED end;
+
+liveness "every clear is carried out"
+  clear_state != CLEAR_DRAINING;

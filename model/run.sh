@@ -8,6 +8,7 @@ set -euo pipefail
 model_dir=$(cd "$(dirname "${BASH_SOURCE[0]}")" && pwd)
 build_dir=${MODEL_BUILD_DIR:-$(dirname "$model_dir")/build/model}
 time_limit=${MODEL_TIME_LIMIT:-300}
+threads=${THREADS:-4}
 mkdir -p "$build_dir"
 
 if [ $# -gt 0 ]; then
@@ -28,7 +29,7 @@ for model in "${models[@]}"; do
     echo "== $name"
 
     # Generate and compile
-    rumur --deadlock-detection stuttering \
+    rumur --threads "$threads" --deadlock-detection stuttering \
           --counterexample-trace diff --colour off --pack-state off \
           --output "$source_c" "$model"
     cc -O2 -mcx16 -o "$verifier" "$source_c" -lpthread
