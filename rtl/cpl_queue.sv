@@ -13,6 +13,7 @@ module cpl_queue #(
     input  logic [7:0]   push_burst_count,
     input  logic         burst_done,
     output logic [4:0]   free_entries,
+    output logic [7:0]   done_count,
 
     output logic         cpl_valid,
     input  logic         cpl_ready,
@@ -40,7 +41,6 @@ module cpl_queue #(
     logic                   head_load;
     logic                   head_release;
 
-    logic [7:0]             done_count;
     logic                   stamp_reached;
     logic                   skid_ready;
 

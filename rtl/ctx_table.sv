@@ -21,6 +21,7 @@ module ctx_table (
 
     // Stage D3
     input  logic        count_write,
+    input  logic        clear,
     output logic        complete,
     output logic [23:0] message_length,
     output logic [15:0] buffer_handle
@@ -48,6 +49,7 @@ module ctx_table (
     logic [63:0]  current_word;
     logic         idle;
     logic [23:0]  new_count;
+    logic         count_reached;
 
     logic         same_row_written;
 
@@ -84,7 +86,9 @@ module ctx_table (
         end
     end
 
-    assign written_word = complete ? 64'd0 : {d3_count, d3_length, d3_handle};
+    // A clear is masked in ahead of the select rather than through
+    // complete, so the compare still drives the select directly
+    assign written_word = count_reached ? 64'd0 : ({d3_count, d3_length, d3_handle} & {64{~clear}});
 
     always_comb begin
         if (l2_follows_d3 & count_write) begin
@@ -108,8 +112,9 @@ module ctx_table (
         d3_handle  <= idle ? header_handle : current_word[15:0];
     end
 
-    // Completion compare
-    assign complete       = (d3_count == d3_length);
+    // Completion compare, forced by a clear
+    assign count_reached  = (d3_count == d3_length);
+    assign complete       = count_reached | clear;
     assign message_length = d3_length;
     assign buffer_handle  = d3_handle;
 

@@ -13,6 +13,8 @@ module hdr_pipe #(
     input  logic         cfg_valid,
     input  logic         cfg_enable,
     input  logic         flush_pulse,
+    input  logic         clear_pulse,
+    input  logic [9:0]   clear_message,
     output logic         status_ready,
     output logic         flushing,
 
@@ -62,6 +64,7 @@ module hdr_pipe #(
     output logic         filter_insert,
     input  logic         duplicate,
     output logic         count_write,
+    output logic         context_clear,
     input  logic         complete,
     input  logic [23:0]  context_length,
     input  logic [15:0]  context_handle,
@@ -73,6 +76,7 @@ module hdr_pipe #(
     input  logic         response_valid,
     input  logic [3:0]   response_tag,
     input  logic [26:0]  response_physical,
+    input  logic         response_error,
     output logic         response_ready,
     input  logic         response_known,
     input  logic [15:0]  response_handle,
@@ -84,6 +88,7 @@ module hdr_pipe #(
     output logic         match_valid,
     output logic [3:0]   match_tag,
     output logic [26:0]  match_physical,
+    output logic         match_error,
 
     // Replays
     input  logic         replay_valid,
@@ -96,7 +101,12 @@ module hdr_pipe #(
     input  logic [6:0]   replay_head,
     input  logic [6:0]   replay_beats,
     input  logic [26:0]  replay_physical,
+    input  logic         replay_error,
     output logic         replay_take,
+
+    // Holding entries for the drain tracker
+    input  logic [MISS_DEPTH+3:0] entries_busy,
+    input  logic [MISS_DEPTH+3:0] replay_leave,
 
     // Decided packet at D3
     output logic         allocate,
@@ -117,6 +127,10 @@ module hdr_pipe #(
     output logic [26:0]  push_physical,
     output logic [5:0]   push_awlen,
 
+    // Bursts decided and answered
+    input  logic [7:0]   burst_count,
+    input  logic [7:0]   response_count,
+
     // Completion queue
     input  logic [4:0]   cpl_free,
     output logic         cpl_push,
@@ -130,10 +144,11 @@ module hdr_pipe #(
 
     localparam int ENTRIES = MISS_DEPTH + 4;
 
-    localparam logic [1:0] OP_NONE   = 2'd0;
-    localparam logic [1:0] OP_HEADER = 2'd1;
-    localparam logic [1:0] OP_REPLAY = 2'd2;
-    localparam logic [1:0] OP_FILL   = 2'd3;
+    localparam logic [2:0] OP_NONE   = 3'd0;
+    localparam logic [2:0] OP_HEADER = 3'd1;
+    localparam logic [2:0] OP_REPLAY = 3'd2;
+    localparam logic [2:0] OP_FILL   = 3'd3;
+    localparam logic [2:0] OP_CLEAR  = 3'd4;
 
     // ------------------------------------------------------------------
     // Init and flush sweep
@@ -179,6 +194,86 @@ module hdr_pipe #(
         end
     end
 
+    // ------------------------------------------------------------------
+    // Drain tracker
+    // ------------------------------------------------------------------
+
+    logic               clear_accept;
+    logic               drain_start;
+    logic [ENTRIES-1:0] drain_mask;
+    logic [3:0]         drain_window;
+    logic               drain_ended;
+
+    assign drain_start = flush_pulse | clear_accept;
+    assign drain_ended = (drain_window == 4'd0) & (drain_mask == '0);
+
+    // Entries busy at the start or taken in the next 8 cycles, which covers
+    // every header admitted before the start. A start during a drain
+    // extends it.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            drain_mask   <= '0;
+            drain_window <= 4'd0;
+        end else begin
+            if (drain_start | (drain_window != 4'd0)) begin
+                drain_mask <= (drain_mask | entries_busy) & ~replay_leave;
+            end else begin
+                drain_mask <= drain_mask & ~replay_leave;
+            end
+            if (drain_start) begin
+                drain_window <= 4'd8;
+            end else if (drain_window != 4'd0) begin
+                drain_window <= drain_window - 4'd1;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Flush status
+    // ------------------------------------------------------------------
+
+    logic       flush_draining;
+    logic [1:0] flush_settle;
+    logic       flush_answering;
+    logic [7:0] flush_bursts;
+    logic       flush_answered;
+
+    // Replays that entered L1 by the drain end are decided within 3 cycles
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            flush_draining  <= 1'b0;
+            flush_settle    <= 2'd0;
+            flush_answering <= 1'b0;
+        end else if (flush_pulse) begin
+            flush_draining  <= 1'b1;
+            flush_settle    <= 2'd0;
+            flush_answering <= 1'b0;
+        end else begin
+            if (flush_draining & drain_ended) begin
+                flush_draining <= 1'b0;
+                flush_settle   <= 2'd3;
+            end else if (flush_settle != 2'd0) begin
+                flush_settle   <= flush_settle - 2'd1;
+            end
+            if (flush_settle == 2'd1) begin
+                flush_answering <= 1'b1;
+            end else if (flush_answered) begin
+                flush_answering <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            flush_bursts <= 8'd0;
+        end else if (flush_settle == 2'd1) begin
+            flush_bursts <= burst_count;
+        end
+    end
+
+    // Release rule of the completion queue, modulo 256
+    assign flush_answered = (8'(response_count - flush_bursts) < 8'd128);
+
     // Status for the ring
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -186,7 +281,40 @@ module hdr_pipe #(
             flushing     <= 1'b0;
         end else begin
             status_ready <= init_done & cfg_valid;
-            flushing     <= flush_pending | (sweep_active & ~sweep_init);
+            flushing     <= flush_pending | (sweep_active & ~sweep_init)
+                          | flush_draining | (flush_settle != 2'd0) | flush_answering;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Clear requests
+    // ------------------------------------------------------------------
+
+    logic       clear_draining;
+    logic       clear_waiting;
+    logic [9:0] clear_id;
+    logic       grant_clear;
+
+    // A request that arrives while one is in progress is dropped
+    assign clear_accept = clear_pulse & ~clear_draining & ~clear_waiting;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clear_draining <= 1'b0;
+            clear_waiting  <= 1'b0;
+        end else if (clear_accept) begin
+            clear_draining <= 1'b1;
+        end else if (clear_draining & drain_ended) begin
+            clear_draining <= 1'b0;
+            clear_waiting  <= 1'b1;
+        end else if (grant_clear) begin
+            clear_waiting  <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (clear_accept) begin
+            clear_id <= clear_message;
         end
     end
 
@@ -194,16 +322,19 @@ module hdr_pipe #(
     // Stage registers
     // ------------------------------------------------------------------
 
-    logic [1:0]  l1_kind;
+    logic [2:0]  l1_kind;
+    logic        l1_credit;
     logic [23:0] l1_offset;
     logic [23:0] l1_length;
     logic [12:0] l1_packet_length;
     logic [6:0]  l1_head;
     logic [6:0]  l1_beats;
     logic        l1_marked;
+    logic        l1_error;
     logic [3:0]  l1_tag;
 
-    logic [1:0]  l2_kind;
+    logic [2:0]  l2_kind;
+    logic        l2_credit;
     logic [9:0]  l2_message;
     logic [31:0] l2_request;
     logic [23:0] l2_offset;
@@ -211,9 +342,11 @@ module hdr_pipe #(
     logic [6:0]  l2_beats;
     logic [26:0] l2_physical;
     logic [3:0]  l2_tag;
+    logic        l2_error;
     logic        l2_fill_match;
 
-    logic [1:0]  d3_kind;
+    logic [2:0]  d3_kind;
+    logic        d3_credit;
     logic [9:0]  d3_message;
     logic [31:0] d3_request;
     logic [23:0] d3_offset;
@@ -224,6 +357,8 @@ module hdr_pipe #(
     logic [6:0]  d3_beats;
     logic [26:0] d3_physical;
     logic [5:0]  d3_awlen;
+    logic        d3_error;
+    logic        d3_clear;
     logic        d3_fill_match;
 
     // ------------------------------------------------------------------
@@ -254,7 +389,9 @@ module hdr_pipe #(
 
     assign open_headers = 6'(undecided) + 6'(header_taken);
 
-    assign replays_in_flight = 2'(l1_kind == OP_REPLAY) + 2'(l2_kind == OP_REPLAY) + 2'(d3_kind == OP_REPLAY);
+    // Replays and clears, flagged apart from the stage kinds so that no
+    // decode lies on the way to the arbitration
+    assign replays_in_flight = 2'(l1_credit) + 2'(l2_credit) + 2'(d3_credit);
 
     // The header in D3 is decided on this edge and the one in L2 on the next,
     // which is the edge of the handshake being allowed. The L2 cache compare
@@ -268,8 +405,8 @@ module hdr_pipe #(
     assign entry_two       = l2_settled ? (entries_claimed < 6'(ENTRIES)) : (entries_claimed + 6'd1 < 6'(ENTRIES));
 
     // Write and completion queue entries for every undecided header, every
-    // replay in flight and a replay that may start now
-    assign queue_claimed = open_headers + 6'(replays_in_flight) + 6'(replay_valid);
+    // replay in flight and a replay or clear that may start now
+    assign queue_claimed = open_headers + 6'(replays_in_flight) + 6'(replay_valid | clear_waiting);
 
     assign room_for_one = entry_one
                         & (6'(queue_free) > queue_claimed)
@@ -289,6 +426,7 @@ module hdr_pipe #(
     logic       header_ok;
     logic       replay_ok;
     logic       fill_ok;
+    logic       clear_ok;
     logic       header_first;
     logic       grant_header;
     logic       grant_replay;
@@ -298,12 +436,14 @@ module hdr_pipe #(
     assign header_ok = header_valid & ~sweep_active;
     assign replay_ok = replay_valid & replay_room;
     assign fill_ok   = response_valid & response_known & ~flush_pending & ~sweep_active;
+    assign clear_ok  = clear_waiting & replay_room & ~sweep_active;
 
-    // Fills and replays leave every other cycle to a waiting header
+    // Fills, replays and clears leave every other cycle to a waiting header
     assign header_first = header_ok & last_background;
     assign grant_fill   = fill_ok & ~header_first;
     assign grant_replay = replay_ok & ~fill_ok & ~header_first;
-    assign grant_header = header_ok & ~grant_fill & ~grant_replay;
+    assign grant_clear  = clear_ok & ~replay_ok & ~fill_ok & ~header_first;
+    assign grant_header = header_ok & ~grant_fill & ~grant_replay & ~grant_clear;
 
     assign header_admit    = grant_header;
     assign replay_take     = grant_replay;
@@ -315,7 +455,7 @@ module hdr_pipe #(
             last_background <= 1'b0;
             admission_open  <= 1'b0;
         end else begin
-            last_background <= grant_fill | grant_replay;
+            last_background <= grant_fill | grant_replay | grant_clear;
             admission_open  <= cfg_valid & cfg_enable & init_done & ~flush_pending & ~sweep_active;
         end
     end
@@ -327,7 +467,15 @@ module hdr_pipe #(
     logic l1_load;
     logic l1_clock;
 
-    assign l1_load = grant_header | grant_replay | grant_fill;
+    assign l1_load = grant_header | grant_replay | grant_fill | grant_clear;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            l1_credit <= 1'b0;
+        end else begin
+            l1_credit <= grant_replay | grant_clear;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -338,6 +486,8 @@ module hdr_pipe #(
             l1_kind <= OP_REPLAY;
         end else if (grant_fill) begin
             l1_kind <= OP_FILL;
+        end else if (grant_clear) begin
+            l1_kind <= OP_CLEAR;
         end else begin
             l1_kind <= OP_NONE;
         end
@@ -361,10 +511,12 @@ module hdr_pipe #(
             l1_head          <= replay_head;
             l1_beats         <= replay_beats;
             l1_physical      <= replay_physical;
+            l1_error         <= replay_error;
         end else if (grant_fill) begin
             l1_handle        <= response_handle;
             l1_offset        <= {response_page, 21'd0};
             l1_physical      <= response_physical;
+            l1_error         <= response_error;
         end else begin
             l1_message       <= header_message;
             l1_request       <= header_request;
@@ -374,16 +526,28 @@ module hdr_pipe #(
             l1_packet_length <= header_packet_length;
             l1_head          <= header_head;
             l1_beats         <= header_beats;
+            l1_error         <= 1'b0;
         end
+
+        // A clear takes the header's other fields, which it never uses.
+        // Zero length and handle leave an idle context's record zero.
+        if (grant_clear) begin
+            l1_message       <= clear_id;
+            l1_request       <= 32'd0;
+            l1_length        <= 24'd0;
+            l1_handle        <= 16'd0;
+            l1_packet_length <= 13'd0;
+        end
+
         l1_marked <= response_marked;
         l1_tag    <= response_tag;
     end
 
     assign l1_page        = l1_offset[23:21];
     assign filter_lookup  = (l1_kind == OP_HEADER);
-    assign context_lookup = (l1_kind == OP_HEADER) | (l1_kind == OP_REPLAY);
+    assign context_lookup = (l1_kind == OP_HEADER) | (l1_kind == OP_REPLAY) | (l1_kind == OP_CLEAR);
     assign cache_lookup   = (l1_kind == OP_HEADER);
-    assign cache_fill     = (l1_kind == OP_FILL) & ~l1_marked;
+    assign cache_fill     = (l1_kind == OP_FILL) & ~l1_marked & ~l1_error;
 
     // ------------------------------------------------------------------
     // Stage L2
@@ -393,9 +557,11 @@ module hdr_pipe #(
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            l2_kind <= OP_NONE;
+            l2_kind   <= OP_NONE;
+            l2_credit <= 1'b0;
         end else begin
-            l2_kind <= l1_kind;
+            l2_kind   <= l1_kind;
+            l2_credit <= l1_credit;
         end
     end
 
@@ -417,17 +583,20 @@ module hdr_pipe #(
         l2_beats         <= l1_beats;
         l2_physical      <= l1_physical;
         l2_tag           <= l1_tag;
+        l2_error         <= l1_error;
     end
 
     // A header that read the cache before a fill's write takes the fill's
-    // page. A marked fill writes no cache and serves only its own entries.
-    assign l2_fill_match = (l2_kind == OP_HEADER) & (l1_kind == OP_FILL) & ~l1_marked
+    // page. A marked or error fill writes no cache and serves only its own
+    // entries.
+    assign l2_fill_match = (l2_kind == OP_HEADER) & (l1_kind == OP_FILL) & ~l1_marked & ~l1_error
                          & (l2_handle == l1_handle) & (l2_offset[23:21] == l1_offset[23:21]);
 
     // Fill at L2
     assign match_valid    = (l2_kind == OP_FILL);
     assign match_tag      = l2_tag;
     assign match_physical = l2_physical;
+    assign match_error    = l2_error;
 
     // ------------------------------------------------------------------
     // Stage D3
@@ -442,9 +611,13 @@ module hdr_pipe #(
     always_ff @(posedge clk) begin
         if (reset) begin
             d3_kind       <= OP_NONE;
+            d3_credit     <= 1'b0;
+            d3_clear      <= 1'b0;
             d3_fill_match <= 1'b0;
         end else begin
             d3_kind       <= l2_kind;
+            d3_credit     <= l2_credit;
+            d3_clear      <= (l2_kind == OP_CLEAR);
             d3_fill_match <= l2_fill_match;
         end
     end
@@ -467,6 +640,7 @@ module hdr_pipe #(
         d3_beats         <= l2_beats;
         d3_physical      <= l2_physical;
         d3_awlen         <= 6'(last_byte >> 6);
+        d3_error         <= l2_error;
     end
 
     // Decision
@@ -480,12 +654,15 @@ module hdr_pipe #(
     assign d3_replay = (d3_kind == OP_REPLAY);
     assign d3_hit    = cache_hit | d3_fill_match;
 
-    assign counted  = d3_replay | (d3_header & ~duplicate & d3_hit);
-    assign dropped  = d3_header & duplicate;
+    // A replay served by an error response is dropped like a duplicate
+    assign counted  = (d3_replay & ~d3_error) | (d3_header & ~duplicate & d3_hit);
+    assign dropped  = (d3_header & duplicate) | (d3_replay & d3_error);
     assign allocate = d3_header & ~duplicate & ~d3_hit;
 
+    // A clear writes the idle word through the count path
     assign filter_insert = d3_header & ~duplicate;
-    assign count_write   = counted;
+    assign count_write   = counted | d3_clear;
+    assign context_clear = d3_clear;
 
     always_comb begin
         if (d3_replay) begin
@@ -510,13 +687,13 @@ module hdr_pipe #(
     assign decided_head          = d3_head;
     assign decided_beats         = d3_beats;
 
-    // Completion record, status 0 for success
-    assign cpl_push   = counted & complete;
-    assign cpl_record = {44'd0, d3_request, context_handle, context_length, 2'd0, d3_message};
+    // Completion record, status 0 for success and 3 for a clear
+    assign cpl_push   = count_write & complete;
+    assign cpl_record = {44'd0, d3_request, context_handle, context_length, {2{d3_clear}}, d3_message};
 
     // Events
     assign event_packet     = counted;
-    assign event_duplicate  = dropped;
-    assign event_fill_error = response_valid & ~response_known;
+    assign event_duplicate  = d3_header & duplicate;
+    assign event_fill_error = (response_valid & ~response_known) | (grant_fill & response_error);
 
 endmodule

@@ -151,9 +151,9 @@ module ing_port (
     assign header_handle        = head_user[105:90];
     assign header_packet_length = head_user[118:106];
 
-    // Well formed: 1 to 4096 bytes inside one 4 KB block
+    // Well formed: 1 to 4096 bytes inside one 4 KB block, message not empty
     assign block_end = 14'(header_offset[11:0]) + 14'(header_packet_length);
-    assign malformed = (header_packet_length == 13'd0) | (block_end > 14'd4096);
+    assign malformed = (header_packet_length == 13'd0) | (block_end > 14'd4096) | (header_length == 24'd0);
     assign oversize  = header_packet_length[12] & (|header_packet_length[11:0]);
 
     assign header_beats = header_packet_length[12:6] + 7'(header_packet_length[5:0] != 6'd0);

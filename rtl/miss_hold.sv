@@ -32,6 +32,7 @@ module miss_hold #(
     input  logic        match_valid,
     input  logic [3:0]  match_tag,
     input  logic [26:0] match_physical,
+    input  logic        match_error,
 
     // Replay into L1
     output logic        replay_valid,
@@ -44,7 +45,12 @@ module miss_hold #(
     output logic [6:0]  replay_head,
     output logic [6:0]  replay_beats,
     output logic [26:0] replay_physical,
+    output logic        replay_error,
     input  logic        replay_take,
+
+    // Entry state for the drain tracker
+    output logic [MISS_DEPTH+3:0] entries_busy,
+    output logic [MISS_DEPTH+3:0] replay_leave,
 
     // Flush marks every request still waiting
     input  logic        flush_mark,
@@ -72,6 +78,7 @@ module miss_hold #(
     logic [ENTRIES-1:0] marked;
     logic [3:0]         request_tag [ENTRIES];
     logic [26:0]        physical    [ENTRIES];
+    logic [ENTRIES-1:0] failed;
     logic [RECORD_BITS-1:0] record  [ENTRIES];
     logic [ENTRIES-1:0] older       [ENTRIES];
 
@@ -120,10 +127,15 @@ module miss_hold #(
 
     // Unmarked request already waiting on this key. A marked request may
     // carry a page from before the flush, so a later miss sends its own.
+    // A miss also sends its own when the request is answered in this cycle,
+    // because the answer readies the waiting entries on this edge and would
+    // leave the new one waiting for good. Only an error response gets here,
+    // since a fill joins the header that would merge.
     always_comb begin
         merge_index = '0;
         for (int entry = 0; entry < ENTRIES; entry++) begin
             merge_hit[entry] = busy[entry] & ~ready[entry] & requester[entry] & ~marked[entry]
+                             & ~(match_valid & (match_tag == 4'(entry)))
                              & (entry_key[entry] == alloc_key);
             if (merge_hit[entry]) begin
                 merge_index = merge_index | 4'(entry);
@@ -155,6 +167,10 @@ module miss_hold #(
             replay_physical = replay_physical | (physical[entry] & {27{replay_pick[entry]}});
         end
     end
+
+    assign replay_error = |(failed & replay_pick);
+    assign replay_leave = replay_pick & {ENTRIES{replay_take}};
+    assign entries_busy = busy;
 
     assign replay_valid = |ready;
     assign {replay_message, replay_request, replay_offset, replay_length,
@@ -289,6 +305,7 @@ module miss_hold #(
         always_ff @(posedge clk) begin
             if (filled[entry]) begin
                 physical[entry] <= match_physical;
+                failed[entry]   <= match_error;
             end
         end
     end

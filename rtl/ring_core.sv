@@ -9,12 +9,14 @@ module ring_core (
     // Configuration from the ring
     input  logic         config_request,
     output logic         config_acknowledge,
-    input  logic [10:0]  config_data,
+    input  logic [21:0]  config_data,
 
     output logic         cfg_valid,
     output logic         cfg_enable,
     output logic [5:0]   cfg_max_bursts,
     output logic         flush_pulse,
+    output logic         clear_pulse,
+    output logic [9:0]   clear_message,
 
     // Status to the ring
     output logic         status_request,
@@ -84,6 +86,19 @@ module ring_core (
         end else begin
             flush_count <= flush_count - 5'(flush_count != 5'd0) + 5'(flush_arrived);
             flush_pulse <= (flush_count != 5'd0);
+        end
+    end
+
+    // Clear request, one pulse for each transfer that carries one
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clear_pulse   <= 1'b0;
+            clear_message <= 10'd0;
+        end else begin
+            clear_pulse <= config_capture & config_data[11];
+            if (config_capture) begin
+                clear_message <= config_data[21:12];
+            end
         end
     end
 

@@ -21,6 +21,8 @@ module ring_node #(
     output logic         cfg_enable,
     output logic [5:0]   cfg_max_bursts,
     output logic         flush_pulse,
+    output logic         clear_pulse,
+    output logic [9:0]   clear_message,
 
     input  logic         stat_ready,
     input  logic         stat_flushing,
@@ -40,7 +42,7 @@ module ring_node #(
 
     logic         config_request;
     logic         config_acknowledge;
-    logic [10:0]  config_data;
+    logic [21:0]  config_data;
 
     logic         status_request;
     logic         status_acknowledge;
@@ -86,6 +88,8 @@ module ring_node #(
         .cfg_enable         (cfg_enable),
         .cfg_max_bursts     (cfg_max_bursts),
         .flush_pulse        (flush_pulse),
+        .clear_pulse        (clear_pulse),
+        .clear_message      (clear_message),
         .status_request     (status_request),
         .status_acknowledge (status_acknowledge),
         .status_data        (status_data),

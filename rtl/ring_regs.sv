@@ -17,7 +17,7 @@ module ring_regs #(
     // Configuration to the core
     output logic         config_request,
     input  logic         config_acknowledge,
-    output logic [10:0]  config_data,
+    output logic [21:0]  config_data,
 
     // Status from the core
     input  logic         status_request,
@@ -36,6 +36,7 @@ module ring_regs #(
     localparam logic [7:0] ADDRESS_COMPLETIONS = 8'h07;
     localparam logic [7:0] ADDRESS_ERRORS_A    = 8'h08;
     localparam logic [7:0] ADDRESS_ERRORS_B    = 8'h09;
+    localparam logic [7:0] ADDRESS_CLEAR       = 8'h0A;
 
     logic        frame_write;
     logic        frame_done;
@@ -51,6 +52,9 @@ module ring_regs #(
     logic        control_write;
     logic        flush_write;
     logic [3:0]  flush_pending;
+    logic        clear_write;
+    logic        clear_pending;
+    logic [9:0]  clear_message;
     logic        config_load;
 
     logic [209:0] status_mirror;
@@ -65,6 +69,7 @@ module ring_regs #(
     assign execute       = in_valid & ~frame_done & (frame_hops == 6'd0);
     assign control_write = execute & frame_write & (frame_address == ADDRESS_CTRL);
     assign flush_write   = execute & frame_write & (frame_address == ADDRESS_FLUSH);
+    assign clear_write   = execute & frame_write & (frame_address == ADDRESS_CLEAR);
 
     // Register reads
     always_comb begin
@@ -133,6 +138,23 @@ module ring_regs #(
         end
     end
 
+    // CLEAR write not yet sent. A later write replaces an unsent one.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            clear_pending <= 1'b0;
+            clear_message <= 10'd0;
+        end else begin
+            if (config_load) begin
+                clear_pending <= clear_write;
+            end else if (clear_write) begin
+                clear_pending <= 1'b1;
+            end
+            if (clear_write) begin
+                clear_message <= in_data[9:0];
+            end
+        end
+    end
+
     // Configuration crossing, refreshed continuously
     cdc_send config_send (
         .clk         (clk),
@@ -145,7 +167,7 @@ module ring_regs #(
     // Held while the request is up, so it has no reset
     always_ff @(posedge clk) begin
         if (config_load) begin
-            config_data <= {flush_pending, mapped_max_bursts, control_enable};
+            config_data <= {clear_message, clear_pending, flush_pending, mapped_max_bursts, control_enable};
         end
     end
 

@@ -48,6 +48,7 @@ module rxpe #(
     output logic         miss_rsp_ready,
     input  logic [3:0]   miss_rsp_tag,
     input  logic [26:0]  miss_rsp_page,
+    input  logic         miss_rsp_error,
 
     // Pass-through bus
     input  logic [575:0] pt_in,
@@ -89,6 +90,8 @@ module rxpe #(
     logic         cfg_enable;
     logic [5:0]   cfg_max_bursts;
     logic         flush_pulse;
+    logic         clear_pulse;
+    logic [9:0]   clear_message;
     logic         status_ready;
     logic         flushing;
 
@@ -141,6 +144,7 @@ module rxpe #(
     logic [12:0]  l2_packet_length;
     logic [23:0]  l2_length;
     logic [15:0]  l2_handle;
+    logic         context_clear;
 
     logic         filter_insert;
     logic         duplicate;
@@ -155,6 +159,7 @@ module rxpe #(
     logic         response_valid;
     logic [3:0]   response_tag;
     logic [26:0]  response_physical;
+    logic         response_error;
     logic         response_ready;
     logic         response_known;
     logic [15:0]  response_handle;
@@ -165,6 +170,7 @@ module rxpe #(
     logic         match_valid;
     logic [3:0]   match_tag;
     logic [26:0]  match_physical;
+    logic         match_error;
 
     logic         replay_valid;
     logic [9:0]   replay_message;
@@ -176,7 +182,11 @@ module rxpe #(
     logic [6:0]   replay_head;
     logic [6:0]   replay_beats;
     logic [26:0]  replay_physical;
+    logic         replay_error;
     logic         replay_take;
+
+    logic [MISS_DEPTH+3:0] entries_busy;
+    logic [MISS_DEPTH+3:0] replay_leave;
 
     logic         allocate;
     logic [9:0]   decided_message;
@@ -196,6 +206,7 @@ module rxpe #(
     logic [5:0]   push_awlen;
     logic [7:0]   burst_count;
     logic         burst_done;
+    logic [7:0]   response_count;
 
     logic [4:0]   cpl_free;
     logic         cpl_push;
@@ -294,6 +305,8 @@ module rxpe #(
         .cfg_valid             (cfg_valid),
         .cfg_enable            (cfg_enable),
         .flush_pulse           (flush_pulse),
+        .clear_pulse           (clear_pulse),
+        .clear_message         (clear_message),
         .status_ready          (status_ready),
         .flushing              (flushing),
         .sweep_active          (sweep_active),
@@ -328,6 +341,7 @@ module rxpe #(
         .l2_packet_length      (l2_packet_length),
         .l2_length             (l2_length),
         .l2_handle             (l2_handle),
+        .context_clear         (context_clear),
         .filter_insert         (filter_insert),
         .duplicate             (duplicate),
         .count_write           (count_write),
@@ -340,6 +354,7 @@ module rxpe #(
         .response_valid        (response_valid),
         .response_tag          (response_tag),
         .response_physical     (response_physical),
+        .response_error        (response_error),
         .response_ready        (response_ready),
         .response_known        (response_known),
         .response_handle       (response_handle),
@@ -349,6 +364,7 @@ module rxpe #(
         .match_valid           (match_valid),
         .match_tag             (match_tag),
         .match_physical        (match_physical),
+        .match_error           (match_error),
         .replay_valid          (replay_valid),
         .replay_message        (replay_message),
         .replay_request        (replay_request),
@@ -359,7 +375,10 @@ module rxpe #(
         .replay_head           (replay_head),
         .replay_beats          (replay_beats),
         .replay_physical       (replay_physical),
+        .replay_error          (replay_error),
         .replay_take           (replay_take),
+        .entries_busy          (entries_busy),
+        .replay_leave          (replay_leave),
         .allocate              (allocate),
         .decided_message       (decided_message),
         .decided_request       (decided_request),
@@ -375,6 +394,8 @@ module rxpe #(
         .push_place            (push_place),
         .push_physical         (push_physical),
         .push_awlen            (push_awlen),
+        .burst_count           (burst_count),
+        .response_count        (response_count),
         .cpl_free              (cpl_free),
         .cpl_push              (cpl_push),
         .cpl_record            (cpl_record),
@@ -405,6 +426,7 @@ module rxpe #(
         .header_length  (l2_length),
         .header_handle  (l2_handle),
         .count_write    (count_write),
+        .clear          (context_clear),
         .complete       (complete),
         .message_length (context_length),
         .buffer_handle  (context_handle)
@@ -430,16 +452,16 @@ module rxpe #(
     // ------------------------------------------------------------------
 
     skid_buffer #(
-        .WIDTH (31)
+        .WIDTH (32)
     ) response_skid (
         .clk       (clk),
         .reset     (core_reset),
         .in_valid  (miss_rsp_valid),
         .in_ready  (miss_rsp_ready),
-        .in_data   ({miss_rsp_tag, miss_rsp_page}),
+        .in_data   ({miss_rsp_tag, miss_rsp_page, miss_rsp_error}),
         .out_valid (response_valid),
         .out_ready (response_ready),
-        .out_data  ({response_tag, response_physical})
+        .out_data  ({response_tag, response_physical, response_error})
     );
 
     miss_hold #(
@@ -466,6 +488,7 @@ module rxpe #(
         .match_valid          (match_valid),
         .match_tag            (match_tag),
         .match_physical       (match_physical),
+        .match_error          (match_error),
         .replay_valid         (replay_valid),
         .replay_message       (replay_message),
         .replay_request       (replay_request),
@@ -476,7 +499,10 @@ module rxpe #(
         .replay_head          (replay_head),
         .replay_beats         (replay_beats),
         .replay_physical      (replay_physical),
+        .replay_error         (replay_error),
         .replay_take          (replay_take),
+        .entries_busy         (entries_busy),
+        .replay_leave         (replay_leave),
         .flush_mark           (flush_pulse),
         .miss_req_valid       (miss_req_valid),
         .miss_req_ready       (miss_req_ready),
@@ -542,6 +568,7 @@ module rxpe #(
         .push_burst_count (burst_count + 8'(push_place)),
         .burst_done       (burst_done),
         .free_entries     (cpl_free),
+        .done_count       (response_count),
         .cpl_valid        (cpl_valid),
         .cpl_ready        (cpl_ready),
         .cpl_data         (cpl_data)
@@ -587,6 +614,8 @@ module rxpe #(
         .cfg_enable      (cfg_enable),
         .cfg_max_bursts  (cfg_max_bursts),
         .flush_pulse     (flush_pulse),
+        .clear_pulse     (clear_pulse),
+        .clear_message   (clear_message),
         .stat_ready      (status_ready),
         .stat_flushing   (flushing),
         .stat_reserved   (16'd0),
