@@ -73,7 +73,7 @@
       "+test=ring_reset +seed=9",
       "+test=config +seed=10",
       "+test=cache +seed=11",
-      "+test=mix +seed=1"
+      "+test=review +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

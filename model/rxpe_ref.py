@@ -40,10 +40,17 @@ REG_MISSES      = 0x06
 REG_COMPLETIONS = 0x07
 REG_ERRORS_A    = 0x08
 REG_ERRORS_B    = 0x09
+REG_CLEAR       = 0x0A
 
 ID_VALUE   = 0x52500001
 CTRL_RESET = 0x00002001
 CTRL_MASK  = 0x00003F01
+
+STATUS_READY    = 1
+STATUS_FLUSHING = 2
+
+# Completion status of a cleared context
+CPL_CLEARED = 3
 
 
 def max_bursts(ctrl):
@@ -141,7 +148,8 @@ class Completion:
 
 
 def well_formed(header):
-    return 1 <= header.length <= BLOCK_BYTES and (header.offset & 0xFFF) + header.length <= BLOCK_BYTES
+    return (1 <= header.length <= BLOCK_BYTES and header.msglen != 0 and
+            (header.offset & 0xFFF) + header.length <= BLOCK_BYTES)
 
 
 def beats_of(length):
@@ -228,6 +236,14 @@ class Fill:
     way: int = None
     evicted: CacheEntry = None
     placed: list = field(default_factory=list)
+    dropped: list = field(default_factory=list)
+    cleared: Completion = None
+
+
+@dataclass
+class Clear:
+    msg: int
+    waiting: list
 
 
 class Rxpe:
@@ -247,6 +263,7 @@ class Rxpe:
         self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
         self.fills = 0
         self.requests = []
+        self.clearing = None
         self.before_flush = {}
         self.issued = 0
         self.bursts = 0
@@ -373,23 +390,62 @@ class Rxpe:
 
         The page serves the packets waiting on this request only, and a
         marked request does not write the cache. Packets that joined the
-        request before a flush are therefore placed with the old page.
+        request before a flush are therefore placed with the old page. A
+        phys of None is a response with miss_rsp_error, which writes no
+        cache and drops the waiting packets at their replay.
         """
         self.requests.remove(request)
-        fill = Fill(request, not request.marked)
-        if fill.written:
-            ways = self.cache[cache_set(request.key)]
-            fill.way = self.fills % CACHE_WAYS
-            fill.evicted = ways[fill.way]
-            ways[fill.way] = CacheEntry(request.key, phys, self.fills)
-            self.fills += 1
-        for packet in request.waiting:
-            self._place(packet, phys)
-            fill.placed.append(packet)
+        if phys is None:
+            fill = Fill(request, False)
+            self._saturate("fill")
+            for packet in request.waiting:
+                packet.kind = "unmapped"
+                fill.dropped.append(packet)
+        else:
+            fill = Fill(request, not request.marked)
+            if fill.written:
+                ways = self.cache[cache_set(request.key)]
+                fill.way = self.fills % CACHE_WAYS
+                fill.evicted = ways[fill.way]
+                ways[fill.way] = CacheEntry(request.key, phys, self.fills)
+                self.fills += 1
+            for packet in request.waiting:
+                self._place(packet, phys)
+                fill.placed.append(packet)
+        if self.clearing is not None and request in self.clearing.waiting:
+            self.clearing.waiting.remove(request)
+            if not self.clearing.waiting:
+                fill.cleared = self._clear_now()
         return fill
 
     def unmatched_response(self):
         self._saturate("fill")
+
+    def clear(self, msg):
+        """CLEAR of one context, carried out once the packets held now are replayed.
+
+        Returns the completion with status 3 when the clear is carried out
+        at once, else None, and the response that ends the drain carries it.
+        """
+        if self.clearing is not None:
+            raise ValueError("CLEAR written while the previous one waits")
+        self.clearing = Clear(msg & 0x3FF, list(self.requests))
+        if self.clearing.waiting:
+            return None
+        return self._clear_now()
+
+    def _clear_now(self):
+        msg = self.clearing.msg
+        self.clearing = None
+        context = self.contexts[msg]
+        self.contexts[msg] = Context()
+        self._wrap("completions")
+        return Completion(msg, context.length, context.handle, 0, CPL_CLEARED)
+
+    @property
+    def flushing(self):
+        """STATUS.FLUSHING as far as the model can tell: packets held on marked requests."""
+        return any(request.marked for request in self.requests)
 
     def flush(self):
         self.before_flush = {}
@@ -422,7 +478,7 @@ class Rxpe:
             REG_ID:          ID_VALUE,
             REG_CTRL:        self.ctrl,
             REG_FLUSH:       0,
-            REG_STATUS:      1,
+            REG_STATUS:      STATUS_READY | (STATUS_FLUSHING if self.flushing else 0),
             REG_PACKETS:     c["packets"],
             REG_DUPLICATES:  c["duplicates"],
             REG_MISSES:      c["misses"],
@@ -433,10 +489,13 @@ class Rxpe:
         return values.get(address, 0)
 
     def write(self, address, data):
+        """A CLEAR returns its completion when it is carried out at once."""
         if address == REG_CTRL:
             self.ctrl = data & CTRL_MASK
         elif address == REG_FLUSH:
             self.flush()
+        elif address == REG_CLEAR:
+            return self.clear(data)
 
     def ring_node(self, frame):
         """The frame that leaves one ring cycle after this one arrives."""
@@ -464,6 +523,7 @@ def frame(write, address, data=0, hops=0, done=0):
 # ----------------------------------------------------------------------
 
 def _selftest():
+    OPEN = 0x800000
     model = Rxpe()
     header = Header(msg=3, reqid=0x105, offset=0x200010, msglen=100, handle=0x21, length=100)
     assert Header.unpack(header.pack()) == header
@@ -485,9 +545,9 @@ def _selftest():
     # Filter keeps the last four of a set
     model = Rxpe()
     for step in range(5):
-        model.packet(Header(0, 5 + 128 * step, 64 * step, 0, 1, 64), 1)
-    assert model.packet(Header(0, 5, 0, 0, 1, 64), 1).kind != "duplicate"
-    assert model.packet(Header(0, 5 + 128 * 4, 0, 0, 1, 64), 1).kind == "duplicate"
+        model.packet(Header(0, 5 + 128 * step, 64 * step, OPEN, 1, 64), 1)
+    assert model.packet(Header(0, 5, 0, OPEN, 1, 64), 1).kind != "duplicate"
+    assert model.packet(Header(0, 5 + 128 * 4, 0, OPEN, 1, 64), 1).kind == "duplicate"
 
     # Marked request never joined, fill serves its own packets
     for first in (0, 1):
@@ -511,27 +571,63 @@ def _selftest():
 
     # One request per key until its fill
     model = Rxpe()
-    first = model.packet(Header(1, 0xA00, 0, 0, 0x45, 64), 1)
-    second = model.packet(Header(1, 0xA01, 64, 0, 0x45, 64), 1)
+    first = model.packet(Header(1, 0xA00, 0, OPEN, 0x45, 64), 1)
+    second = model.packet(Header(1, 0xA01, 64, OPEN, 0x45, 64), 1)
     model.respond(first.request, 0x200)
-    third = model.packet(Header(1, 0xA02, 128, 0, 0x45, 64), 1)
+    third = model.packet(Header(1, 0xA02, 128, OPEN, 0x45, 64), 1)
     assert second.phys == 0x200 and third.kind == "hit" and model.counters["misses"] == 1
 
     # Admission: holding entries, slots, enable
     model = Rxpe()
-    probe = Header(2, 0xB00, 0, 0, 0x46, 64)
+    probe = Header(2, 0xB00, 0, OPEN, 0x46, 64)
     for number in range(HOLDING_ENTRIES):
         assert model.admits(probe)
         assert not model.admits(probe, undecided=HOLDING_ENTRIES - number)
-        model.packet(Header(2, 0xB01 + number, 0, 0, 0x100 + number, 64), 1)
-    assert not model.admits(probe) and model.admits(Header(2, 0xB10, 0, 0, 0x46, 0))
+        model.packet(Header(2, 0xB01 + number, 0, OPEN, 0x100 + number, 64), 1)
+    assert not model.admits(probe) and model.admits(Header(2, 0xB10, 0, OPEN, 0x46, 0))
     model = Rxpe()
-    model.packet(Header(3, 0xC00, 0, 0, 0x47, BLOCK_BYTES), 64)
-    assert model.admits(Header(3, 0xC01, 0, 0, 0x48, BLOCK_BYTES))
-    model.packet(Header(3, 0xC01, 0, 0, 0x48, BLOCK_BYTES), 64)
+    model.packet(Header(3, 0xC00, 0, OPEN, 0x47, BLOCK_BYTES), 64)
+    assert model.admits(Header(3, 0xC01, 0, OPEN, 0x48, BLOCK_BYTES))
+    model.packet(Header(3, 0xC01, 0, OPEN, 0x48, BLOCK_BYTES), 64)
     assert not model.admits(probe)
     model.write(REG_CTRL, 0)
-    assert not model.admits(Header(2, 0xB10, 0, 0, 0x46, 0))
+    assert not model.admits(Header(2, 0xB10, 0, OPEN, 0x46, 0))
+
+    # Message length zero is malformed
+    model = Rxpe()
+    assert model.packet(Header(4, 0xD00, 0, 0, 0x49, 64), 1).kind == "malformed"
+    assert model.counters["malformed"] == 1 and model.packet(Header(4, 0xD00, 0, 64, 0x49, 64), 1).kind == "miss"
+
+    # Error response drops the waiting packets and writes no cache
+    model = Rxpe()
+    opened = model.packet(Header(5, 0xE00, 0x400000, 256, 0x4A, 64), 1)
+    model.respond(opened.request, 0x300)
+    lost = [model.packet(Header(5, 0xE01 + n, 64 + 64 * n, 256, 0x4A, 64), 1) for n in range(2)]
+    assert lost[0].request is lost[1].request and model.counters["misses"] == 2
+    fill = model.respond(lost[0].request, None)
+    assert fill.dropped == lost and not fill.written and all(p.kind == "unmapped" for p in lost)
+    assert model.counters["fill"] == 1 and model.counters["packets"] == 1
+    assert model.packet(Header(5, 0xE01, 64, 256, 0x4A, 64), 1).kind == "duplicate"
+    again = model.packet(Header(5, 0xE03, 192, 256, 0x4A, 64), 1)
+    assert again.kind == "miss" and model.counters["misses"] == 3
+    assert model.contexts[5].count == 64 and model.contexts[5].length == 256
+
+    # CLEAR waits for the held packets, then idles the context
+    cleared = model.write(REG_CLEAR, 0xFC05)
+    assert cleared is None and model.clearing.msg == 5
+    fill = model.respond(again.request, 0x301)
+    assert again.phys == 0x301 and fill.cleared == Completion(5, 256, 0x4A, 0, CPL_CLEARED)
+    assert model.contexts[5].idle and model.counters["completions"] == 1
+    assert model.write(REG_CLEAR, 5).pack() == 5 | 3 << 10
+    fresh = model.packet(Header(5, 0xE04, 0x400040, 64, 0x4A, 64), 1)
+    assert fresh.completion == Completion(5, 64, 0x4A, 0xE04)
+
+    # FLUSHING while a marked request is outstanding
+    waiting = model.packet(Header(6, 0xF00, 0x600000, 64, 0x4B, 64), 1)
+    model.flush()
+    assert model.read(REG_STATUS) == STATUS_READY | STATUS_FLUSHING
+    model.respond(waiting.request, None)
+    assert model.read(REG_STATUS) == STATUS_READY and model.read(REG_CLEAR) == 0
     print("rxpe_ref self-test passed")
 
 

@@ -31,6 +31,8 @@ module rxpe_tb;
   localparam logic [7:0] OP_FLUSH  = 8'h34;
   localparam logic [7:0] OP_RWAIT  = 8'h35;
   localparam logic [7:0] OP_FWAIT  = 8'h36;
+  localparam logic [7:0] OP_CLEAR  = 8'h37;
+  localparam logic [7:0] OP_FSTAT  = 8'h38;
   localparam logic [7:0] OP_MHOLD  = 8'h40;
   localparam logic [7:0] OP_MREL   = 8'h41;
   localparam logic [7:0] OP_MWAIT  = 8'h42;
@@ -42,6 +44,7 @@ module rxpe_tb;
   localparam logic [7:0] OP_OMARK  = 8'h54;
   localparam logic [7:0] OP_OCHECK = 8'h55;
   localparam logic [7:0] OP_WROTE  = 8'h56;
+  localparam logic [7:0] OP_QUEUED = 8'h57;
   localparam logic [7:0] OP_STREAM = 8'h60;
   localparam logic [7:0] OP_BULK   = 8'h61;
   localparam logic [7:0] OP_END    = 8'h7F;
@@ -50,6 +53,8 @@ module rxpe_tb;
   localparam logic [31:0] CTRL_RESET = 32'h0000_2001;
   localparam logic [7:0]  REG_CTRL   = 8'h01;
   localparam logic [7:0]  REG_FLUSH  = 8'h02;
+  localparam logic [7:0]  REG_STATUS = 8'h03;
+  localparam logic [7:0]  REG_CLEAR  = 8'h0A;
 
   localparam int FATE_DROPPED = 0;
   localparam int FATE_PLACED  = 1;
@@ -98,6 +103,7 @@ module rxpe_tb;
   logic         miss_rsp_ready;
   logic [3:0]   miss_rsp_tag;
   logic [26:0]  miss_rsp_page;
+  logic         miss_rsp_error;
   logic [575:0] pt_in;
   logic [575:0] pt_out;
   logic         ring_clk;
@@ -145,6 +151,7 @@ module rxpe_tb;
     .miss_rsp_ready  (miss_rsp_ready),
     .miss_rsp_tag    (miss_rsp_tag),
     .miss_rsp_page   (miss_rsp_page),
+    .miss_rsp_error  (miss_rsp_error),
     .pt_in           (pt_in),
     .pt_out          (pt_out),
     .ring_clk        (ring_clk),
@@ -302,7 +309,7 @@ module rxpe_tb;
     int start;
     length = int'(tuser[118:106]);
     start = int'(tuser[53:42]);
-    return length >= 1 && length <= 4096 && start + length <= 4096;
+    return length >= 1 && length <= 4096 && tuser[89:66] != 0 && start + length <= 4096;
   endfunction
 
   // ====================================================================
@@ -354,6 +361,7 @@ module rxpe_tb;
   logic         mrsp_valid_next;
   logic [3:0]   mrsp_tag_next;
   logic [26:0]  mrsp_page_next;
+  logic         mrsp_error_next;
   logic [575:0] pt_next;
   logic         ring_rst_next;
   logic         ring_valid_next;
@@ -375,6 +383,7 @@ module rxpe_tb;
     miss_rsp_valid = mrsp_valid_next;
     miss_rsp_tag = mrsp_tag_next;
     miss_rsp_page = mrsp_page_next;
+    miss_rsp_error = mrsp_error_next;
     pt_in = pt_next;
   end
 
@@ -529,9 +538,11 @@ module rxpe_tb;
     longint      respond_at;
     bit          marked;
     bit          bogus;
+    bit          error;
   } miss_entry_t;
 
   logic [26:0] page_table [logic [26:0]];
+  bit          page_error [logic [26:0]];
   int          page_count [logic [18:0]];
   int          page_uses  [logic [18:0]];
   miss_entry_t miss_list[$];
@@ -548,9 +559,13 @@ module rxpe_tb;
   int          flush_unsent;
   int          flushes_done;
   longint      flush_cycle;
+  longint      flush_seen;
   int          flush_reach;
   int          flush_early;
-  bit          flush_busy;
+  bit          flushing_done;
+  bit          racing_busy;
+  logic [31:0] racing_data;
+  int          racing_lead;
 
   // ====================================================================
   // Pass-through history
@@ -587,6 +602,7 @@ module rxpe_tb;
   logic [31:0] ring_request_expect;
   logic [31:0] ring_request_mask;
   bit          ring_request_add;
+  logic [31:0] ring_read_value;
   bit          ring_post;
   logic [47:0] ring_post_frame;
   logic [31:0] ring_post_expect;
@@ -665,6 +681,7 @@ module rxpe_tb;
     mrsp_valid_next = 0;
     mrsp_tag_next = 0;
     mrsp_page_next = 0;
+    mrsp_error_next = 0;
     pt_next = '0;
     ring_rst_next = 0;
     ring_valid_next = 0;
@@ -685,6 +702,7 @@ module rxpe_tb;
     miss_rsp_valid = 0;
     miss_rsp_tag = 0;
     miss_rsp_page = 0;
+    miss_rsp_error = 0;
     pt_in = '0;
     ring_rst_n = 0;
     ring_in_valid = 0;
@@ -749,12 +767,16 @@ module rxpe_tb;
     flush_unsent = 0;
     flushes_done = 0;
     flush_cycle = 0;
-    flush_busy = 0;
+    flush_seen = 0;
+    flushing_done = 0;
+    racing_busy = 0;
+    racing_data = '0;
+    racing_lead = 0;
     // FLUSH reaches the core within 12 ring cycles, and the frame is seen
     // one ring cycle after it executed
     flush_reach = int'(60.0 / period_ns) + 2;
     flush_early = MAX_LATENCY + int'(5.0 / period_ns) + 2;
-    miss_active = '{tag: 0, key: 0, phys: 0, respond_at: 0, marked: 0, bogus: 0};
+    miss_active = '{tag: 0, key: 0, phys: 0, respond_at: 0, marked: 0, bogus: 0, error: 0};
 
     pt_seen_1 = '0;
     pt_seen_2 = '0;
@@ -777,6 +799,7 @@ module rxpe_tb;
     ring_request_expect = '0;
     ring_request_mask = '0;
     ring_request_add = 0;
+    ring_read_value = '0;
     ring_post = 0;
     ring_post_frame = '0;
     ring_post_expect = '0;
@@ -969,6 +992,9 @@ module rxpe_tb;
       if (!old_page && (flushes_done < packets[index].flush_number ||
                         packets[index].first_handshake < flush_cycle - flush_early))
         fail($sformatf("packet %0d (reqid %h) decided before FLUSH executed was placed with a new page (4.4)",
+                       index, packets[index].tuser[41:10]));
+      if (old_page && flushing_done && flushes_done == packets[index].flush_number)
+        fail($sformatf("packet %0d (reqid %h) written with the old page after STATUS.FLUSHING read 0 (4.4)",
                        index, packets[index].tuser[41:10]));
     end
 
@@ -1424,7 +1450,7 @@ module rxpe_tb;
           delay = between(miss_delay_min, miss_delay_max);
           miss_list.push_back('{tag: miss_req_tag, key: key, phys: page_table[{key, pick[7:0]}],
                                 respond_at: miss_hold ? HELD_AT : cyc + delay,
-                                marked: flush_unsent > 0, bogus: 0});
+                                marked: flush_unsent > 0, bogus: 0, error: page_error[{key, pick[7:0]}]});
           if (flush_unsent > 0)
             flush_unsent--;
         end
@@ -1434,8 +1460,8 @@ module rxpe_tb;
       if (miss_rsp_valid && miss_rsp_ready === 1) begin
         miss_presenting = 0;
         if (verbose)
-          $display("%0d: miss response tag %0d page %h%s", cyc, miss_rsp_tag, miss_rsp_page,
-                   miss_active.bogus ? ", matching no request" : "");
+          $display("%0d: miss response tag %0d page %h%s%s", cyc, miss_rsp_tag, miss_rsp_page,
+                   miss_rsp_error ? ", no translation" : "", miss_active.bogus ? ", matching no request" : "");
       end
     end
 
@@ -1482,10 +1508,12 @@ module rxpe_tb;
     end
 
     // Translation response
-    if (partner_reset)
+    if (partner_reset) begin
       mrsp_valid_next = 0;
-    else if (!miss_presenting) begin
+      mrsp_error_next = 0;
+    end else if (!miss_presenting) begin
       mrsp_valid_next = 0;
+      mrsp_error_next = 0;
       pick = -1;
       foreach (miss_list[n])
         if (!echo_due && miss_list[n].respond_at <= cyc) begin
@@ -1494,7 +1522,7 @@ module rxpe_tb;
         end
       if (echo_due) begin
         echo_due = 0;
-        miss_active = '{tag: echo_tag, key: 0, phys: 27'h2A5A5A5, respond_at: cyc, marked: 0, bogus: 1};
+        miss_active = '{tag: echo_tag, key: 0, phys: 27'h2A5A5A5, respond_at: cyc, marked: 0, bogus: 1, error: 0};
         pick = 0;
       end else if (pick >= 0) begin
         miss_active = miss_list[pick];
@@ -1508,7 +1536,7 @@ module rxpe_tb;
         end
       end else if (bogus_count > 0) begin
         bogus_count--;
-        miss_active = '{tag: bogus_tag, key: 0, phys: 27'h5A5A5A5, respond_at: cyc, marked: 0, bogus: 1};
+        miss_active = '{tag: bogus_tag, key: 0, phys: 27'h5A5A5A5, respond_at: cyc, marked: 0, bogus: 1, error: 0};
         pick = 0;
       end
       if (pick >= 0) begin
@@ -1516,6 +1544,7 @@ module rxpe_tb;
         mrsp_valid_next = 1;
         mrsp_tag_next = miss_active.tag;
         mrsp_page_next = miss_active.phys;
+        mrsp_error_next = miss_active.error;
       end
     end
 
@@ -1568,6 +1597,8 @@ module rxpe_tb;
     want = expect_value;
     if (add)
       want = want + (write_errors << 16);
+    if (!sent[47])
+      ring_read_value = seen[31:0];
     if (seen[47:32] !== {sent[47], 1'b1, 6'd0, sent[39:32]})
       fail($sformatf("ring frame %h executed as %h: write, hops and address must stay, Done set (6.1)",
                      sent, seen));
@@ -1587,6 +1618,8 @@ module rxpe_tb;
         miss_active.marked = 1;
       flushes_done++;
       flush_cycle = cyc;
+      flush_seen = rcyc;
+      flushing_done = 0;
       // Requests made before the flush but still inside the block are
       // marked as they come out
       flush_unsent = flush_requests - miss_outstanding();
@@ -1811,8 +1844,6 @@ module rxpe_tb;
     cpl_entry_t   entry;
 
     case_path = $sformatf("tests/cases/%s.hex", test_name);
-    if (test_name == "mix")
-      case_path = $sformatf("tests/cases/mix_%0d.hex", seed);
     void'($value$plusargs("case=%s", case_path));
     $readmemh(case_path, script);
     word = script[0];
@@ -1835,6 +1866,7 @@ module rxpe_tb;
       case (word[319:312])
         OP_PAGE: begin
           page_table[{word[15:0], word[18:16], word[53:46]}] = word[45:19];
+          page_error[{word[15:0], word[18:16], word[53:46]}] = word[54];
           if (!page_count.exists({word[15:0], word[18:16]})) begin
             page_count[{word[15:0], word[18:16]}] = 0;
             page_uses[{word[15:0], word[18:16]}] = 0;
@@ -1999,9 +2031,11 @@ module rxpe_tb;
         OP_FLUSH: begin
           flush_requests = int'(word[31:24]);
           if (word[32]) begin
-            flush_busy = 1;
+            racing_busy = 1;
+            racing_data = 32'h0;
+            racing_lead = int'(word[48:33]);
             fork
-              racing_flush(int'(word[48:33]));
+              racing_write(REG_FLUSH);
             join_none
           end else begin
             settle_ingress();
@@ -2016,12 +2050,49 @@ module rxpe_tb;
 
         OP_FWAIT: begin
           waited = 0;
-          while (flush_busy && waited < WAIT_LIMIT) begin
+          while (racing_busy && waited < WAIT_LIMIT) begin
             @(posedge clk);
             waited++;
           end
-          if (flush_busy)
-            fail("FLUSH issued amid traffic got no answer");
+          if (racing_busy)
+            fail("FLUSH or CLEAR issued amid traffic got no answer");
+        end
+
+        OP_CLEAR: begin
+          if (word[32]) begin
+            racing_busy = 1;
+            racing_data = word[31:0];
+            racing_lead = int'(word[48:33]);
+            fork
+              racing_write(REG_CLEAR);
+            join_none
+          end else begin
+            settle_ingress();
+            ring_access({1'b1, 1'b0, 6'd0, REG_CLEAR, word[31:0]}, 0, 0, 0);
+            repeat (16) @(posedge ring_clk);
+          end
+        end
+
+        // STATUS is valid from 24 ring cycles after the FLUSH executed
+        OP_FSTAT: begin
+          while (rcyc < flush_seen + 24)
+            @(posedge ring_clk);
+          if (!word[0])
+            ring_access({1'b0, 1'b0, 6'd0, REG_STATUS, 32'h0}, 32'h3, 32'hFFFF_FFFF, 0);
+          else begin
+            ring_read_value = 32'h2;
+            start = rcyc;
+            while (ring_read_value[1] && rcyc - start < longint'(word[16:1])) begin
+              ring_access({1'b0, 1'b0, 6'd0, REG_STATUS, 32'h0}, 32'h1, 32'hFFFF_FFFD, 0);
+              if (ring_read_value[1])
+                repeat (6) @(posedge ring_clk);
+            end
+            if (ring_read_value[1])
+              fail($sformatf("STATUS.FLUSHING still 1 %0d ring cycles after the FLUSH executed (4.4)",
+                             rcyc - flush_seen));
+            else
+              flushing_checks();
+          end
         end
 
         OP_OLD: begin
@@ -2193,6 +2264,11 @@ module rxpe_tb;
         OP_OMARK:
           outstanding_peak = outstanding;
 
+        OP_QUEUED:
+          if (ingress_queue.size() + (ingress_current >= 0) < int'(word[15:0]))
+            fail($sformatf("%0d packets wait at ingress, expected at least %0d behind the held outputs (3.3)",
+                           ingress_queue.size() + (ingress_current >= 0), word[15:0]));
+
         OP_WROTE: begin
           target = last_pushed - int'(word[15:0]);
           for (int n = target - int'(word[31:16]) + 1; n <= target; n++)
@@ -2234,12 +2310,30 @@ module rxpe_tb;
     $finish;
   end
 
-  // FLUSH written while the packets queued after it are admitted
-  task automatic racing_flush(int lead);
-    wait_core(lead);
-    ring_access({1'b1, 1'b0, 6'd0, REG_FLUSH, 32'h0}, 0, 0, 0);
+  // FLUSH or CLEAR written while the packets queued after it are admitted.
+  // Data and lead come from variables, because the record word has moved on
+  // by the time the forked process reads its arguments.
+  task automatic racing_write(logic [7:0] address);
+    wait_core(racing_lead);
+    ring_access({1'b1, 1'b0, 6'd0, address, racing_data}, 0, 0, 0);
     repeat (16) @(posedge ring_clk);
-    flush_busy = 0;
+    racing_busy = 0;
+  endtask
+
+  // FLUSHING read 0: the packets admitted before the FLUSH are all written
+  task automatic flushing_checks();
+    longint cutoff;
+    string  missing;
+    cutoff = flush_cycle - longint'(5.0 / period_ns) - 2;
+    foreach (packets[n])
+      if (packets[n].epoch == epoch && packets[n].fate == FATE_PLACED && packets[n].first_handshake >= 0 &&
+          packets[n].first_handshake < cutoff && !packets[n].responded) begin
+        missing = packets[n].burst_seen ? "write response" : "burst";
+        fail($sformatf("STATUS.FLUSHING read 0 while packet %0d (reqid %h), admitted before the FLUSH, has no %s (4.4)",
+                       n, packets[n].tuser[41:10], missing));
+        break;
+      end
+    flushing_done = 1;
   endtask
 
   task automatic settle_ingress();

@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from rxpe_ref import (  # noqa: E402
     BLOCK_BYTES, CTRL_MASK, CTRL_RESET, HOLDING_ENTRIES, ID_VALUE, M32, MISS_DEPTH,
-    REG_COMPLETIONS, REG_CTRL, REG_DUPLICATES, REG_ERRORS_A, REG_ERRORS_B, REG_FLUSH,
-    REG_ID, REG_MISSES, REG_PACKETS, REG_STATUS, CacheEntry, Header, Rxpe, beats_of,
+    REG_CLEAR, REG_COMPLETIONS, REG_CTRL, REG_DUPLICATES, REG_ERRORS_A, REG_ERRORS_B,
+    REG_FLUSH, REG_ID, REG_MISSES, REG_PACKETS, REG_STATUS, CacheEntry, Header, Rxpe, beats_of,
     cache_set, checksum, frame, payload_byte,
 )
 
@@ -41,6 +41,8 @@ OP_CWAIT  = 0x33
 OP_FLUSH  = 0x34
 OP_RWAIT  = 0x35
 OP_FWAIT  = 0x36
+OP_CLEAR  = 0x37
+OP_FSTAT  = 0x38
 OP_MHOLD  = 0x40
 OP_MREL   = 0x41
 OP_MWAIT  = 0x42
@@ -52,6 +54,7 @@ OP_IDLE   = 0x53
 OP_OMARK  = 0x54
 OP_OCHECK = 0x55
 OP_WROTE  = 0x56
+OP_QUEUED = 0x57
 OP_STREAM = 0x60
 OP_BULK   = 0x61
 OP_END    = 0x7F
@@ -61,6 +64,12 @@ MAGIC = 0x52585045
 FATE_DROPPED = 0
 FATE_PLACED  = 1
 FATE_MAYBE   = 2
+
+# A page list entry that is answered with miss_rsp_error
+UNMAPPED = None
+
+# A message length that a count of 64-byte packets never reaches
+OPEN = 0xFFFFFF
 
 
 def pack(opcode, fields):
@@ -98,13 +107,13 @@ class PacketRecord:
 
     @property
     def fate(self):
-        if self.packet.kind in ("malformed", "duplicate"):
+        if self.packet.kind in ("malformed", "duplicate", "unmapped"):
             return FATE_DROPPED
         return FATE_MAYBE if self.maybe else FATE_PLACED
 
     def word(self):
         packet = self.packet
-        phys = packet.phys if packet.phys is not None else self.phys_hint
+        phys = packet.phys if packet.phys is not None else self.phys_hint or 0
         if self.fate == FATE_PLACED and packet.phys is None:
             raise CaseError(f"packet {packet.header} never placed")
         total = 0
@@ -166,6 +175,7 @@ class Case:
         self.fill_count_unsure = False
         self.flushes = 0
         self.racing = False
+        self.clear_racing = False
         self.stuck = False
         self.pushed = 0
         self.last_record = None
@@ -179,6 +189,7 @@ class Case:
 
     def new_phase(self):
         self.phase_missed = False
+        self.unordered = False
         self.touched = set()
         self.phase_fills = []
         self.phase_packets = []
@@ -204,7 +215,10 @@ class Case:
         phys = list(phys) or [self.rng.randrange(1, 1 << 27)]
         self.pages[key] = phys
         for number, value in enumerate(phys):
-            self.emit(OP_PAGE, [(handle, 16), (page, 3), (value, 27), (number, 8)])
+            # An error response carries a page that no packet may be placed with
+            error = value is UNMAPPED
+            value = self.rng.randrange(1, 1 << 27) if error else value
+            self.emit(OP_PAGE, [(handle, 16), (page, 3), (value, 27), (number, 8), (int(error), 1)])
         return key
 
     def new_key(self, *phys, page=None):
@@ -357,7 +371,7 @@ class Case:
             return
         completion = packet.completion
         incarnation = self.messages.pop(header.msg, [])
-        ordered = not replay and not self.phase_missed and not self.maybe
+        ordered = not replay and not self.phase_missed and not self.maybe and not self.order_free
         alternatives = []
         if not ordered:
             current = [item for item in incarnation if item in self.phase_packets]
@@ -365,12 +379,29 @@ class Case:
             alternatives = [item.packet.header.reqid for item in current if item.uncertain]
             if sure:
                 alternatives.append(sure[-1].packet.header.reqid)
+        self._completed(completion, incarnation, ordered, packet.burst, alternatives)
+
+    def _completed(self, completion, incarnation, ordered, bursts, alternatives):
         self.completions += 1
         for item in incarnation:
-            item.completion = self.completions
+            if item.fate != FATE_DROPPED:
+                item.completion = self.completions
         self.items.append(CompletionRecord(completion, self.epoch_completions, ordered, self.maybe,
-                                           packet.burst, alternatives))
+                                           bursts, alternatives))
         self.epoch_completions += 1
+
+    @property
+    def order_free(self):
+        """Completions may leave in any order, as around a CLEAR that races traffic."""
+        return self.unordered or self.clear_racing or self.model.clearing is not None
+
+    def free_order(self):
+        """Completions until the next sync may leave in any order."""
+        self.unordered = True
+
+    def _cleared(self, completion, ordered):
+        incarnation = self.messages.pop(completion.msg, [])
+        self._completed(completion, incarnation, ordered, self.model.bursts, [])
 
     # ------------------------------------------------------------------
     # Responses
@@ -385,6 +416,8 @@ class Case:
                 self.phase_fills.append((fill, before, len(self.phase_packets)))
             for packet in fill.placed:
                 self._placed(self.records[id(packet)], replay=True)
+            if fill.cleared is not None:
+                self._cleared(fill.cleared, ordered=False)
 
     def _settle_fills(self):
         many = len(self.phase_fills) > 1
@@ -413,8 +446,8 @@ class Case:
             raise CaseError("ingress cannot drain while a packet waits for a release")
 
     def sync(self, idle=40):
-        if not self.auto or self.racing:
-            raise CaseError("sync while misses are held or a flush is racing")
+        if not self.auto or self.racing or self.clear_racing:
+            raise CaseError("sync while misses are held or a ring write is racing")
         self.events.append(("sync",))
         self._respond(list(self.model.requests))
         self._settle_fills()
@@ -474,10 +507,10 @@ class Case:
 
     def ring(self, write, address, data=0, expect=None, mask=M32):
         word = frame(write, address, data)
-        if write and address == REG_FLUSH:
-            raise CaseError("use flush() for FLUSH")
-        if self.racing:
-            raise CaseError("ring access while a flush is racing")
+        if write and address in (REG_FLUSH, REG_CLEAR):
+            raise CaseError("use flush() or clear() for FLUSH and CLEAR")
+        if self.racing or self.clear_racing:
+            raise CaseError("ring access while a ring write is racing")
         if write:
             self.model.write(address, data)
         value = self.model.read(address) if expect is None else expect
@@ -530,7 +563,40 @@ class Case:
 
     def flush_wait(self):
         self.racing = False
+        self.clear_racing = False
         self.emit(OP_FWAIT)
+
+    def clear(self, data, race=False, lead=0):
+        """CLEAR of the context data[9:0], then 16 ring cycles.
+
+        Without race, ingress drains first. The clear waits for every
+        packet held when it is written, and its completion with status 3
+        follows the response that ends that wait. With race, the write goes
+        out lead cycles after the record while later packets go in, up to
+        flush_wait(), and completions meanwhile may come in any order.
+        """
+        if self.racing or self.clear_racing or self.model.clearing is not None:
+            raise CaseError("CLEAR while a ring write is racing or a clear waits")
+        if not race:
+            self.drainable()
+        self.events.append(("clear", data))
+        self.emit(OP_CLEAR, [(data, 32), (int(race), 1), (lead, 16)])
+        done = self.model.clear(data)
+        self.clear_racing = race
+        if done is not None:
+            self._cleared(done, ordered=not (self.phase_missed or self.maybe or self.order_free))
+
+    def flushing(self, expect, limit=2000):
+        """STATUS.FLUSHING read no earlier than 24 ring cycles after the last FLUSH.
+
+        With expect 1, it must read 1. With expect 0, STATUS is read until
+        FLUSHING is 0, for at most limit ring cycles. Every placed packet
+        admitted before the FLUSH must then have its write response, and no
+        later burst may use an old page.
+        """
+        if self.racing or self.clear_racing:
+            raise CaseError("STATUS read while a ring write is racing")
+        self.emit(OP_FSTAT, [(int(expect == 0), 1), (limit, 16)])
 
     def ring_reset(self, delay, length, address=REG_CTRL):
         """Ring reset after delay ring cycles, then a read in its first free cycle."""
@@ -584,6 +650,10 @@ class Case:
     def ingress_wait(self, left):
         self.emit(OP_IWAIT, [(left, 16)])
 
+    def queued(self, least):
+        """At least least packets are still waiting at ingress."""
+        self.emit(OP_QUEUED, [(least, 16)])
+
     def rate(self, cycles, skip, minimum, figure=False):
         self.emit(OP_RATE, [(cycles, 16), (skip, 16), (minimum, 16), (int(figure), 1)])
 
@@ -618,7 +688,7 @@ class Case:
             raise CaseError("stream ends inside a message")
         if key in self.touched or self.maybe:
             raise CaseError("stream packets must be sure hits")
-        ordered = not self.phase_missed
+        ordered = not self.phase_missed and not self.order_free
         first_index = self.epoch_completions
         first_burst = self.model.bursts
         self.pushed += count
@@ -750,8 +820,9 @@ def case_directed():
     for address in (REG_PACKETS, REG_DUPLICATES, REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A,
                     REG_ERRORS_B, 0x0A, 0x3C, 0x80, 0xFF):
         case.read(address, 0)
-    for address in (REG_ID, REG_STATUS, REG_PACKETS, REG_ERRORS_B, 0x0A, 0xFF):
+    for address in (REG_ID, REG_STATUS, REG_PACKETS, REG_ERRORS_B, 0xFF):
         case.write(address, 0xA5A5_5A5A)
+    case.clear(0xA5A5_5A5A)
     case.read(REG_ID, ID_VALUE)
     case.read(REG_STATUS, 1)
     case.read(REG_PACKETS, 0)
@@ -799,9 +870,11 @@ def case_directed():
     # Count past the length stays open
     for size in (128, 128, 64):
         single(case, 501, keys[0], msglen=200, length=size)
+    single(case, 503, keys[0], msglen=64)
+    single(case, 503, keys[0], msglen=64)
+
+    # Message length zero is malformed
     single(case, 502, keys[0], msglen=0)
-    single(case, 503, keys[0], msglen=64)
-    single(case, 503, keys[0], msglen=64)
     case.sync()
 
     # Payload buffer filled behind a stalled write channel
@@ -1069,7 +1142,7 @@ def case_collisions():
     key = case.new_key()
     warm(case, [key])
 
-    def send(msg, reqid, msglen=0):
+    def send(msg, reqid, msglen=OPEN):
         return single(case, msg, key, msglen=msglen, reqid=reqid)
 
     # Filter sets at distances 1 to 3
@@ -1600,6 +1673,7 @@ def case_cache():
         for number in range(12):
             on(cached, 680, 13 * 64, gap=5)
         case.flush_wait()
+        case.flushing(0)
         on(cached, 680, 13 * 64)
         case.sync()
         probe(cached)
@@ -1632,35 +1706,272 @@ def case_cache():
 
 
 # ----------------------------------------------------------------------
-# mix: random traffic
+# review: error responses, CLEAR, FLUSHING and replay credits
 # ----------------------------------------------------------------------
 
-def case_mix(seed):
-    case = Case(f"mix_{seed}", 100 + seed)
-    rng = case.rng
+def case_review():
+    case = Case("review", 22)
     case.mode(ring=30)
-    keys = [case.new_key() for n in range(8)]
-    warm(case, keys)
-    msg = 0
-    sent = []
-    for number in range(8):
-        sent += send_message(case, msg, keys[number], 512, sizes=[64] * 8)
-        msg += 1
+    hot = [case.new_key(page=n) for n in range(4)]
+    warm(case, hot)
+
+    def fresh(*phys):
+        return case.new_key(*(case.rng.randrange(1, 1 << 27) if value == 0 else value for value in phys))
+
+    # Message length zero is malformed, and its request ID is not inserted
+    zero = case.pkt(90, case.region(hot[0], BLOCK_BYTES), 0, hot[0][0], BLOCK_BYTES)
+    case.pkt(90, case.region(hot[1], 64), 64, hot[1][0], 64, reqid=zero.packet.header.reqid)
     case.sync()
 
-    for phase in range(6):
+    # Replay held back by a full write request queue
+    held = fresh(0)
+    case.hold()
+    single(case, 10, held, msglen=128, length=128)
+    case.miss_wait(1)
+    case.mode(aw=0, ring=30)
+    for number in range(48):
+        single(case, 11, hot[number % 4], msglen=48 * 64)
+    case.idle(400)
+    case.queued(4)
+    case.release()
+    case.idle(400)
+    case.queued(4)
+    case.mode(ring=30)
+    case.sync()
+
+    # Replay held back by a full completion queue
+    held = fresh(0)
+    case.hold()
+    single(case, 12, held, msglen=192, length=192)
+    case.miss_wait(1)
+    case.mode(cpl=0, ring=30)
+    for number in range(48):
+        single(case, 100 + number, hot[number % 4])
+    case.idle(400)
+    case.queued(4)
+    case.release()
+    case.idle(400)
+    case.queued(4)
+    case.mode(ring=30)
+    case.sync()
+    case.counters()
+
+    # Error responses free the slots of two held 4 KB packets
+    gone = [fresh(UNMAPPED, 0) for number in range(2)]
+    case.hold()
+    single(case, 20, hot[0], msglen=3 * BLOCK_BYTES)
+    dropped = [single(case, 20 + number, key, msglen=3 * BLOCK_BYTES, length=BLOCK_BYTES)
+               for number, key in enumerate(gone)]
+    case.miss_wait(2)
+    single(case, 22, hot[1], msglen=BLOCK_BYTES, length=BLOCK_BYTES)
+    case.blocked(300)
+    case.release()
+    case.sync()
+    case.counters()
+
+    # No cache write: the key misses again, and the dropped IDs stay in the filter
+    for record in dropped:
+        resend(case, record, beats=2)
+    single(case, 25, gone[0])
+    single(case, 26, gone[1])
+    case.sync()
+
+    # Every packet waiting on the request is dropped
+    many = fresh(UNMAPPED, 0)
+    case.hold()
+    for number in range(3):
+        single(case, 24, many, msglen=192)
+    case.miss_wait(1)
+    case.release()
+    case.sync()
+    case.counters()
+
+    # CLEAR of the context left open by the dropped packet, then the ID afresh
+    case.clear(20)
+    case.sync()
+    send_message(case, 20, hot[2], 256, sizes=[128, 128])
+    case.sync()
+
+    # CLEAR waits for a held packet of its message
+    slow = fresh(0)
+    case.hold()
+    single(case, 30, hot[0], msglen=1024, length=128)
+    single(case, 30, slow, msglen=1024, length=256)
+    case.miss_wait(1)
+    case.clear(30)
+    case.idle(400)
+    case.release()
+    case.sync()
+    send_message(case, 30, hot[1], 192, sizes=[64, 128])
+    case.sync()
+
+    # CLEAR of idle contexts, one never used and one just completed
+    case.clear(31)
+    case.sync()
+    case.clear(30)
+    case.sync()
+    case.counters()
+
+    # CLEAR amid hits, with a held packet answered meanwhile
+    slow = fresh(0)
+    case.hold()
+    single(case, 32, hot[2], msglen=2048)
+    single(case, 32, slow, msglen=2048, length=128)
+    case.miss_wait(1)
+    case.clear(32, race=True, lead=30)
+    case.stream(240, hot[3], 8, 40, 0x7E57_0000, align=64)
+    case.release(count=1, delay=120)
+    case.release()
+    case.flush_wait()
+    case.sync()
+    send_message(case, 32, hot[0], 128, sizes=[64, 64])
+    case.sync()
+
+    # CLEAR waiting for room in a full completion queue
+    single(case, 36, hot[0], msglen=1024)
+    case.sync()
+    case.free_order()
+    case.mode(cpl=0, ring=30)
+    for number in range(40):
+        single(case, 100 + number, hot[number % 4])
+    case.idle(400)
+    case.queued(4)
+    case.clear(36, race=True)
+    case.flush_wait()
+    case.idle(300)
+    case.queued(4)
+    case.mode(ring=30)
+    case.sync()
+
+    # CLEAR amid misses, swept so that some are taken just after the drain starts
+    for lead in range(0, 80, 10):
+        slow = fresh(0)
+        case.hold()
+        single(case, 33, hot[lead // 10 % 4], msglen=1024)
+        single(case, 33, slow, msglen=1024)
+        case.miss_wait(1)
+        case.clear(33, race=True, lead=lead)
+        for number in range(4):
+            key = fresh(0)
+            case.pkt(34 + number, case.region(key, 64), 64, key[0], 64, gap=9)
+        case.release(count=1, delay=100)
+        case.release()
+        case.flush_wait()
+        case.sync()
+
+    # Status 3 through the completion queue and its output skid
+    for before, after, msg in ((0, 6, 70), (1, 5, 71), (2, 4, 72), (5, 1, 73), (3, 3, 74)):
+        if msg % 2:
+            single(case, msg, hot[msg % 4], msglen=1024)
+        case.sync()
+        case.mode(cpl=0, ring=30)
+        for number in range(before):
+            single(case, 200 + number, hot[number % 4])
+            case.idle(60)
+        case.clear(msg)
+        case.idle(200)
+        for number in range(after):
+            single(case, 210 + number, hot[number % 4])
+            case.idle(60)
+        case.idle(100)
+        case.read(REG_COMPLETIONS)
+        case.mode(ring=30)
+        case.sync()
+
+    # FLUSHING while a hit waits for its write address
+    moved = fresh(0, 0)
+    warm(case, [moved])
+    case.mode(aw=0, ring=30)
+    single(case, 40, moved)
+    case.idle(60)
+    case.flush()
+    case.flushing(1)
+    case.idle(600)
+    case.flushing(1)
+    case.mode(ring=30)
+    case.flushing(0)
+    single(case, 41, moved)
+    case.sync()
+
+    # FLUSHING while a packet waits on a marked request
+    moved = fresh(0, 0)
+    case.hold()
+    single(case, 42, moved, msglen=128)
+    case.miss_wait(1)
+    case.flush()
+    case.flushing(1)
+    case.idle(600)
+    case.flushing(1)
+    case.release()
+    case.flushing(0)
+    single(case, 42, moved, msglen=128)
+    case.sync()
+
+    # FLUSHING with the marked request answered by an error
+    gone = fresh(UNMAPPED, 0)
+    case.hold()
+    single(case, 43, gone)
+    case.miss_wait(1)
+    case.flush()
+    case.idle(600)
+    case.flushing(1)
+    case.release()
+    case.flushing(0)
+    single(case, 44, gone)
+    case.sync()
+
+    # FLUSHING during the sweep alone
+    case.flush()
+    case.flushing(1)
+    case.flushing(0)
+    case.counters()
+
+    # Random traffic with error responses and clears
+    case.mode(ring=30)
+    keys = [case.new_key() for n in range(8)]
+    warm(case, keys, msg=600)
+    mixed_traffic(case, keys, 6, base=600)
+    case.mode(ring=30)
+    case.counters()
+    case.end()
+    return case
+
+
+def mixed_traffic(case, keys, phases, base):
+    """Random messages over keys and new keys, with errors, retransmissions and clears."""
+    rng = case.rng
+    msg = base
+    sent = []
+    for phase in range(phases):
         case.mode(aw=rng.choice([100, 80, 50]), w=rng.choice([100, 70, 40]),
                   cpl=rng.choice([100, 60, 20]), mreq=rng.choice([100, 50]),
                   b=rng.choice([(0, 0), (0, 30), (40, 120)]),
                   miss=(rng.randint(0, 20), rng.randint(20, 120)),
                   bubble=rng.choice([0, 5, 30]), bresp_every=rng.choice([0, 0, 5]), ring=30)
+        unfinished = []
         for item in range(rng.randint(4, 9)):
             key = case.new_key() if rng.random() < 0.15 else rng.choice(keys)
             length = rng.choice([64, 200, 1000, 4096, rng.randint(1, 9000)])
-            sent += send_message(case, msg, key, length, largest=rng.choice([256, 1024, 4096]),
-                                 order=rng.choice(["forward", "reverse", "shuffle"]),
-                                 skew=rng.randrange(64), gap=rng.choice([0, 0, 3]))
-            msg = (msg + 1) % 1000
+            pieces = case.message(key, length, rng.choice([256, 1024, 4096]), rng.randrange(64))
+            order = rng.choice(["forward", "reverse", "shuffle"])
+            if order == "reverse":
+                pieces.reverse()
+            elif order == "shuffle":
+                rng.shuffle(pieces)
+
+            # One piece goes to a buffer that has no translation
+            lost = rng.randrange(len(pieces)) if rng.random() < 0.25 else None
+            gap = rng.choice([0, 0, 3])
+            for number, (offset, size) in enumerate(pieces):
+                where = key
+                if number == lost:
+                    where = case.new_key(UNMAPPED, rng.randrange(1, 1 << 27))
+                    offset = case.region(where, size)
+                sent.append(case.pkt(msg, offset, length, where[0], size, gap=gap))
+            if lost is not None:
+                unfinished.append(msg)
+            msg = base + (msg + 1 - base) % (1000 - base)
+
             if rng.random() < 0.3:
                 old = rng.choice(sent)
                 if case.in_filter(old.packet.header.reqid):
@@ -1668,14 +1979,16 @@ def case_mix(seed):
             if rng.random() < 0.1:
                 case.pkt(999, 0, 64, keys[0][0], 4097 + rng.randrange(100), beats=rng.randint(1, 70))
         case.sync()
+
+        # Clears while the outputs keep their random pace
+        for number in unfinished + [rng.randrange(base)] * (rng.random() < 0.3):
+            case.clear(number)
+            case.sync()
         if rng.random() < 0.3:
             case.flush()
+            case.flushing(0)
         if rng.random() < 0.3:
             case.bogus_fill()
-    case.mode(ring=30)
-    case.counters()
-    case.end()
-    return case
 
 
 # ----------------------------------------------------------------------
@@ -1697,6 +2010,8 @@ def replay(case, rng):
         for packet in fill.placed:
             if packet.completion:
                 completions.append(packet.completion)
+        if fill.cleared:
+            completions.append(fill.cleared)
 
     for event in case.events:
         kind = event[0]
@@ -1736,6 +2051,10 @@ def replay(case, rng):
                 answer(request)
         elif kind == "bogus":
             model.unmatched_response()
+        elif kind == "clear":
+            done = model.clear(event[1])
+            if done:
+                completions.append(done)
         elif kind == "ring":
             write, address, data, value, mask = event[1:]
             if write:
@@ -1761,9 +2080,10 @@ def selfcheck(case, trials):
     for item in case.items:
         if isinstance(item, CompletionRecord):
             c = item.completion
-            allowed.setdefault((c.msg, c.length, c.handle), set()).update([c.reqid, *item.alternatives])
+            key = (c.msg, c.status, c.length, c.handle)
+            allowed.setdefault(key, set()).update([c.reqid, *item.alternatives])
             if not item.optional:
-                expected[(c.msg, c.length, c.handle)] += 1
+                expected[key] += 1
     for trial in range(trials):
         completions, reads = replay(case, random.Random(trial))
         for address, value, stated in reads:
@@ -1776,7 +2096,7 @@ def selfcheck(case, trials):
             if c == "reset":
                 inside = not inside
                 continue
-            key = (c.msg, c.length, c.handle)
+            key = (c.msg, c.status, c.length, c.handle)
             if not inside:
                 seen[key] += 1
                 if key in allowed and c.reqid not in allowed[key]:
@@ -1792,7 +2112,7 @@ def selfcheck(case, trials):
 
 BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
             case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
-            case_cache, lambda: case_mix(1)]
+            case_cache, case_review]
 
 
 def main():
