@@ -98,7 +98,7 @@ set host_in       {hw_awready hw_wready hw_bvalid hw_bresp}
 set host_out      {hw_awvalid hw_awaddr hw_awlen hw_awsize hw_awburst hw_wvalid hw_wdata hw_wstrb hw_wlast hw_bready}
 set cpl_in        {cpl_ready}
 set cpl_out       {cpl_valid cpl_data}
-set miss_in       {miss_req_ready miss_rsp_valid miss_rsp_tag miss_rsp_page}
+set miss_in       {miss_req_ready miss_rsp_valid miss_rsp_tag miss_rsp_page miss_rsp_error}
 set miss_out      {miss_req_valid miss_req_handle miss_req_page miss_req_tag miss_rsp_ready}
 set pt_in_ports   {pt_in}
 set pt_out_ports  {pt_out}

@@ -81,6 +81,7 @@ module scan_shift_tb;
     .miss_rsp_ready  (miss_rsp_ready),
     .miss_rsp_tag    ('0),
     .miss_rsp_page   ('0),
+    .miss_rsp_error  (1'b0),
     .pt_in           ('0),
     .pt_out          (pt_out),
     .ring_clk        (ring_clk),

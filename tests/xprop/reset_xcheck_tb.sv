@@ -99,6 +99,7 @@ module reset_xcheck_tb;
     .miss_rsp_ready  (miss_rsp_ready),
     .miss_rsp_tag    (miss_rsp_tag),
     .miss_rsp_page   (27'h0123),
+    .miss_rsp_error  (1'b0),
     .pt_in           (pt_in),
     .pt_out          (pt_out),
     .ring_clk        (ring_clk),
