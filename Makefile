@@ -83,8 +83,12 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_stage,route)
 
+route_repair: $(BUILD)/route_repair.odb
+$(BUILD)/route_repair.odb: $(BUILD)/route.odb flow/route_repair.tcl $(FLOW_COMMON)
+	$(call layout_stage,route_repair)
+
 finish: $(BUILD)/final.gds
-$(BUILD)/final.odb: $(BUILD)/route.odb flow/finish.tcl $(FLOW_COMMON)
+$(BUILD)/final.odb: $(BUILD)/route_repair.odb flow/finish.tcl $(FLOW_COMMON)
 	$(call layout_stage,finish)
 
 # The layout as streamed from the final DEF, with the cells' own GDS
@@ -186,7 +190,7 @@ ci: ci-function ci-flow
 .PHONY: ci ci-function cases model
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
-        cts route finish signoff final-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
+        cts route route_repair finish signoff final-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
 
 # ----------------------------------------------------------------------
 # Own sign-off checks, outside CI

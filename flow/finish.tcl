@@ -5,7 +5,7 @@
 source flow/settings.tcl
 
 set ::clock_tree_built 1
-load_checkpoint route
+load_checkpoint route_repair
 
 # Every gap in the rows; the taps stay where they are
 filler_placement $filler_masters

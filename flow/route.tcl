@@ -36,7 +36,13 @@ if {$overflow > 0} {
     error "route: global route overflows by $overflow"
 }
 
+# Port budgets are taken again from the mean clock arrival, now on the
+# global routes. The register chosen when the checkpoint was read sat
+# 5 ps late at FF, so the hold repair at the ports fell short by that
+# much at sign-off.
 estimate_parasitics -global_routing
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
 puts "route: on the global routes"
 report_corner_slacks
 
@@ -47,7 +53,7 @@ report_corner_slacks
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [expr {$cts_setup_margin / 2}]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -70,12 +76,22 @@ close $metrics
 check_antennas -report_file $report_dir/route_antennas_global.txt
 
 # ----------------------------------------------------------------------
+# Macro pin strips
+# ----------------------------------------------------------------------
+
+set strip_blockages [close_pin_strips $block]
+
+# ----------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------
 
 set_thread_count $route_threads
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 check_antennas -report_file $report_dir/route_antennas.txt
+
+foreach blockage $strip_blockages {
+    odb::dbObstruction_destroy $blockage
+}
 
 # The router's patches go with extraction, so the layout is saved first
 save_checkpoint route def
@@ -90,6 +106,8 @@ if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules}
     puts "route: no extraction ($message), timing on placement estimates"
     estimate_parasitics -placement
 } else {
+    write_spef $build_dir/route.spef
+    read_spef $build_dir/route.spef
     puts "route: extracted"
 }
 report_clock_skew

@@ -113,6 +113,13 @@ set cts_setup_margin   20
 
 set route_threads      8
 
+# Hold at FF reads 7 to 15 ps worse on the extracted routes than on the
+# global routes, whose estimate takes the clock wires long. The repair on
+# the global routes keeps the margin of the tree, and what is left is
+# repaired on the extracted routes with a small margin of its own.
+set route_hold_margin  10
+set eco_hold_margin    5
+
 # Each threshold flavour has its own implant, so its own fillers
 set filler_masters     {}
 foreach flavour {L R SL} {
@@ -225,4 +232,72 @@ proc dbu {microns} {
 # Instance name as the netlist spells it, without escapes
 proc plain_name {inst} {
     string map {\\ {}} [$inst getName]
+}
+
+# ----------------------------------------------------------------------
+# Macro pin strips
+# ----------------------------------------------------------------------
+
+# Vias are kept out of the open M4 strip between each register file's
+# edge pins and its obstruction while the detailed router runs. A V4 via
+# there lands across the end of one of the macro's own M4 supply
+# stripes, 24 nm inside the pin, and the router leaves the short.
+# Returns the blockages, which the caller removes after routing.
+proc close_pin_strips {block} {
+    set blockages {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+
+        # Edge pins by layer
+        set pin_spans {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            set box [$iterm getBBox]
+            set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            if {[dict exists $pin_spans $layer]} {
+                lassign [dict get $pin_spans $layer] x0 y0 x1 y1
+                set span [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                    [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+            }
+            dict set pin_spans $layer $span
+        }
+
+        # Strip up to the obstruction
+        set transform [$inst getTransform]
+        set macro_box [$inst getBBox]
+        dict for {layer span} $pin_spans {
+            lassign $span pin_x0 pin_y0 pin_x1 pin_y1
+            if {[$layer getDirection] ne "HORIZONTAL"} {
+                continue
+            }
+            set obs_x0 [$macro_box xMax]
+            set obs_x1 [$macro_box xMin]
+            foreach obs [$master getObstructions] {
+                if {[$obs getTechLayer] ne $layer} {
+                    continue
+                }
+                set rect [$obs getBox]
+                $transform apply $rect
+                set obs_x0 [expr {min($obs_x0, [$rect xMin])}]
+                set obs_x1 [expr {max($obs_x1, [$rect xMax])}]
+            }
+            if {$pin_x0 == [$macro_box xMin] && $obs_x0 > $pin_x1} {
+                set strip [list $pin_x1 $pin_y0 $obs_x0 $pin_y1]
+            } elseif {$pin_x1 == [$macro_box xMax] && $obs_x1 < $pin_x0} {
+                set strip [list $obs_x1 $pin_y0 $pin_x0 $pin_y1]
+            } else {
+                continue
+            }
+            lappend blockages [odb::dbObstruction_create $block [$layer getUpperLayer] {*}$strip]
+            puts [format "%s %s strip %.3f to %.3f um closed to %s" [plain_name $inst] \
+                [$layer getName] [um [lindex $strip 0]] [um [lindex $strip 2]] [[$layer getUpperLayer] getName]]
+        }
+    }
+    return $blockages
 }
