@@ -97,9 +97,8 @@ cycles in their pipeline timing.
 5.1 Outline and pins
 --------------------
 
-The outline is a rectangle of about 1.6:1, long side east to west, about
-225 x 141 um (estimate). The first synthesis sets the final outline, and
-the LEF gives it. Pins lie on the edges below, for an instance placed in
+The outline is a rectangle of 230.04 x 144.72 um, long side east to west,
+with a core of 225.72 x 140.4 um (run 006d). The LEF gives it. Pins lie on the edges below, for an instance placed in
 R0.
 
 =====  ====================================================================
@@ -160,7 +159,9 @@ about 940 flip-flops (estimate).
 8. Later revision
 =================
 
-A later revision adds an overrun check. It adds a completion status code
-and a sticky overrun flag readable on the ring, and will be specified when
-it lands. Its macros, pins, clock tree and power grid are those of the base
+A later revision adds an overrun check. It reports an overrun with
+completion status 1 and sets a sticky flag in ``STATUS`` bit 16, as the
+rxpe design specification states in section 9. Software then returns the
+message's context to idle with ``CLEAR`` before it uses the message ID
+again. Its macros, pins, clock tree and power grid are those of the base
 revision, so the outline, pins and supply connections do not change.

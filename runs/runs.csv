@@ -16,3 +16,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 005a,3d84117 (working tree),route,13.4,0.0,4.6,21.9,0,36,n/a,n/a,n/a,n/a,router report,"trial: register file pins midway between M5 tracks, 8 nm gap inside each pair; 29 markers from the gaps; timing on placement estimates"
 005b,3d84117 (working tree),route,27.6,0.0,7.9,n/a,0,524,n/a,n/a,n/a,n/a,router report,"trial: pairs abutted, pins 20 nm from the M5 tracks; 454 markers at four east pin edges"
 005c,d88c943,signoff,46.3,0.0,0.2,35.1,0,1,63119,9918.1,56.3,n/a,"sign-off report, partial","east pins midway between M5 tracks, pairs abutted; 32 router markers and 13 shorts at sign-off (41 in the router), 6 LVS shorts; routing, lvs, drc, parasitics and slack only"
+006a,01df9d1,signoff,36.0,0.0,0.7,23.4,0,0,64190,10015.0,57,2.0,sign-off report,"review RTL on the flow of 005c; whole sign-off: 24 passed; 2 pins over the slew limit; pending rows had nothing under them"
+006b,d88c943 (working tree),signoff,30.7,0.0,11.6,n/a,0,0,n/a,n/a,58,n/a,"sign-off report, partial","V4 kept out of the pin strips, SDC read again on the global routes, route hold margin 20 ps; routing, lvs, drc, parasitics and slack only"
+006c,eaa38a1,signoff,55.1,0.0,4.8,48.0,0,0,64269,9994.2,57,5.8,"sign-off report, partial","route hold margin 10 ps and the route_repair stage; slack and electrical only"
+006d,9fe37f9,signoff,55.1,0.0,4.8,48.0,0,0,64269,9994.2,57,5.8,sign-off report,"clean rebuild with --record; SIGNOFF PASS, 28 passed; own checks passed"
