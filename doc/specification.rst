@@ -50,9 +50,10 @@ and a boundary across the 512-bit datapath would need budgets on more than
 
 The one sizing parameter is ``MISS_DEPTH`` (section 5.1).
 
-The RTL is frozen at commit d0c3fe3. At the 52% starting utilization it
-gives a core of 224.856 x 140.4 um inside a die of 229.176 x 144.72 um
-(33,166 um2), as laid out in run 004.
+The RTL is frozen at commit 01df9d1, which holds the changes of the second
+design review. At the 52% starting utilization it gives a core of
+225.72 x 140.4 um inside a die of 230.04 x 144.72 um (33,291 um2), as laid
+out in run 006.
 
 2. Units and pipeline
 =====================
