@@ -194,9 +194,10 @@ has a testbench run that would show the fault.
        section 9)
    * - R15
      - Medium
-     - Every base completion has status 0, so synthesis would reduce the
-       status bits of the completion queue to constants, and the late
-       change would need new flip-flops and multiplexers in the queue.
+     - Every base completion has status 0, so the status bits of the
+       completion queue and its skid entries load a constant. Synthesis
+       keeps the flip-flops but not the paths into them, and the late
+       change would need new multiplexers in front of every entry.
      - The clear completion uses status 3, so both status bits come live
        from the count-update stage through every queue and skid entry.
      - ``+test=review``, with the status 3 record at five positions among
