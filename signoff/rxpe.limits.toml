@@ -119,5 +119,11 @@ min    = 0.999
 
 # Header in to write request out on a hit, ports and SRAM reads included.
 [[goal]]
-figure = "bench_max_hit_latency_cycles"
+figure = "bench_hit_latency_cycles"
 max    = 10
+
+# Outline at RTL freeze: the 52% starting utilization gives a die of
+# 230.04 x 144.72 um (aspect 1.6:1, long side east-west).
+[[goal]]
+figure = "die_area_um2"
+max    = 33300
