@@ -196,6 +196,61 @@ at ingress until a translation response arrives.
 With every lookup a hit and every output ready, one header and one beat are
 taken in every cycle.
 
+3.4 Queue credits
+-----------------
+
+Two queues stand between the decisions and the host write and completion
+ports. Every admitted packet holds an entry of each from the handshake of its
+first beat until its decision, whether or not the decision uses it, and keeps
+the entries that its decision uses. The queues are listed below.
+
+=====================  =======  ===========================================  ==========================================
+Queue                  Entries  Entry taken                                  Entry freed
+=====================  =======  ===========================================  ==========================================
+Write request queue    16       At the decision of each packet or replay     When the burst has moved into the address
+                                that is placed, and of each one dropped as   output register and the read of its
+                                a duplicate or after ``miss_rsp_error``      payload has started. For a dropped
+                                                                             packet, when the entries ahead of it have
+                                                                             moved on and the release of its slots has
+                                                                             started
+Completion queue       16       At the decision that produces a completion,  At the handshake of the completion on
+                                of a message or of a ``CLEAR``               ``cpl_valid`` and ``cpl_ready``
+=====================  =======  ===========================================  ==========================================
+
+The address output register holds two bursts, the older of them on
+``hw_aw*``. A burst moves into it only while fewer than ``CTRL.MAX_BURSTS``
+bursts have moved in and still wait for their write response. With
+``hw_awready`` low and the W channel flowing, 18 placed packets can therefore
+be decided before the write request queue is full. The completion queue
+includes the completion output register, so 16 completions can be produced
+while ``cpl_ready`` is low.
+
+A packet is decided in the fourth cycle after the cycle in which its first
+beat is taken, later by one cycle for each cycle that it waits behind a
+translation response, a replay or a clear. A malformed packet is decided in
+the cycle after its first beat is taken. In cycle c, let F be the free
+entries of a queue, counting every entry taken and freed before cycle c. The
+queues allow a first beat in cycle c + 1 when, in cycle c, F of each queue is
+larger than the sum of the following:
+
+* the packets whose first beat was taken in cycle c or earlier and which are
+  decided in cycle c or later,
+* the replays and clear operations that have started and are decided in
+  cycle c or later,
+* one while a held packet is ready to replay or a clear waits to start.
+
+``ing_tready`` is 1 for a first beat when the queues, the payload slots, the
+holding entries and the other conditions of section 3.3 all allow it. Within
+a packet, ``ing_tready`` does not depend on the queues.
+
+When no other packet, replay or clear is undecided, a packet that waits one
+entry short is therefore taken as follows. A completion handshake in cycle k
+frees its entry for cycle k + 1, and ``ing_tready`` rises in cycle k + 2. A
+``hw_aw`` handshake in cycle k lets the next burst move into the address
+output register in cycle k + 1, and provided the read of that burst's payload
+has started, its entry is free in cycle k + 2 and ``ing_tready`` rises in
+cycle k + 3.
+
 4. Packet processing
 ====================
 

@@ -22,6 +22,15 @@ BEAT_BYTES      = 64
 BLOCK_BYTES     = 4096
 TOP_BURSTS      = 32
 
+# Output queues behind the admission credits
+WRITE_QUEUE      = 16
+ADDRESS_BUFFER   = 2
+COMPLETION_QUEUE = 16
+
+# Cycles from the handshake that frees a queue entry to ing_tready high
+COMPLETION_CREDIT_CYCLES = 2
+ADDRESS_CREDIT_CYCLES    = 3
+
 M16 = 0xFFFF
 M24 = 0xFFFFFF
 M32 = 0xFFFFFFFF

@@ -91,3 +91,32 @@ reason = "four-phase request and acknowledge between the ring and core halves, e
 scheme = "qualified"
 from   = ["ring.ring_half.config_data", "ring.core_half.status_data"]
 reason = "words held from request to acknowledge, and captured on the enable that follows the synchronized request"
+
+# ----------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------
+
+# Protocol model case C2, a fill that readies every entry on its key
+[[fault]]
+patch = "tests/faults/fill_by_key.patch"
+fails = "bench:run/test=cache,seed=11"
+
+# Protocol model case C4, the holding entries matched with the cache write
+[[fault]]
+patch = "tests/faults/fill_match_early.patch"
+fails = "bench:run/test=cache,seed=11"
+
+# Reset check, the completion queue's head register without its reset
+[[fault]]
+patch   = "tests/faults/cpl_head_reset.patch"
+command = "make xcheck"
+says    = "cpl_valid is x"
+needs   = ["build/rxpe/final.v"]
+
+# Scan shift, one chain link of the routed netlist tied to 0
+[[fault]]
+name    = "scan_link"
+build   = "sed -i -f tests/faults/scan_link.sed build/rxpe/final.v"
+command = "make scan-sim"
+says    = "SCAN FAIL 1 of 17 chains"
+needs   = ["build/rxpe/final.v", "build/rxpe/scan_chains.txt"]

@@ -2290,8 +2290,12 @@ module rxpe_tb;
           done = 1;
         end
 
-        default:
-          fail($sformatf("unknown record %h at %0d", word[319:312], position));
+        default: begin
+          bit handled;
+          credit_record(word, handled);
+          if (!handled)
+            fail($sformatf("unknown record %h at %0d", word[319:312], position));
+        end
       endcase
     end
 
@@ -2347,6 +2351,227 @@ module rxpe_tb;
       fail($sformatf("ingress stopped: %0d packets not taken after %0d cycles (3.3)",
                      ingress_queue.size() + (ingress_current >= 0), SETTLE_LIMIT));
     wait_core(40);
+  endtask
+
+  // ====================================================================
+  // Queue credits and flush window
+  // ====================================================================
+
+  localparam logic [7:0] OP_WINDOW = 8'h39;
+  localparam logic [7:0] OP_FPOLL  = 8'h3A;
+  localparam logic [7:0] OP_PROMPT = 8'h58;
+  localparam logic [7:0] OP_CREDIT = 8'h59;
+
+  localparam int CLOSED_CYCLES = 200;
+
+  // Admission closed by a FLUSH shows as ing_tready low through the sweep.
+  // The last packet taken before that may be decided after the flush has
+  // marked the requests outstanding, and FLUSHING covers it either way.
+  longint window_cycle;
+  bit     window_in_packet;
+  longint window_first_beat;
+  longint window_low_from;
+  int     window_flushes;
+  longint window_taken [int];
+  int     window_judged;
+  bit     window_flushing;
+
+  initial begin
+    window_cycle = 0;
+    window_in_packet = 0;
+    window_first_beat = -1;
+    window_low_from = -1;
+    window_flushes = 0;
+    window_judged = 0;
+    window_flushing = 0;
+  end
+
+  function automatic int window_packet(int flush);
+    if (!window_taken.exists(flush))
+      return -1;
+    foreach (packets[n])
+      if (packets[n].epoch == epoch && packets[n].first_handshake == window_taken[flush])
+        return n;
+    return -1;
+  endfunction
+
+  always @(posedge clk) begin : flush_window
+    int    index;
+    string missing;
+
+    window_cycle++;
+    if (!rst_n) begin
+      window_in_packet = 0;
+      window_first_beat = -1;
+      window_low_from = -1;
+    end else if (ing_tvalid && ing_tready === 1) begin
+      if (!window_in_packet)
+        window_first_beat = window_cycle;
+      window_in_packet = !ing_tlast;
+      window_low_from = -1;
+    end else if (ing_tready !== 1) begin
+      if (window_low_from < 0)
+        window_low_from = window_cycle;
+      if (window_cycle - window_low_from == CLOSED_CYCLES && flushes_done > window_flushes &&
+          window_low_from > flush_cycle && window_first_beat >= 0) begin
+        window_flushes = flushes_done;
+        window_taken[flushes_done] = window_first_beat;
+        if (verbose)
+          $display("%0d: admission closed for FLUSH %0d at %0d, last first beat taken at %0d", window_cycle,
+                   flushes_done, window_low_from, window_first_beat);
+      end
+    end else
+      window_low_from = -1;
+
+    // FLUSHING read 0: the last packet taken before admission closed is answered too
+    if (flushing_done && !window_flushing) begin
+      index = window_packet(flushes_done);
+      if (index >= 0 && packets[index].fate == FATE_PLACED && !packets[index].responded) begin
+        missing = packets[index].burst_seen ? "write response" : "burst";
+        fail($sformatf("STATUS.FLUSHING read 0 while packet %0d (reqid %h), the last taken before the FLUSH closed admission, has no %s (4.4)",
+                       index, packets[index].tuser[41:10], missing));
+      end
+    end
+    window_flushing = flushing_done;
+  end
+
+  // Packets of one train whose first beats were each taken in the first
+  // cycle offered. A packet is offered gap + 1 cycles after the single beat
+  // of the packet before it.
+  task automatic check_prompt(int last, int count);
+    for (int n = last - count + 1; n <= last; n++) begin
+      if (n < 1 || packets[n - 1].beats != 1 || !packets[n - 1].started) begin
+        fail($sformatf("packet %0d cannot be timed from the packet before it", n));
+        return;
+      end
+      if (!packets[n].started) begin
+        fail($sformatf("packet %0d (reqid %h) not admitted, although the queues have room for it (3.4)", n,
+                       packets[n].tuser[41:10]));
+        return;
+      end
+      if (packets[n].first_handshake != packets[n - 1].first_handshake + packets[n].gap + 1) begin
+        fail($sformatf("packet %0d (reqid %h) taken %0d cycles after it was offered, expected at once (3.4)", n,
+                       packets[n].tuser[41:10],
+                       packets[n].first_handshake - packets[n - 1].first_handshake - packets[n].gap - 1));
+        return;
+      end
+    end
+  endtask
+
+  // The last packet waits one entry short while the output is held, then the
+  // output is released and ing_tready must rise exactly rise cycles after its
+  // first handshake.
+  task automatic check_credit(int cycles, bit address, int rise);
+    int    target;
+    int    waited;
+    int    step;
+    string output_name;
+    target = last_pushed;
+    output_name = address ? "hw_aw" : "cpl";
+    waited = 0;
+    while (!(ingress_current == target && ingress_beat == 0 && ing_tvalid) && !packets[target].started &&
+           waited < WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (packets[target].started) begin
+      fail($sformatf("packet %0d admitted although the %s queue is full (3.4)", target, output_name));
+      return;
+    end
+    if (waited >= WAIT_LIMIT) begin
+      fail($sformatf("packet %0d was never offered at ingress", target));
+      return;
+    end
+    repeat (cycles) begin
+      @(posedge clk);
+      if (ing_tready !== 0) begin
+        fail($sformatf("ing_tready high while packet %0d waits and the %s queue is full (3.4)", target, output_name));
+        return;
+      end
+    end
+
+    if (address)
+      aw_percent = 100;
+    else
+      cpl_percent = 100;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(address ? (hw_awvalid === 1 && hw_awready === 1) : (cpl_valid === 1 && cpl_ready === 1)) &&
+               waited < WAIT_LIMIT);
+    if (waited >= WAIT_LIMIT) begin
+      fail($sformatf("no %s handshake after the output was released", output_name));
+      return;
+    end
+    for (step = 1; step <= rise; step++) begin
+      @(posedge clk);
+      if (ing_tready === 1)
+        break;
+    end
+    if (step > rise)
+      fail($sformatf("ing_tready still low %0d cycles after the %s handshake that freed an entry, expected to rise then (3.4)",
+                     rise, output_name));
+    else if (step < rise)
+      fail($sformatf("ing_tready rose %0d cycles after the %s handshake that freed an entry, expected %0d (3.4)",
+                     step, output_name, rise));
+    else if (verbose)
+      $display("%0d: ing_tready rose %0d cycles after the %s handshake", cyc, rise, output_name);
+  endtask
+
+  // Racing flushes whose last packet before admission closed took the new page
+  task automatic check_window(int least);
+    int index;
+    int decided;
+    int fresh;
+    decided = 0;
+    fresh = 0;
+    for (int flush = window_judged + 1; flush <= flushes_done; flush++) begin
+      index = window_packet(flush);
+      if (index >= 0 && packets[index].has_old && packets[index].burst_seen) begin
+        decided++;
+        if (packets[index].phys_written == packets[index].phys) begin
+          fresh++;
+          if (verbose)
+            $display("%0d: packet %0d, taken last before FLUSH %0d closed admission, placed with the new page", cyc,
+                     index, flush);
+        end
+      end
+    end
+    window_judged = flushes_done;
+    $display("flush window: %0d of %0d packets taken last before a FLUSH closed admission placed with the new page",
+             fresh, decided);
+    if (fresh < least)
+      fail($sformatf("%0d packets decided during a flush were placed with the new page, the case needs %0d", fresh, least));
+  endtask
+
+  // STATUS read for up to limit ring cycles while packets are still held.
+  // FLUSHING may stay 1 throughout, and once it reads 0 the packets that
+  // it covers must be answered.
+  task automatic poll_flushing(int limit);
+    longint start;
+    while (rcyc < flush_seen + 24)
+      @(posedge ring_clk);
+    ring_read_value = 32'h2;
+    start = rcyc;
+    while (ring_read_value[1] && rcyc - start < limit) begin
+      ring_access({1'b0, 1'b0, 6'd0, REG_STATUS, 32'h0}, 32'h1, 32'hFFFF_FFFD, 0);
+      if (ring_read_value[1])
+        repeat (6) @(posedge ring_clk);
+    end
+    if (!ring_read_value[1])
+      flushing_checks();
+  endtask
+
+  task automatic credit_record(logic [319:0] word, output bit handled);
+    handled = 1;
+    case (word[319:312])
+      OP_PROMPT: check_prompt(last_pushed - int'(word[15:0]), int'(word[31:16]));
+      OP_CREDIT: check_credit(int'(word[15:0]), word[16], int'(word[20:17]));
+      OP_WINDOW: check_window(int'(word[7:0]));
+      OP_FPOLL:  poll_flushing(int'(word[15:0]));
+      default:   handled = 0;
+    endcase
   endtask
 
 endmodule

@@ -1701,6 +1701,8 @@ def case_cache():
         case.read(REG_MISSES)
 
     case.counters()
+    flush_window(case, range(0, 84, 12), 682)
+    case.counters()
     case.end()
     return case
 
@@ -1933,6 +1935,9 @@ def case_review():
     mixed_traffic(case, keys, 6, base=600)
     case.mode(ring=30)
     case.counters()
+
+    queue_credits(case, 500)
+    case.counters()
     case.end()
     return case
 
@@ -1989,6 +1994,127 @@ def mixed_traffic(case, keys, phases, base):
             case.flushing(0)
         if rng.random() < 0.3:
             case.bogus_fill()
+
+
+# ----------------------------------------------------------------------
+# Queue credits and the flush window
+# ----------------------------------------------------------------------
+
+from rxpe_ref import (  # noqa: E402
+    ADDRESS_BUFFER, ADDRESS_CREDIT_CYCLES, COMPLETION_CREDIT_CYCLES, COMPLETION_QUEUE, WRITE_QUEUE,
+)
+
+OP_WINDOW = 0x39
+OP_FPOLL  = 0x3A
+OP_PROMPT = 0x58
+OP_CREDIT = 0x59
+
+OUTPUT_COMPLETION = 0
+OUTPUT_ADDRESS    = 1
+
+
+def taken_at_once(case, records):
+    """Each packet of records after the first had its first beat taken in the first cycle offered.
+
+    The cycle it is offered follows from the single beat of the packet
+    before it and its gap, so the first of records is not timed.
+    """
+    first, last = records[0].index, records[-1].index
+    if [record.index for record in records] != list(range(first, last + 1)):
+        raise CaseError("packets checked as taken at once are not consecutive")
+    if any(record.packet.beats != 1 for record in records):
+        raise CaseError("packets checked as taken at once must have one beat")
+    case.emit(OP_PROMPT, [(case.pushed - 1 - last, 16), (len(records) - 1, 16)])
+
+
+def refused(case, output, cycles):
+    """The last packet waits one queue entry short, then output is released.
+
+    ing_tready must stay low for cycles, and rise exactly the stated number
+    of cycles after the first handshake on the released output.
+    """
+    rise = COMPLETION_CREDIT_CYCLES if output == OUTPUT_COMPLETION else ADDRESS_CREDIT_CYCLES
+    case.emit(OP_CREDIT, [(cycles, 16), (output, 1), (rise, 4)])
+
+
+def flushing_poll(case, limit):
+    """STATUS read for up to limit ring cycles, FLUSHING free to stay 1.
+
+    Once it reads 0, every placed packet taken before the FLUSH closed
+    admission must have its write response.
+    """
+    if case.racing or case.clear_racing:
+        raise CaseError("STATUS read while a ring write is racing")
+    case.emit(OP_FPOLL, [(limit, 16)])
+
+
+def queue_credits(case, msg):
+    """Both output queues filled to their stated depth behind a held output."""
+    key = case.new_key()
+    warm(case, [key])
+
+    def one(number, msglen):
+        return case.pkt(msg + number, case.region(key, 64), msglen, key[0], 64, gap=8)
+
+    # Completion queue full of single-packet messages
+    case.mode(cpl=0, ring=30)
+    full = [one(number, 64) for number in range(COMPLETION_QUEUE)]
+    case.idle(300)
+    taken_at_once(case, full)
+    case.written(full)
+    one(COMPLETION_QUEUE, 64)
+    refused(case, OUTPUT_COMPLETION, 300)
+    case.mode(ring=30)
+    case.sync()
+
+    # Write request queue and address buffer full of bursts
+    case.mode(aw=0, ring=30)
+    full = [one(COMPLETION_QUEUE + 1, OPEN) for number in range(WRITE_QUEUE + ADDRESS_BUFFER)]
+    case.idle(300)
+    taken_at_once(case, full)
+    one(COMPLETION_QUEUE + 1, OPEN)
+    refused(case, OUTPUT_ADDRESS, 300)
+    case.mode(ring=30)
+    case.sync()
+
+
+def flush_window(case, starts, msg, least=1):
+    """A packet taken in the last 6 cycles before FLUSH closes admission, on a key whose request is held.
+
+    It is decided after the flush has marked that request, so it sends a
+    request of its own and is placed with the new page. A train of packets
+    one every 6 cycles is moved along the FLUSH, so that where the train
+    spans the closing, its last packet taken lands in that window. At least
+    least of them must. The old request is answered first, and FLUSHING,
+    read meanwhile, must not fall before the last packet taken is answered
+    as well.
+    """
+    for start in starts:
+        key = case.new_key(*(case.rng.randrange(1, 1 << 27) for number in range(3)))
+
+        def on(gap=0):
+            return case.pkt(msg, case.region(key, 64), 8 * 64, key[0], 64, gap=gap)
+
+        case.hold()
+        on()
+        case.miss_wait(1)
+        case.mode(b=(200, 200), ring=30)
+        case.flush(race=True)
+        on(gap=start)
+        for number in range(5):
+            on(gap=5)
+        case.flush_wait()
+        on()
+        case.miss_wait(2, drain=True)
+        case.release(count=1)
+        flushing_poll(case, 150)
+        case.release()
+        case.flushing(0)
+        case.mode(ring=30)
+        case.sync()
+        single(case, msg + 1, key)
+        case.sync()
+    case.emit(OP_WINDOW, [(least, 8)])
 
 
 # ----------------------------------------------------------------------
