@@ -44,6 +44,10 @@ link_design $top
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Nets the late change drives anew keep their names
+source flow/eco_hooks.tcl
+set_dont_touch [get_nets $eco_hooks]
+
 synthesize -stages $out_dir/synth_stages -words $out_dir/synth_words.txt -removed $out_dir/synth_removed.txt
 
 write_netlist $out_dir/synth.v

@@ -11,7 +11,7 @@ LAYOUT_TOOL  := laypnr
 EQUIV_TOOL   := eqcheck
 
 # Synthesis: OUT_DIR, then the design's sources
-run_synth    = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(DESIGN) $(SDC) $(RTL_FILES)
+run_synth    = $(SYNTH_TOOL) $(SYNTH_SCRIPT) $(1) $(DESIGN) $(SDC) $(if $(2),$(2),$(RTL_FILES))
 
 # Layout: one flow/ stage script, pinned to THREADS
 run_layout   = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1)
