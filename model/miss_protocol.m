@@ -10,6 +10,15 @@
 -- answer any request with an error, and software may clear either
 -- message once in each run of traffic.
 
+-- Message 0 is 2 units long and message 1 is one unit. Every packet is
+-- one unit long, the packets of a message lie at consecutive offsets,
+-- and every header carries its message's length. With OVERRUN_CASES
+-- packet 0 forms message 1 and packets 1 and 2 form message 0, and
+-- packet 1 may be sent past the end of its message, which is an overrun
+-- and leaves the context errored. Without it no overrun can occur and
+-- the errored rules never fire, so the model checks what it did before
+-- the errored state.
+
 const
   KEY_COUNT        : 2;
   ENTRY_COUNT      : 3;
@@ -18,6 +27,7 @@ const
   PIPE_DEPTH       : 2;
   INVALIDATE_LIMIT : 2;
   STRAY_LIMIT      : 1;
+  OVERRUN_CASES    : false;
 
 type
   key_t     : 0 .. KEY_COUNT - 1;
@@ -40,7 +50,9 @@ type
   -- A packet between lookup and decision sits in L2 or D3. The clear
   -- fields are defined only while a clear is pending or done. Field
   -- before_clear records admission before the clear write, and draining
-  -- is the packet's bit in the drain mask.
+  -- is the packet's bit in the drain mask. Field beyond puts the packet
+  -- past the end of its message, and orphan marks a packet still to be
+  -- decided when an overrun completed its message.
   packet_rec : record
     state        : packet_state_t;
     key          : key_t;
@@ -50,6 +62,8 @@ type
     page         : page_rec;
     before_clear : boolean;
     draining     : boolean;
+    beyond       : boolean;
+    orphan       : boolean;
   end;
 
   entry_state_t : enum { FREE, WAITING, READY };
@@ -74,6 +88,8 @@ type
 
   clear_state_t : enum { NO_CLEAR, CLEAR_DRAINING, CLEAR_DONE };
 
+  outcome_t : enum { COUNTED, OVERRUN, ERRORED };
+
 var
   packets        : array [packet_t] of packet_rec;
   entries        : array [entry_t] of entry_rec;
@@ -95,18 +111,39 @@ var
   invalidates    : 0 .. INVALIDATE_LIMIT;
   dropped_fills  : 0 .. STRAY_LIMIT;
 
+  -- Context table, idle when count and length are both zero and
+  -- errored when only the length is zero
   counts         : array [message_t] of length_t;
-  completions    : array [message_t] of 0 .. 1;
+  lengths        : array [message_t] of length_t;
+  overrun_flag   : boolean;
 
   clear_state    : clear_state_t;
   clear_message  : message_t;
+
+  -- Reference state. A message is failed from its overrun until the
+  -- clear of its ID is carried out, and fresh from that clear until the
+  -- next packet of the ID reads the context. With OVERRUN_CASES a packet
+  -- decided after the clear can complete a new message with the same
+  -- ID, so the clear also resets the completion of its ID.
+  completions    : array [message_t] of 0 .. 1;
+  failed         : array [message_t] of boolean;
+  fresh          : array [message_t] of boolean;
+  overrun_seen   : boolean;
 
 -- ---------------------------------------------------------------------
 -- Helpers
 -- ---------------------------------------------------------------------
 
+-- Packet 0 comes first and always misses, so with OVERRUN_CASES it fills
+-- a key that the first packet of message 0 can then hit
 function message_of(p : packet_t) : message_t;
 begin
+  if OVERRUN_CASES then
+    if p = 0 then
+      return 1;
+    end;
+    return 0;
+  end;
   if p < 2 then
     return 0;
   end;
@@ -119,6 +156,46 @@ begin
     return 2;
   end;
   return PACKET_COUNT - 2;
+end;
+
+function packet_offset(p : packet_t) : length_t;
+var offset : length_t;
+begin
+  if packets[p].beyond then
+    return message_length(message_of(p));
+  end;
+  offset := 0;
+  for q : packet_t do
+    if q < p & message_of(q) = message_of(p) then
+      offset := offset + 1;
+    end;
+  end;
+  return offset;
+end;
+
+function next_arrival() : packet_t;
+begin
+  for p : packet_t do
+    if packets[p].state = ARRIVING then
+      return p;
+    end;
+  end;
+  return 0;
+end;
+
+function first_of(m : message_t) : packet_t;
+begin
+  for p : packet_t do
+    if message_of(p) = m then
+      return p;
+    end;
+  end;
+  error "message without packets";
+end;
+
+function errored(m : message_t) : boolean;
+begin
+  return lengths[m] = 0 & counts[m] != 0;
 end;
 
 function pending(p : packet_t) : boolean;
@@ -202,6 +279,8 @@ begin
     undefine packets[p].page;
     undefine packets[p].before_clear;
     undefine packets[p].draining;
+    undefine packets[p].beyond;
+    undefine packets[p].orphan;
   end;
   for e : entry_t do
     clear_entry(e);
@@ -218,8 +297,13 @@ begin
   dropped_fills := 0;
   for m : message_t do
     counts[m] := 0;
+    lengths[m] := 0;
     completions[m] := 0;
+    failed[m] := false;
+    fresh[m] := false;
   end;
+  overrun_flag := false;
+  overrun_seen := false;
   clear_state := NO_CLEAR;
   undefine clear_message;
 end;
@@ -231,12 +315,15 @@ begin
   undefine packets[p].hit;
   undefine packets[p].filled;
   undefine packets[p].before_clear;
+  undefine packets[p].beyond;
+  undefine packets[p].orphan;
   if clear_state = CLEAR_DRAINING then
     packets[p].draining := false;
   end;
 end;
 
--- Placement is the write request, which also counts the packet
+-- Placement is the write request, which also counts the packet. An
+-- idle context takes its length from the header.
 procedure place(p : packet_t; page : page_rec);
 var m : message_t;
 begin
@@ -246,6 +333,8 @@ begin
   assert page.key = packets[p].key "packet placed with the page of another key";
   assert page.version >= packets[p].seen "packet placed with a page older than its lookup";
   m := message_of(p);
+  assert !packets[p].orphan "packet held before an overrun is placed after its completion";
+  assert !failed[m] "packet written into the buffer of an errored message";
   if clear_state = CLEAR_DONE & clear_message = m then
     assert !packets[p].before_clear "packet admitted before the clear is counted after it";
     cover "packet of a cleared message opens it again" true;
@@ -253,8 +342,11 @@ begin
 
   finish(p, PLACED);
   packets[p].page := page;
+  if counts[m] = 0 then
+    lengths[m] := message_length(m);
+  end;
   counts[m] := counts[m] + 1;
-  if counts[m] = message_length(m) then
+  if counts[m] = lengths[m] then
     for q : packet_t do
       if message_of(q) = m then
         assert packets[q].state = PLACED "completion before every packet is written";
@@ -263,15 +355,107 @@ begin
     assert completions[m] = 0 "second completion of one message";
     completions[m] := 1;
     counts[m] := 0;
+    lengths[m] := 0;
   end;
 end;
 
--- A dropped packet is neither written nor counted
+-- A dropped packet is neither written nor counted, and its slots are
+-- released by the discard path
+procedure discard(p : packet_t);
+begin
+  finish(p, DROPPED);
+  undefine packets[p].page;
+end;
+
 procedure drop(p : packet_t);
 begin
   assert packets[p].state = HELD "drop of a packet that is not held";
-  finish(p, DROPPED);
-  undefine packets[p].page;
+  discard(p);
+end;
+
+-- The overrun completes its message with status 1 and leaves the
+-- context errored, with the count after the add, which is never zero
+procedure overrun(p : packet_t);
+var m : message_t;
+begin
+  m := message_of(p);
+  assert completions[m] = 0 "second completion of one message";
+  assert !packets[p].orphan "packet held before an overrun is counted after its completion";
+  if clear_state = CLEAR_DONE & clear_message = m then
+    assert !packets[p].before_clear "packet admitted before the clear is counted after it";
+  end;
+
+  completions[m] := 1;
+  failed[m] := true;
+  overrun_seen := true;
+  for q : packet_t do
+    if q != p & message_of(q) = m & pending(q) then
+      packets[q].orphan := true;
+    end;
+  end;
+
+  counts[m] := counts[m] + 1;
+  lengths[m] := 0;
+  overrun_flag := true;
+  discard(p);
+end;
+
+-- The first packet to read a context after its clear must find it idle
+procedure check_fresh(m : message_t);
+begin
+  if fresh[m] then
+    assert counts[m] = 0 & lengths[m] = 0 "first packet after a clear finds the context in use";
+    fresh[m] := false;
+  end;
+end;
+
+-- Count update at D3 of a hit or of a replay that is not a drop
+procedure update(p : packet_t; page : page_rec);
+var m : message_t;
+var expected : length_t;
+var outcome : outcome_t;
+begin
+  m := message_of(p);
+  if counts[m] = 0 then
+    expected := message_length(m);
+  else
+    expected := lengths[m];
+  end;
+  if errored(m) then
+    outcome := ERRORED;
+  elsif packet_offset(p) + 1 > expected then
+    outcome := OVERRUN;
+  else
+    outcome := COUNTED;
+  end;
+
+  -- Errored cases, met at once when there are none
+  cover "overrun opens the context"
+    !OVERRUN_CASES | (outcome = OVERRUN & counts[m] = 0);
+  cover "overrun of an open context"
+    !OVERRUN_CASES | (outcome = OVERRUN & counts[m] != 0);
+  cover "overrun of a hit"
+    !OVERRUN_CASES | (outcome = OVERRUN & packets[p].state = LOOKED_UP);
+  cover "overrun at a replay"
+    !OVERRUN_CASES | (outcome = OVERRUN & packets[p].state = HELD);
+  cover "hit dropped on an errored context"
+    !OVERRUN_CASES | (outcome = ERRORED & packets[p].state = LOOKED_UP);
+  cover "packet held before an overrun dropped at its replay"
+    !OVERRUN_CASES | (outcome = ERRORED & packets[p].state = HELD & packets[p].orphan);
+  cover "new message after the clear of an errored one"
+    !OVERRUN_CASES | (fresh[m] & overrun_seen);
+  cover "overrun during the drain of a clear"
+    !OVERRUN_CASES | (outcome = OVERRUN & clear_state = CLEAR_DRAINING);
+
+  check_fresh(m);
+  switch outcome
+  case ERRORED:
+    discard(p);
+  case OVERRUN:
+    overrun(p);
+  else
+    place(p, page);
+  end;
 end;
 
 startstate "reset"
@@ -284,12 +468,19 @@ end;
 -- ---------------------------------------------------------------------
 
 -- Admission reserves a holding entry for every header between lookup
--- and decision, so the decision always finds a free entry.
-ruleset k : key_t do
+-- and decision, so the decision always finds a free entry. Packets are
+-- looked up in order, and only the first of message 0 can be sent past
+-- the end of its message. With OVERRUN_CASES software writes a clear
+-- only once no packet of its message can still arrive, and sends the
+-- next message with that ID after the clear.
+ruleset k : key_t; beyond : boolean do
   rule "lookup"
     exists p : packet_t do packets[p].state = ARRIVING end
     & in_pipe() < PIPE_DEPTH
     & free_entries() > in_pipe()
+    & (beyond -> (OVERRUN_CASES & next_arrival() = first_of(0)))
+    & !(OVERRUN_CASES & clear_state = CLEAR_DRAINING
+        & message_of(next_arrival()) = clear_message)
   ==>
   var p : packet_t;
   begin
@@ -301,6 +492,8 @@ ruleset k : key_t do
     packets[p].key := k;
     packets[p].seen := version;
     packets[p].filled := false;
+    packets[p].beyond := beyond;
+    packets[p].orphan := false;
     packets[p].hit := cache_valid & cache_key = k;
     if packets[p].hit then
       assert cache_page.valid & cache_page.key = k & cache_page.version = version
@@ -329,9 +522,13 @@ begin
   end;
   k := packets[p].key;
 
+  -- A miss is held whatever its context, and checked at its replay
+  cover "miss held on an errored context"
+    !OVERRUN_CASES | (!packets[p].hit & errored(message_of(p)));
+
   if packets[p].hit then
     cover "hit placed" true;
-    place(p, packets[p].page);
+    update(p, packets[p].page);
   else
     assert free_entries() > 0 "no holding entry for a miss";
     e := 0;
@@ -508,7 +705,7 @@ ruleset e : entry_t do
       cover "held packet dropped" true;
       drop(p);
     else
-      place(p, entries[e].page);
+      update(p, entries[e].page);
     end;
     clear_entry(e);
   end;
@@ -543,6 +740,10 @@ ruleset m : message_t do
     clear_state = NO_CLEAR
   ==>
   begin
+    cover "clear written while a packet held before the overrun waits"
+      !OVERRUN_CASES | (errored(m) & exists p : packet_t do
+                          pending(p) & packets[p].orphan
+                        end);
     clear_state := CLEAR_DRAINING;
     clear_message := m;
     for p : packet_t do
@@ -559,6 +760,9 @@ rule "clear"
   & forall p : packet_t do !packets[p].draining end
 ==>
 begin
+  assert forall p : packet_t do pending(p) -> !packets[p].before_clear end
+    "clear carried out before its drain ended";
+  cover "clear of an errored context" !OVERRUN_CASES | errored(clear_message);
   cover "clear after a drop" exists p : packet_t do
     message_of(p) = clear_message & packets[p].state = DROPPED
   end;
@@ -566,6 +770,12 @@ begin
     packets[p].state = HELD
   end;
   counts[clear_message] := 0;
+  lengths[clear_message] := 0;
+  failed[clear_message] := false;
+  if OVERRUN_CASES then
+    completions[clear_message] := 0;
+    fresh[clear_message] := true;
+  end;
   clear_state := CLEAR_DONE;
   for p : packet_t do
     undefine packets[p].draining;
@@ -635,6 +845,12 @@ invariant "one live request per key"
      & requests[s].key = requests[t].key)
     -> (entries[s].marked | entries[t].marked)
   end end;
+
+invariant "errored until cleared"
+  forall m : message_t do failed[m] -> errored(m) end;
+
+invariant "overrun flag is sticky"
+  overrun_flag = overrun_seen;
 
 invariant "cached mapping is current"
   cache_valid ->

@@ -11,10 +11,19 @@ time_limit=${MODEL_TIME_LIMIT:-300}
 threads=${THREADS:-4}
 mkdir -p "$build_dir"
 
+# Errored variant of the message model
+overrun_model=$build_dir/miss_overrun.m
+sed 's/^\([[:space:]]*OVERRUN_CASES[[:space:]]*:[[:space:]]*\)false;/\1true;/' \
+    "$model_dir/miss_protocol.m" >"$overrun_model"
+if ! grep -q "OVERRUN_CASES *: *true;" "$overrun_model"; then
+    echo "miss_overrun: FAIL, OVERRUN_CASES not found in miss_protocol.m"
+    exit 1
+fi
+
 if [ $# -gt 0 ]; then
     models=("$@")
 else
-    models=("$model_dir/miss_protocol.m" "$model_dir/header_pipeline.m")
+    models=("$model_dir/miss_protocol.m" "$overrun_model" "$model_dir/header_pipeline.m")
 fi
 
 failed=0
