@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# cts.tcl  Clock trees, then setup and hold repair at SS and FF
+# cts.tcl  Clock trees, then setup repair at SS
 # ----------------------------------------------------------------------
 
 source flow/settings.tcl
@@ -74,10 +74,32 @@ proc leaf_buffers {root_net} {
 }
 
 # Each SRAM gets a buffer of its own at its clock pins, fed from the
-# parent net of the nearest leaf buffer, so that it is clocked with the
-# registers around it. Hung straight on a leaf, an SRAM clock came
-# 170 ps late, and a buffer beside the leaf with 70 um of M5 to the pins
-# still 140 ps late.
+# tree some levels above the nearest leaf buffer. Hung straight on a
+# leaf, an SRAM clock came 170 ps late, and a buffer fed from the leaf's
+# own input still came 43 ps after the registers at FF, which the SRAM
+# views' 50 ps hold made into about 2,800 hold buffers on the write
+# pins. Two levels above the leaf, the SRAMs are clocked a little ahead
+# of their registers: write paths then meet hold from the launching
+# register alone, and the 218 ps read paths gain the same time.
+set sram_clock_levels 3
+
+# Clock net some buffer levels above a leaf buffer's input
+proc tree_net_above {leaf levels} {
+    set net [[$leaf findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
 set macro_pins {}
 foreach entry $macro_clocks {
     lassign $entry iterm root_name
@@ -110,7 +132,7 @@ dict for {key iterms} $macro_pins {
     set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect [tree_net_above $nearest $sram_clock_levels]
     set net [odb::dbNet_create $block "sram_clock_$index"]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
@@ -122,6 +144,157 @@ dict for {key iterms} $macro_pins {
     incr index
 }
 global_connect
+
+# ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+# The chains were stitched by location before the tree existed, so
+# neighbours in a chain often hang on different leaves, and gated
+# branches arrive up to 25 ps after free ones. Each chain is ordered
+# again so that the flops of one leaf follow each other: it visits the
+# leaves in the order it first met them, and keeps its old order within
+# a leaf. A link then stays under one leaf except where the chain
+# changes leaf, and needs no hold buffer.
+
+# Next flop of a chain: the scan input behind this net, through buffers
+# and inverters
+proc next_in_chain {net} {
+    set pending [list $net]
+    for {set depth 0} {$depth < 4 && [llength $pending]} {incr depth} {
+        set next {}
+        foreach net $pending {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[[$iterm getMTerm] getName] eq "SI"} {
+                    return $inst
+                }
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master] || [string match INV* $master]} {
+                    lappend next [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+        set pending $next
+    }
+    return ""
+}
+
+proc chain_flops {chain} {
+    set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {[set flop [next_in_chain $net]] ne ""} {
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    return $flops
+}
+
+# Nets whose only loads were scan links that moved
+proc sweep_dead_buffers {nets} {
+    set destroyed {}
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {[dict exists $destroyed $net] || [llength [$net getBTerms]]} {
+            continue
+        }
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq ""} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        dict set destroyed $net 1
+        lappend nets $input
+    }
+}
+
+set chain_count [expr {$core_chains + 1}]
+set report [open $build_dir/scan_chains.txt w]
+puts $report [format "%-6s %-9s %7s  %s" chain clock flops "first .. last"]
+set leaf_changes 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set flops [chain_flops $chain]
+    if {![llength $flops]} {
+        error "cts: scan chain $chain has no flops"
+    }
+
+    # Units as stitched: a synchronizer's first stage with its second
+    set units {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set flop [lindex $flops $index]
+        if {[regexp $sync_first_stage [plain_name $flop]]} {
+            lappend units [list $flop [lindex $flops [incr index]]]
+        } else {
+            lappend units [list $flop]
+        }
+    }
+
+    # Leaves in the order the chain meets them
+    set leaves {}
+    foreach unit $units {
+        dict lappend leaves [[[lindex $unit 0] findITerm CLK] getNet] $unit
+    }
+    set order [concat {*}[dict values $leaves]]
+    set flops [concat {*}$order]
+    incr leaf_changes [expr {[dict size $leaves] - 1}]
+
+    # Links again, straight from each scan output to the next scan input
+    set first_net [[[lindex [lindex $units 0] 0] findITerm SI] getNet]
+    set scan_out [[ord::get_db_block] findBTerm "scan_out\[$chain\]"]
+    set out_net [$scan_out getNet]
+    set out_buffer ""
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set out_buffer [$iterm getInst]
+        }
+    }
+    set old_nets {}
+    foreach flop $flops {
+        lappend old_nets [[$flop findITerm SI] getNet]
+        [$flop findITerm SI] disconnect
+    }
+    set previous $first_net
+    foreach flop $flops {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    if {$out_buffer ne ""} {
+        set tail [$out_buffer findITerm A]
+        lappend old_nets [$tail getNet]
+        $tail disconnect
+        $tail connect $previous
+    } else {
+        $scan_out disconnect
+        $scan_out connect $previous
+        lappend old_nets $out_net
+    }
+    sweep_dead_buffers [lsort -unique $old_nets]
+
+    set clock [expr {$chain == $ring_chain ? "ring_clk" : "clk"}]
+    puts $report [format "%-6d %-9s %7d  %s .. %s" $chain $clock [llength $flops] \
+        [plain_name [lindex $flops 0]] [plain_name [lindex $flops end]]]
+}
+close $report
+puts "cts: scan chains ordered by clock leaf, $leaf_changes changes of leaf"
+
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -143,7 +316,10 @@ report_corner_slacks
 
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold waits for the global routes. On the placement estimate an SRAM
+# clock wire read twice its extracted delay, and the repair here padded
+# about 1,500 ends that met hold by 10 ps or more once routed.
 
 detailed_placement
 optimize_mirroring

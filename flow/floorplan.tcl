@@ -15,6 +15,23 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
+# Hook nets of the late change
+# ----------------------------------------------------------------------
+
+# Repair would merge a hook's driver with an equal gate or copy it, and
+# the late change could then no longer drive the hook alone. Hooks of a
+# few loads are kept as they are; the wide ones get their buffer trees.
+source flow/eco_hooks.tcl
+set kept_hooks 0
+foreach net [get_nets $eco_hooks] {
+    if {[llength [[sta::sta_to_db_net $net] getITerms]] <= 9} {
+        set_dont_touch $net
+        incr kept_hooks
+    }
+}
+puts "floorplan: $kept_hooks hook nets kept as they are"
+
+# ----------------------------------------------------------------------
 # Outline from the synthesized area
 # ----------------------------------------------------------------------
 

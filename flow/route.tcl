@@ -52,7 +52,7 @@ report_corner_slacks
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin [expr {$cts_setup_margin / 2}]
+repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental

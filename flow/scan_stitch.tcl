@@ -209,7 +209,60 @@ dict for {chain entry} $chains {
 }
 close $report
 
-# Tie cells and buffers that drove the scan outputs now drive nothing
+# ----------------------------------------------------------------------
+# Write mask ties
+# ----------------------------------------------------------------------
+
+# Synthesis drives every register file's write mask from one tie cell,
+# and the repair would give each of the 1,152 pins a tie of its own. The
+# mask pins of a macro stand together on its pin edge at a 0.144 um
+# pitch, so one tie serves a run of consecutive pins there. The kit gives
+# tie cells no load limit; eight 5 fF pins stay within the 46 fF that an
+# INVx1 may drive at SS. The nets are kept whole under dont_touch.
+set tie_pins_per_cell 8
+set tie_master [[ord::get_db] findMaster TIEHIx1_ASAP7_75t_L]
+set tie_index 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set mask_pins {}
+    foreach iterm [$inst getITerms] {
+        if {[string match {wmask_in*} [[$iterm getMTerm] getName]]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend mask_pins [list $y $x $iterm]
+        }
+    }
+    set mask_pins [lsort -real -index 0 $mask_pins]
+    for {set first 0} {$first < [llength $mask_pins]} {incr first $tie_pins_per_cell} {
+        set group [lrange $mask_pins $first [expr {$first + $tie_pins_per_cell - 1}]]
+        set middle [lindex $group [expr {[llength $group] / 2}]]
+        lassign $middle y x
+        set tie [odb::dbInst_create $block $tie_master "mask_tie_$tie_index"]
+        set net [odb::dbNet_create $block "mask_tie_net_$tie_index"]
+        [$tie findITerm H] connect $net
+        foreach entry $group {
+            set iterm [lindex $entry 2]
+            set old [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            if {$old ne "NULL" && $old ni $orphans && ![llength [$old getBTerms]]} {
+                lappend orphans $old
+            }
+        }
+        # Beside the pin edge, outside the halo
+        set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
+        set pin_x [expr {$x + $side * [dbu [expr {$macro_halo + 0.5}]]}]
+        $tie setLocation $pin_x $y
+        $tie setPlacementStatus PLACED
+        set_dont_touch [get_nets [$net getName]]
+        set_dont_touch [get_cells [$tie getName]]
+        incr tie_index
+    }
+}
+puts "scan_stitch: $tie_index write mask ties of $tie_pins_per_cell pins"
+
+# Tie cells and buffers that drove the scan outputs or the write masks now drive nothing
 while {[llength $orphans]} {
     set net [lindex $orphans 0]
     set orphans [lrange $orphans 1 end]

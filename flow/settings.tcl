@@ -103,9 +103,7 @@ set clock_max_skew     25
 # SRAM clock pins, hung on the register tree after it is built
 set macro_clock_pins   {clk rclk wclk}
 
-# The SRAM views ask about 50 ps of hold at every corner
-set hold_margin        10
-set cts_setup_margin   20
+set cts_setup_margin   30
 
 # ----------------------------------------------------------------------
 # Routing
@@ -113,12 +111,13 @@ set cts_setup_margin   20
 
 set route_threads      8
 
-# Hold at FF reads 7 to 15 ps worse on the extracted routes than on the
-# global routes, whose estimate takes the clock wires long. The repair on
-# the global routes keeps the margin of the tree, and what is left is
-# repaired on the extracted routes with a small margin of its own.
-set route_hold_margin  10
-set eco_hold_margin    5
+# Hold at FF reads up to 2 ps worse on the extracted routes than on the
+# global routes, now that the extracted parasitics reach the timer. The
+# repair on the global routes aims 7 ps past zero. The extracted routes
+# are repaired only where FF falls under 4 ps, since that repair buffers
+# every end under its margin and routes each of them again.
+set route_hold_margin  7
+set eco_hold_margin    4
 
 # Each threshold flavour has its own implant, so its own fillers
 set filler_masters     {}

@@ -41,7 +41,11 @@ if {$sdc_mode eq "shift"} {
 # Boundary drive and load
 # ----------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The hand-off views set sdc_driving_cell to 0, because a timing model
+# would count the clock port's driving cell into every arc
+if {![info exists ::sdc_driving_cell] || $::sdc_driving_cell} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 set_load 10 [all_inputs]
 
@@ -133,13 +137,16 @@ if {$sdc_mode eq "func"} {
 
     # scan_en also enables the ring_clk chain, so it gets that chain's
     # budget on ring_clk as well. The copy of each clock reaching the other
-    # domain's flops is a crossing of a signal that is static in this mode,
-    # so it keeps a bound of one ring_clk period instead of the 909 ps of
-    # the data crossings below.
+    # domain's flops and clock gates is a crossing of a signal that is
+    # static in this mode, so it keeps a bound of one ring_clk period
+    # instead of the 909 ps of the data crossings below, and has no hold
+    # check.
     set_input_delay {*}$ring_outside -max [expr {0.5 * $ring_period}] -add_delay [get_ports scan_en]
     set_input_delay {*}$ring_outside -min 0 -add_delay [get_ports scan_en]
     set_max_delay $ring_period -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
     set_max_delay $ring_period -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+    set_false_path -hold -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 } else {
 
@@ -166,10 +173,15 @@ set_input_delay 0 -clock ring_clk [get_ports ring_rst_n]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
-# clk and ring_clk are asynchronous. Crossings go through synchronizers or
-# handshake-held words, so each is bounded to one core period and has no
-# hold check
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# clk and ring_clk are asynchronous. The crossings start at the
+# handshakes' request and acknowledge registers and at the words held
+# with them, and end in synchronizers or in registers loaded after the
+# synchronized request. Each is bounded to one core period and has no
+# hold check. The bound names the launching registers, so that a path
+# between the clocks from anywhere else is not covered by it.
+set core_crossing_starts [get_cells {ring.core_half.status_send.request* ring.core_half.config_receive.acknowledge* ring.core_half.status_data*}]
+set ring_crossing_starts [get_cells {ring.ring_half.config_send.request* ring.ring_half.status_receive.acknowledge* ring.ring_half.config_data*}]
+set_max_delay 909 -ignore_clock_latency -from $core_crossing_starts -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from $ring_crossing_starts -to [get_clocks clk]
+set_false_path -hold -from $core_crossing_starts -to [get_clocks ring_clk]
+set_false_path -hold -from $ring_crossing_starts -to [get_clocks clk]
