@@ -12,6 +12,7 @@ SDC         := flow/constraints/$(DESIGN).sdc
 
 include flow/platform.mk
 include tools/tools.mk
+include eco/eco.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -38,7 +39,7 @@ define layout_stage
 endef
 
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/platform.mk
+$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/platform.mk
 	@mkdir -p $(BUILD)/logs
 	@echo "stage synth"
 	@rm -rf $(BUILD)/synth_stages
@@ -48,7 +49,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/platfo
 	  echo "synth $$(( $$(date +%s) - start ))" >> $(BUILD)/logs/runtimes.txt
 
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/rxpe.pins $(FLOW_COMMON)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/eco_hooks.tcl flow/rxpe.pins $(FLOW_COMMON)
 	$(call layout_stage,floorplan)
 
 pdn: $(BUILD)/pdn.odb
@@ -102,6 +103,55 @@ $(BUILD)/final.gds: $(BUILD)/final.odb flow/merge_gds.py
 	  echo "gds $$(( $$(date +%s) - start ))" >> $(BUILD)/logs/runtimes.txt
 
 # ----------------------------------------------------------------------
+# Late change, as an ECO on the routed base
+# ----------------------------------------------------------------------
+
+# The patched sources come from eco/eco.mk (eco-src). Their netlist is
+# compared with the routed base, and the difference is made on the base
+# database as edits of its netlist.
+ECO         := build/eco
+ECO_RTL     := $(addprefix $(ECO)/src/,$(RTL_FILES))
+CELL_LIBS   := $(filter-out $(foreach m,$(MACRO_MASTERS),%/$(m).lib),$(SLOW_LIBS))
+
+eco-synth: $(ECO)/synth.v
+$(ECO)/synth.v: $(ECO)/design.json $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/platform.mk
+	@mkdir -p $(ECO)/logs
+	@echo "stage eco synth"
+	@rm -rf $(ECO)/synth_stages
+	@$(call run_synth,$(ECO),$(ECO_RTL)) > $(ECO)/logs/synth.log 2>&1 \
+	  || { tail -40 $(ECO)/logs/synth.log; exit 1; }
+
+# Arrival at every cell output of the base, so that the change reuses
+# only layout nets that leave it time
+$(BUILD)/arrivals.txt: $(BUILD)/final.odb flow/report_arrivals.tcl
+	$(call layout_stage,report_arrivals)
+
+$(ECO)/edits.tcl: $(ECO)/synth.v $(BUILD)/final.odb $(BUILD)/arrivals.txt scripts/eco_patch.py flow/eco_hooks.tcl
+	@mkdir -p $(ECO)/reports
+	@echo "stage eco edits"
+	@python3 scripts/eco_patch.py --layout $(BUILD)/final.v --patched $(ECO)/synth.v --inserted-ports "scan_out*" \
+	  --arrivals $(BUILD)/arrivals.txt --level-delay 30 --liberty $(CELL_LIBS) --hooks flow/eco_hooks.tcl \
+	  --tcl $@ --report $(ECO)/reports/eco_patch.txt
+
+eco: $(ECO)/final.gds
+$(ECO)/final.odb: $(ECO)/edits.tcl $(BUILD)/final.odb flow/eco.tcl $(FLOW_COMMON)
+	@mkdir -p $(ECO)/logs
+	@echo "stage eco"
+	@BUILD_DIR=$(ECO) ECO_BASE_DIR=$(BUILD) ECO_EDITS=$(ECO)/edits.tcl \
+	  $(call run_layout,flow/eco.tcl) > $(ECO)/logs/eco.log 2>&1 \
+	  || { tail -40 $(ECO)/logs/eco.log; exit 1; }
+	@cat $(ECO)/eco.json
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/merge_gds.py
+	@echo "stage eco gds"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(ECO)/final.def --out $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --empty $(MACRO_MASTERS) > $(ECO)/logs/gds.log 2>&1 \
+	    || { tail -40 $(ECO)/logs/gds.log; exit 1; }
+
+.PHONY: eco eco-synth
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -130,12 +180,17 @@ check-floorplan-case:
 early: $(BUILD)/place_detail.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place_detail.def --out build/signoff-early
 
-# Full sign-off of the routed layout, outside CI
-# The sign-off command, then the project's own checks, which run even
-# when the command fails
-signoff: $(BUILD)/final.gds
-	signoff run $(SIGNOFF_CFG) --out build/signoff-full; status=$$?; \
+# Full sign-off of both revisions, outside CI: the sign-off command on
+# each, one after the other, then the project's own checks on each. Every
+# step runs even when one before it fails.
+SIGNOFF_ECO_CFG ?= signoff/rxpe_eco.toml
+SIGNOFF_ARGS    ?=
+signoff: $(BUILD)/final.gds $(ECO)/final.gds
+	@status=0; \
+	  signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
+	  signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
 	  exit $$status
 
 # Netlist of the placed design against the RTL
@@ -185,7 +240,7 @@ cases:
 model:
 	bash model/run.sh
 
-ci: ci-function ci-flow
+ci: ci-function ci-eco-function ci-flow
 
 .PHONY: ci ci-function cases model
 
@@ -269,8 +324,9 @@ xcheck-case:
 	@echo "missing reset fails as expected"
 
 # Outline, pin edges and threshold mix of the routed layout
+FLOORPLAN_DEF ?= $(BUILD)/scan_swap.def
 check-targets:
-	python3 scripts/check_targets.py --floorplan $(BUILD)/scan_swap.def --final $(FINAL_DEF)
+	python3 scripts/check_targets.py --floorplan $(FLOORPLAN_DEF) --final $(FINAL_DEF)
 
 check-targets-case:
 	@mkdir -p $(OWN_DIR)
@@ -291,4 +347,32 @@ own-checks:
 	  done; \
 	  test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks
+# The same checks on the late change's layout and RTL
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO) DESIGN_JSON=$(ECO)/design.json \
+	  FLOORPLAN_DEF=$(BUILD)/scan_swap.def
+
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks own-checks-eco
+
+# ----------------------------------------------------------------------
+# Hand-off views and reports
+# ----------------------------------------------------------------------
+
+include flow/views.mk
+
+# Hold buffers by the endpoint they protect; HOLD_STAGE picks the stage
+hold-report:
+	$(call layout_stage,report_hold)
+
+.PHONY: hold-report
+
+# Endpoints that each timing exception covers, by mode, and the check that
+# none lies on a path inside one clock
+report-exceptions: $(BUILD)/final.v scripts/report_exceptions.tcl $(SDC)
+	@for mode in func shift; do \
+	  SIGNOFF_MODE=$$mode $(call run_layout,scripts/report_exceptions.tcl) > $(BUILD)/logs/exceptions_$$mode.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/exceptions_$$mode.log; exit 1; }; \
+	  tail -1 $(BUILD)/logs/exceptions_$$mode.log; \
+	done
+
+.PHONY: report-exceptions
