@@ -130,7 +130,8 @@ $(ECO)/edits.tcl: $(ECO)/synth.v $(BUILD)/final.odb $(BUILD)/arrivals.txt script
 	@mkdir -p $(ECO)/reports
 	@echo "stage eco edits"
 	@python3 scripts/eco_patch.py --layout $(BUILD)/final.v --patched $(ECO)/synth.v --inserted-ports "scan_out*" \
-	  --arrivals $(BUILD)/arrivals.txt --level-delay 30 --liberty $(CELL_LIBS) --hooks flow/eco_hooks.tcl \
+	  --arrivals $(BUILD)/arrivals.txt --level-delay 30 --width 16384 --strict "contexts.d3_overrun*" --strict-depth 6 \
+	  --liberty $(CELL_LIBS) --hooks flow/eco_hooks.tcl \
 	  --tcl $@ --report $(ECO)/reports/eco_patch.txt
 
 eco: $(ECO)/final.gds
@@ -210,6 +211,15 @@ $(BUILD)/final.png: $(BUILD)/final.odb flow/save_image.tcl
 	IMAGE_STAGE=final IMAGE_RESOLUTION=0.3 IMAGE_HIDE="M1 M2 M3 M4" QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit flow/save_image.tcl \
 	  > $(BUILD)/logs/save_final_image.log 2>&1
 
+# Floorplan picture of the final layout: macros, channels, cells and the
+# pass-through path
+floorplan-image: $(BUILD)/floorplan.png
+$(BUILD)/floorplan.png: $(BUILD)/final.def flow/floorplan_image.py
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) flow/floorplan_image.py > $(BUILD)/logs/floorplan_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/floorplan_image.log; exit 1; }
+	@tail -4 $(BUILD)/logs/floorplan_image.log
+
 # Trial global route of the placement, outside CI: overflow, timing on
 # the routes, and a congestion picture
 groute: $(BUILD)/groute.json $(BUILD)/groute.png
@@ -245,7 +255,7 @@ ci: ci-function ci-eco-function ci-flow
 .PHONY: ci ci-function cases model
 
 .PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
-        cts route route_repair finish signoff final-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
+        cts route route_repair finish signoff final-image floorplan-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
 
 # ----------------------------------------------------------------------
 # Own sign-off checks, outside CI

@@ -59,14 +59,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-
-# Height in whole groups of 8 rows, so the top edge stays on the M4
-# grid; width in whole sites, taken from the rounded height
-set row_group   [expr {8 * $row_height}]
-set core_height [expr {round($core_height / $row_group) * $row_group}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The outline is the one fixed at RTL freeze, from the synthesized area
+# then at the starting utilization. Synthesis of the same RTL has moved
+# the area since by a few tenths of a percent, which would move the
+# outline that chip integration has taken.
+lassign $frozen_core core_width core_height
 
 set core_lx $core_margin
 set core_ly $core_margin
@@ -75,9 +72,9 @@ set core_uy [expr {$core_ly + $core_height}]
 set die_ux  [expr {$core_ux + $core_margin}]
 set die_uy  [expr {$core_uy + $core_margin}]
 
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%" \
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, utilization %.1f%%, %.1f%% planned" \
     $cell_area $macro_area $core_width $core_height \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_ux $die_uy] \

@@ -20,9 +20,13 @@ set site_width   0.054
 # ----------------------------------------------------------------------
 
 # Starting utilization counts macros and the scan flops that replace
-# the plain ones; aspect is core width over height
+# the plain ones
 set target_utilization 0.52
-set aspect_ratio       1.6
+
+# Core outline at RTL freeze (commit 01df9d1), from that synthesis at the
+# starting utilization and an aspect of 1.6: 8-row groups high, whole
+# sites wide
+set frozen_core        {225.72 140.4}
 
 # 2.16 um holds whole rows (8 x 0.27) and whole M4 tracks (45 x 0.048),
 # so the core's top edge, where the north row sits, is on both grids

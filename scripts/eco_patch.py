@@ -230,7 +230,7 @@ def main():
     parser.add_argument("--patched", required=True, help="synthesized netlist of the change")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-outputs", default="rdata_out,rd_out,dout")
-    parser.add_argument("--width", type=int, default=4096, help="random patterns")
+    parser.add_argument("--width", type=int, default=16384, help="random patterns")
     parser.add_argument("--seed", default="eco")
     parser.add_argument("--tcl", required=True, help="edits for the layout tool")
     parser.add_argument("--report", required=True)
@@ -240,6 +240,10 @@ def main():
                         help="latest arrival, ps, that a register's input may have")
     parser.add_argument("--level-delay", type=float, default=30.0,
                         help="delay of one new gate, ps, at the slow corner")
+    parser.add_argument("--strict", nargs="*", default=[],
+                        help="new registers whose logic reuses no layout gate near them")
+    parser.add_argument("--strict-depth", type=int, default=99,
+                        help="gates from such a register within which no layout net is reused")
     parser.add_argument("--inserted-ports", nargs="*", default=[],
                         help="outputs that the layout drives otherwise, such as scan outputs")
     parser.add_argument("--hooks", help="Tcl file whose eco_hooks list names the hook nets")
@@ -341,6 +345,18 @@ def main():
         if base.is_leaf(name):
             return 0
         return 2 if BUFFER.match(master) or master.startswith("INV") else 1
+    # A second, independent draw of every value. A layout net is reused,
+    # and the edits are accepted, only where both draws agree, since one
+    # draw can miss a condition that is true in few patterns.
+    seed2 = args.seed + ":second"
+    mask2 = (1 << args.width) - 1
+    patched_value2 = patched.signatures(functions, args.width, seed2)
+    hooks2 = {}
+    for net in hooks:
+        source, inverted = hook_source.get(net, (net, False))
+        hooks2[net] = patched_value2[source] ^ (mask2 if inverted else 0)
+    base_value2 = base.signatures(functions, args.width, seed2, hooks2)
+
     # Nets that the hooks leave alone serve anywhere. The inputs of a new
     # register may also take nets behind the hooks, since the register
     # closes any loop through them.
@@ -408,6 +424,7 @@ def main():
     pools = {False: available, True: available_after}
 
     hook_refs = {}
+    strict = [0]
 
     def realize(net, free=False, depth=0):
         if net in hook_refs:
@@ -419,12 +436,21 @@ def main():
         # A layout net deep in other logic would make the new path slow:
         # it serves only if it lies no deeper than the patched net
         target = pool.get(value)
+        if target is not None and free is True and strict[0] and target[0] != "port" \
+                and not base.is_leaf(target[0]) and depth < strict[0]:
+            target = None
         if target is not None and target[0] != "port" and not base.is_leaf(target[0]):
             arrival = arrivals.get((target[0], target[1]), 0.0)
             if arrival + args.level_delay * depth > args.required:
                 target = None
         if target is not None:
+            layout_net = target[1] if target[0] == "port" else base.cells[target[0]][1][target[1]]
+            if base_value2.get(layout_net) != patched_value2.get(net):
+                target = None
+        if target is not None:
             result = ("port", target[1]) if target[0] == "port" else ("pin",) + target
+            if args.debug and free is True:
+                print("reuse", net, depth, result, level.get(target[1] if target[0] == "port" else base.cells[target[0]][1][target[1]], 0))
         elif value == 0:
             result = ("const", 0)
         elif value == (1 << args.width) - 1:
@@ -611,6 +637,7 @@ def main():
         cells[name] = (master, name)
     for name in new_registers:
         before = counter[0]
+        strict[0] = args.strict_depth if any(re.match(p.replace("*", ".*") + "$", name) for p in args.strict) else 0
         for pin, net in sorted(patched.cells[name][1].items()):
             if pin not in CELL_OUTPUTS and pin != "CLK":
                 connections.append((name, pin, realize(net, True, 1)))
@@ -806,73 +833,73 @@ def main():
                 state_of[child] = 1
                 stack.append((child, iter(fanin.get(child, []))))
 
-    # The edited netlist is simulated as the edits leave it, and every
-    # endpoint must then take the patched netlist's value
+    # The edited netlist is simulated as the edits leave it, in both draws,
+    # and every endpoint must then take the patched netlist's value
     mask = (1 << args.width) - 1
-    quarter = args.width // 4
-    edited = {"1'b0": 0, "1'h0": 0, "1'b1": mask, "1'h1": mask}
+    input_pins = collections.defaultdict(list)
+    for key in inputs:
+        input_pins[key[0]].append(key)
 
     def cell_pins(name):
         if name in cells:
             return cells[name][0], None
         return base.cells[name][0], base.cells[name][1]
 
-    def value_of(net):
-        if net is None:
-            return None
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in edited:
-                stack.pop()
-                continue
-            if top not in drivers:
-                edited[top] = base_value.get(top) if not isinstance(top, tuple) else None
-                if edited[top] is None and top in patched_value:
-                    edited[top] = patched_value[top]
-                stack.pop()
-                continue
-            name, pin = drivers[top]
-            master, pins = cell_pins(name)
-            if not combinational(name) or master.startswith("fake"):
-                leaf_net = patched.cells[name][1][pin] if name in patched.cells and pin in patched.cells[name][1] else None
-                edited[top] = patched_value.get(leaf_net) if leaf_net else base_before.get(top)
-                stack.pop()
-                continue
-            in_pins = [p for (n, p) in input_pins.get(name, [])]
-            pending = [inputs[(name, p)] for p in in_pins if inputs[(name, p)] not in edited]
-            if pending:
-                stack.extend(pending)
-                continue
-            scope = {p: edited[inputs[(name, p)]] for p in in_pins}
-            scope["mask"] = mask
-            expression = functions.get((master, pin))
-            if expression in ("1", "0"):
-                expression = "mask" if expression == "1" else "0"
-            if any(v is None for v in scope.values()) or expression is None:
-                edited[top] = None
-            else:
-                edited[top] = eval(expression, {}, scope) & mask
-            stack.pop()
-        return edited[top]
+    def edited_values(pv, bv):
+        edited = {"1'b0": 0, "1'h0": 0, "1'b1": mask, "1'h1": mask}
 
-    input_pins = collections.defaultdict(list)
-    for key in inputs:
-        input_pins[key[0]].append(key)
-    wrong = []
-    for point, net in sorted(patched_points.items()):
-        if point[0] == "port":
-            continue
-        key = point
-        if key not in inputs:
-            continue
-        if value_of(inputs[key]) != patched_value[net]:
-            wrong.append(point)
-    if wrong and args.debug:
-        for net in sorted(hooks, key=lambda n: (level.get(n, 0), n)):
-            ref = hook_refs.get(net)
-            got = value_of(net_of(ref)) if ref else None
-            print("hook check", net, ref, got == patched_value.get(net))
+        def value_of(net):
+            if net is None:
+                return None
+            stack = [net]
+            while stack:
+                top = stack[-1]
+                if top in edited:
+                    stack.pop()
+                    continue
+                if top not in drivers:
+                    edited[top] = bv.get(top) if not isinstance(top, tuple) else None
+                    if edited[top] is None and top in pv:
+                        edited[top] = pv[top]
+                    stack.pop()
+                    continue
+                name, pin = drivers[top]
+                master, pins = cell_pins(name)
+                if not combinational(name) or master.startswith("fake"):
+                    leaf_net = None
+                    if name in patched.cells and pin in patched.cells[name][1]:
+                        leaf_net = patched.cells[name][1][pin]
+                    edited[top] = pv.get(leaf_net) if leaf_net else bv.get(top)
+                    stack.pop()
+                    continue
+                in_pins = [p for (n, p) in input_pins.get(name, [])]
+                pending = [inputs[(name, p)] for p in in_pins if inputs[(name, p)] not in edited]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                scope = {p: edited[inputs[(name, p)]] for p in in_pins}
+                scope["mask"] = mask
+                expression = functions.get((master, pin))
+                if expression in ("1", "0"):
+                    expression = "mask" if expression == "1" else "0"
+                if any(v is None for v in scope.values()) or expression is None:
+                    edited[top] = None
+                else:
+                    edited[top] = eval(expression, {}, scope) & mask
+                stack.pop()
+            return edited[top]
+
+        return value_of
+
+    wrong = set()
+    for pv, bv in ((patched_value, base_value), (patched_value2, base_value2)):
+        value_of = edited_values(pv, bv)
+        for point, net in sorted(patched_points.items()):
+            if point[0] == "port" or point not in inputs:
+                continue
+            if value_of(inputs[point]) != pv[net]:
+                wrong.add(point)
+    wrong = sorted(wrong)
     if wrong:
         sys.exit(f"eco_patch: the edits leave {len(wrong)} endpoints unlike the patched netlist, "
                  f"such as {' '.join(f'{n}/{p}' for n, p in wrong[:6])}")
