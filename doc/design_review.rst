@@ -224,3 +224,134 @@ has a testbench run that would show the fault.
        them has its write response.
      - ``+test=review`` and ``+test=cache``, with writes stuck behind a
        low ``hw_awready`` and packets held on marked requests
+
+3. Review of the late change
+============================
+
+The late change's specification and its ECO plan were read by a reviewer
+who had no part in them and was given only the requirements and the two
+specifications. Of 30 cases, seven were right as written. The rest are
+listed below with the rule that settles each, which is now in the rxpe
+interface specification, section 8, or the rxpe design specification,
+section 9. Each behaviour row is a block of the late change's ``+test=overrun``
+run (its blocks are listed in ``eco/README.rst``), and the ECO rows are
+checked by the sign-off of the late change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R18
+     - Medium
+     - The status 1 completion of an overrun on an idle context has no
+       stated length, handle or request ID, so software cannot find the
+       buffer to free.
+     - The record carries the message ID, the overrun packet's request ID,
+       and the expected length and handle that the check used.
+     - ``+test=overrun``, overrun alone, every record bit checked
+   * - R19
+     - Medium
+     - Offset 0xFFF000 plus 4,096 bytes wraps to 0 in 24 bits, and the
+       packet is placed.
+     - The sum is exact: a well-formed packet lies within one 4 KB block,
+       so the last byte takes a 12-bit add on the low bits.
+     - ``+test=overrun``, offset 0xFFF000 against two lengths
+   * - R20
+     - High
+     - Followers of an errored message add their lengths, and the count
+       wraps to 0, which reads as idle, so a later packet is placed into a
+       freed buffer.
+     - A packet of an errored context writes no context. A wrap at the
+       overrun itself is stated as undetected.
+     - ``+test=overrun``, follower after an overrun that would also
+       complete
+   * - R21
+     - Medium
+     - The overrun packet itself misses. The order of the miss and
+       overrun rules is not stated.
+     - The check is made where a packet is counted: at a hit or at its
+       replay. A miss is held and requests its page as before.
+     - ``+test=overrun``, overrun packet that misses while its message
+       completes
+   * - R22
+     - High
+     - The new compare lengthens the one-cycle count loop, which has no
+       stated margin.
+     - The last byte's add is made in L1 and registered, and the compare
+       in L2 feeds a register, so the loop gains only the gating of the
+       written length and the decisions. The ECO meets setup at sign-off.
+     - ``+test=overrun``, overrun and followers one to three headers
+       behind; sign-off of the late change, slack
+   * - R23
+     - Medium
+     - A late packet of a completed message overruns against its own
+       header and leaves the reused ID errored.
+     - Such a packet is the first of a new message, as in the base. Its
+       status 1 record carries its own request ID.
+     - ``+test=overrun``, late packet with a new message before and after
+   * - R24
+     - High
+     - Software reuses an ID after a status 1 completion, as the base
+       transport rule allows, and the new message is dropped.
+     - After status 1, software writes ``CLEAR`` once no packet of the
+       message can still arrive and reuses the ID only after the status
+       3 completion (also model case 1 of the errored variant).
+     - ``+test=overrun``, ``CLEAR`` then a new message with the same ID;
+       ``make model``
+   * - R25
+     - Medium
+     - A ``CLEAR`` of an errored context could be dropped as a follower, or
+       raise a false overrun from stale fields.
+     - A clear, a duplicate and a replay served by an error response are
+       never checked. The clear's record has length 0 and the kept handle.
+     - ``+test=overrun``, ``CLEAR`` of an errored context with another
+       message held
+   * - R26
+     - Medium
+     - A retransmission of the overrun packet after ``CLEAR`` lands in the
+       new message's buffer.
+     - Overrun packets and followers insert their request IDs into the
+       duplicate filter like placed packets.
+     - ``+test=overrun``, retransmission while errored and after ``CLEAR``
+   * - R27
+     - Low
+     - After a ring reset, or just after the completion, ``STATUS.OVERRUN``
+       reads 0.
+     - The flag is set at the decision and reaches the ring within 12
+       ``ring_clk`` cycles; after a ring reset it reads 0 until the next
+       refresh.
+     - ``+test=overrun``, ring reset and ``STATUS`` reads
+   * - R28
+     - Low
+     - The counters are not stated for overruns and followers.
+     - Interface section 8.3 states each counter.
+     - ``+test=overrun``, counters after each block
+   * - R29
+     - High
+     - The base interface specification does not describe the late
+       revision, and both revisions read the same ID.
+     - Interface section 8 describes it, and ``STATUS`` bit 17 reads 1 in
+       the late revision.
+     - ``+test=overrun`` and every base run on the late revision
+   * - R30
+     - High
+     - Copying whole fan-in cones of the changed registers replaces
+       hundreds of timing-closed cells and exceeds the 250-cell budget.
+     - The patch is found by comparing values of both netlists and mended
+       where they part; nets kept by name are driven anew (design
+       specification, section 9.3).
+     - Sign-off of the late change: equiv, frozen and the budget goals
+   * - R31
+     - Medium
+     - A new flag on a gated clock leaf misses its reset, and new scan
+       flops break the chain files.
+     - Each new register joins the leaf of the nearest register on the
+       same clock source and its chain right after it; the chain table is
+       written again.
+     - ``+test=overrun``, core reset while idle; ``make own-checks-eco``
+       (scan shift)

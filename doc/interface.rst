@@ -519,3 +519,81 @@ most 12 ``ring_clk`` cycles before the read, and never waits for the core.
 In shift mode ``scan_en`` is 1 and both clocks run at 10 ns. Chains 0 to 15
 are on ``clk`` and chain 16 is on ``ring_clk``. ``scan_en`` must be 0 in
 functional operation.
+
+8. Late revision
+================
+
+The late revision adds an overrun check to the base revision. Everything
+not named in this section is as in sections 1 to 7. The ID register is the
+same in both revisions, and ``STATUS`` bit 17 reads 1 in the late revision
+and 0 in the base, so that software can tell them apart.
+
+8.1 Overrun
+-----------
+
+A packet is an overrun when its offset plus its packet length exceeds the
+expected length that section 4.3 would use for it: the context's, or the
+header's for an idle context. A packet that ends exactly at the expected
+length is not an overrun. The sum is exact, because a well-formed packet
+lies within one 4 KB block (section 3.1).
+
+The check is made where section 4.3 counts a packet, that is at a hit or at
+the replay of a held packet. A packet that misses is held and sends its
+request as in section 4.4, and is checked at its replay. A duplicate, a
+replay served by ``miss_rsp_error`` and a ``CLEAR`` are never checked.
+
+An overrun is neither placed nor counted, and its payload is discarded. It
+produces one completion with status 1, also when its count would have
+reached the expected length. The context then becomes errored: expected
+length 0, with the count plus the overrun's length, and its handle kept.
+``STATUS`` bit 16 (OVERRUN) is set at the decision.
+
+8.2 Errored context
+-------------------
+
+A packet of an errored context is dropped like an overrun, with no
+completion, and the context is left as it is. An errored context stays so
+until a ``CLEAR`` of its message ID returns it to idle (section 4.7). The
+``CLEAR`` waits for the held packets as in the base revision and then always
+takes effect, and its completion has status 3, message length 0 and the
+handle that the context held.
+
+After a completion with status 1, software must write ``CLEAR`` for that
+message ID once no packet of the message can still arrive, and must not
+reuse the ID before the completion with status 3. This replaces the
+reuse rule of section 4.3 for errored messages. A ``CLEAR`` written while
+packets of the message still arrive gives no defined outcome for them.
+
+A packet of a message that has already completed is taken as the first
+packet of a new message with the same ID, as in the base revision, and can
+therefore overrun against its own header. Its status 1 completion then
+carries its own request ID (section 8.3), which tells the two messages
+apart. Overlapping packets whose counts pass the expected length without an
+overrun are not detected, and neither is a count that wraps to exactly 0
+at an overrun, which leaves the context idle instead of errored.
+
+8.3 Completion and registers
+----------------------------
+
+A status 1 completion carries the message ID, the request ID of the overrun
+packet, and the expected length and handle that the check used. It is sent
+once every earlier burst has its write response, like any completion.
+
+The counters treat the late revision's drops as shown below.
+
+============  =================================================================
+Counter       Overrun and packets of an errored context
+============  =================================================================
+PACKETS       Neither is counted
+DUPLICATES    Neither is counted; their request IDs enter the duplicate
+              filter like those of placed packets, so a retransmission of
+              either is a duplicate
+MISSES        A request sent for either, before its replay, is counted
+COMPLETIONS   The status 1 completion is counted
+============  =================================================================
+
+``STATUS.OVERRUN`` is sticky: only a core reset clears it. A ring read
+returns the core's flag as it stood at most 12 ``ring_clk`` cycles before
+the read (section 6.3), so a read made later than that after the status 1
+completion returns 1. After a ring reset the bit reads 0 until the core
+next refreshes the ring's copy.

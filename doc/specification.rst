@@ -443,7 +443,15 @@ the RTL of this section. The message model (``model/miss_protocol.m``)
 checks the request, merge, fill, flush and replay rules with two keys in
 one cache set, three holding entries and three packets. The error response
 and the clear drain were added to it later, at the same sizes, alongside
-their RTL. The pipeline model
+their RTL. A variant of the message model, in which the first packet of a
+message can lie past its end, checks the errored context of section 9 at
+the same sizes: the drops after an overrun, its single status 1
+completion, the clear of an errored context and the sticky flag. It showed
+that a packet admitted between a ``CLEAR`` write and an overrun can be
+decided after the clear and written into the failed message's buffer,
+unless software writes ``CLEAR`` only once no packet of the message can
+still arrive, which the rxpe interface specification, section 8.2, now
+requires. The pipeline model
 (``model/header_pipeline.m``) steps I0 to D3 cycle by cycle with both
 read-modify-write bypasses, fill slots and replay interleave, on a context
 table of two rows, a filter of two sets of two ways and one cache way. The
@@ -619,57 +627,145 @@ The ring reads only its mirrors, so a ring read never waits on the core.
 The reserved bits of the status word pass through this handshake in kept
 registers, for the late change.
 
-9. Late-change provisions
-=========================
+9. Late change
+==============
 
-A later revision adds an overrun check in the count-update stage, of about
-100 gates and three flip-flops. Macros, pins, clock tree and grid are then
-frozen, and at most 250 cells may be added or resized and 400 moved. The
-base revision prepares for it as follows.
+The late revision adds an overrun check in the count-update stage. Its
+behaviour at the ports is stated in the rxpe interface specification,
+section 8. It is made as a functional ECO on the routed base layout, with
+macros, pins, outline, clock tree and grid frozen, and with at most 250
+cells added or resized and 400 moved.
 
-* The completion carries a 2-bit status, so a new code needs no new
-  field. Both bits already carry the clear code 3 (section 6.2), so each has
-  a live path from the count-update stage through the completion queue and
-  its skid entries. The overrun uses code 1 and only adds an OR into bit 10.
-* A header with a message length of zero is malformed at ingress, so a context with
-  length 0 and a non-zero count never occurs in the base revision. The late
-  change uses that encoding for an errored message.
-* ``CLEAR`` returns any context to idle after its held packets have drained,
-  so an errored context can be reused.
-* An overrun packet can leave through the discard path that duplicates use,
-  and its completion, which has no burst of its own, is released in order
-  by the rule of section 6.2.
-* The reserved bits of the status word already pass the status handshake
-  in registers kept through synthesis, so the change adds no crossing.
-  These registers hold zero in the base revision and would be removed
-  without the keep attribute.
+9.1 Function
+------------
+
+The low 12 bits of the packet's last byte, offset plus length minus 1,
+are formed by a 12-bit add in L1 and registered into L2. The add is exact
+because a packet lies within one 4 KB block, and the high bits are those of
+the offset. In L2 the last byte is compared with both the stored length
+and the header's length, and the idle flag of the count update picks one
+of the two results, so the compare stays off the one-cycle count loop of
+section 2.5. Synthesis holds the path into the overrun register short,
+because the stored length comes through the bypasses late in L2. Two
+registers carry the outcome into D3: the overrun, and whether the context
+read was errored (length 0 with a count that is not zero).
+
+At D3 an overrun forces the completion compare and writes the errored word,
+which is the stored word with its length field cleared. The completion
+record's bit 10 is the clear flag ORed with the overrun, so the record
+carries status 1. A packet of an errored context writes no context and
+pushes no completion. Both leave through the discard path of section 4.3
+and are not counted. The flag ``overrun_seen`` drives the lowest reserved
+bit of the status word, which reaches the ring as ``STATUS`` bit 16 through
+the registers that section 8 keeps for it. A clear, a duplicate and a
+replay served by an error response are never checked, so a clear always
+returns an errored context to idle. The bypasses of section 2.5 pass the
+errored word on like any written word, so the packets one and two cycles
+behind an overrun find their context errored.
+
+The change adds 15 registers: ``header_pipeline.l2_last_byte`` (12 bits),
+``contexts.d3_overrun``, ``contexts.d3_errored`` and
+``header_pipeline.overrun_seen``. It adds no
+clock gate, crossing, macro access or port. The next reserved status bit
+is tied to 1 and reads as ``STATUS`` bit 17, which marks the revision;
+changing the ID register's constant instead would have rebuilt the ring's
+read multiplexer.
+
+9.2 Base provisions
+-------------------
+
+The base revision was built for this change as follows.
+
+* The completion carries a 2-bit status, and both bits already carry the
+  clear code 3 from the count-update stage (section 6.2), so the overrun
+  only adds an OR into bit 10.
+* A header with a message length of zero is malformed at ingress, so the
+  errored encoding never occurs in the base revision.
+* ``CLEAR`` returns any context to idle after its held packets have
+  drained, so an errored context can be reused.
+* An overrun leaves through the discard path that duplicates use, and its
+  completion, which has no burst of its own, is released in order by the
+  rule of section 6.2.
+* The reserved bits of the status word pass the status handshake in
+  registers kept through synthesis, so the change adds no crossing.
+* Synthesis keeps six nets of the count-update stage by name in both
+  revisions: the count compare, the completion, the 64 bits of the
+  written word, and the count, drop and count-write decisions. The layout
+  holds those with few loads as they are, so that repair neither copies
+  nor merges their drivers.
 * About 10% of the placement sites around the count-update logic stay
-  free, so that the new cells fit without moving more than 400 cells.
-* The new flip-flops join an existing clock leaf near the count-update
-  stage and the nearest scan chain.
+  free.
 
-The late change is specified below, so that the base revision can be
-checked against it.
+9.3 ECO method
+--------------
 
-* A packet whose offset plus packet length exceeds the expected length (the
-  context's, or the header's for an idle context) is an overrun. It is
-  dropped at D3 through the discard path, not placed and not counted.
-* The overrun completes its message with status 1. The context is written
-  errored: length 0, with the new count, which is not zero.
-* A packet or replay that finds its context errored is dropped in the same
-  way, with no completion. An errored context stays so until a ``CLEAR``,
-  which drains the held packets first. Without this state, a packet held
-  before the overrun and replayed after the completion would be written
-  into a buffer that the host had already freed, and would be counted in
-  the next message with that ID.
-* ``STATUS`` bit 16 (OVERRUN) is set by any overrun and cleared by a core
-  reset.
+The patched RTL is synthesized with the base script. Both netlists are
+simulated from the same random register, macro and port values, so that
+nets of equal function have equal values, whatever their structure. Four
+kinds of pattern are used, independent bits, bits equal across words of
+the same index, mostly zeros and mostly ones, so that equality compares and
+zero tests come out true often enough to be told apart.
 
-The late change's test plan has these cases: an overrun alone, an overrun
-behind a burst still waiting for its response (review row R7), a packet
-held before an overrun and replayed after its completion, a hit after the
-error completion, a ``CLEAR`` of the errored context followed by a new
-message with the same ID, and the sticky flag read on the ring.
+The kept nets whose value changed are driven anew, from the inputs
+forward: each one takes its new function from the old net gated by a new
+register, where one gate gives it, or from a copy of the patched logic
+otherwise, and all its loads, buffer trees included, move to the new
+driver. The registers and macro pins whose value still differs are then
+followed back through both netlists together, and each is mended where the
+two part. New registers take their inputs from the patched logic, which
+reuses any layout net of equal value that lies no deeper in logic. The
+gates that then drive nothing are swept, hold buffers behind them
+included.
+
+Each new register is a scan flip-flop on the clock leaf of the nearest
+register with the same clock source, and is stitched into that register's
+chain right after it. The new cells are placed at the mean place of the
+pins they connect, and legalized with every base cell held, fill giving way
+beside them. The changed nets are routed again, globally and in detail.
+Slew, setup and hold are then repaired on the extracted routes, each only
+where the change left a miss, the repaired nets are routed again, and the
+gaps are filled.
+
+9.4 Size
+--------
+
+The change was planned at about 100 gates and three flip-flops. The table
+below sets that estimate beside the ECO run of the final commit (run 007),
+as ``scripts/eco_patch.py`` and the ECO stage count the cells.
+
+=========================================  ========  ========
+Part                                       Estimate  ECO run
+=========================================  ========  ========
+Last byte: add in L1 and its 12 registers  (in the   60
+                                           compare)
+Two compares and the select into the       60        80
+overrun register
+Errored detect and its register            10        12
+Written length, count, drop and            34        31
+completion hooks
+Other mended endpoints: completion status  (none)    22
+bit 10, the status bits to the ring
+Status flag and its register               3         12
+Repair on the extracted routes (added      20        13
+and resized)
+Total added or resized                     127       230
+=========================================  ========  ========
+
+The last byte's registers were not planned: with the add in L2, the path
+into the overrun register missed setup by 400 ps in the routed layout.
+Within the 250-cell budget, 20 cells remain.
+
+9.5 Test plan
+-------------
+
+The late revision's testbench runs section 8 of the interface
+specification: an overrun alone; an overrun behind a burst still waiting
+for its write response (review row R7); a packet held before an overrun
+and replayed after its completion; a hit after the error completion; a
+``CLEAR`` of the errored context followed by a new message with the same ID;
+and the sticky flag read on the ring and cleared only by a core reset. The
+review rows of the late change add their own cases (rxpe design review,
+section 3).
 
 10. Timing budgets
 ==================
@@ -718,6 +814,79 @@ the four-way compares and the count add in L2. A path into a macro has
 pass-through's middle path, from stage one below the north row to stage two
 above the south row, crosses about 65 um in 840 ps. A register-to-register
 path on ``ring_clk`` has (5,000 - 27) / 1.05 = 4,736 ps.
+
+10.3 Timing exceptions
+----------------------
+
+Every path that starts and ends on ``clk``, or on ``ring_clk``, keeps its
+normal setup and hold check in both modes. The only exception inside one
+clock is the path from each reset input to the first stage of its
+synchronizer. All other exceptions cover paths between the two clocks,
+which are the two handshakes with their held words (section 8) and the
+copy of ``scan_en`` that ``func`` times on the other clock's budget. Each
+crossing is bounded to one core period without a hold check. The copy of
+``scan_en`` is static in ``func``, so it is bounded to one ``ring_clk``
+period instead. In ``shift`` the case analysis holds ``scan_en`` at 1, so
+every scan enable pin is constant and is not timed.
+
+The crossing bounds name the registers that launch the handshakes'
+requests, acknowledges and data words, so that no other path between the
+clocks falls under them. The exceptions are listed below with the number
+of endpoints whose setup or hold paths each one matches at SS, as the
+exception report (``make report-exceptions``) counts them on the base
+layout.
+
+=============================================  =====  =========  ============================================
+Exception                                      Mode   Endpoints  Endpoints and reason
+=============================================  =====  =========  ============================================
+``set_case_analysis 1`` on ``scan_en``         shift  15,229     Scan enable pins of 15,197 flip-flops and
+                                                                 32 clock gates, held so that every flip-flop
+                                                                 shifts and every clock gate stays open
+``set_max_delay 5000``, ``clk`` through        func   311        Scan enable pins of the ring node's
+``scan_en`` to ``ring_clk``                                      flip-flops, reached by the static enable
+``set_max_delay 5000``, ``ring_clk`` through   func   14,918     Scan enable pins of 14,886 flip-flops and
+``scan_en`` to ``clk``                                           32 clock gates, reached by the static enable
+``set_false_path -hold``, the same two paths   func   311 and    As above, asynchronous clocks
+                                                      14,918
+``set_max_delay 909`` from ``rst_n`` and       both   2          First stages of the two reset synchronizers,
+``ring_rst_n``                                                   asynchronous inputs
+``set_false_path -hold``, the same paths       both   2          As above
+``set_max_delay 909``, ``clk`` crossing        both   212        210 status mirror registers and 2
+registers to ``ring_clk``                                        synchronizer first stages, handshake
+``set_max_delay 909``, ``ring_clk`` crossing   both   24         22 configuration registers and 2
+registers to ``clk``                                             synchronizer first stages, handshake
+``set_false_path -hold``, the same two         both   212 and    As above, asynchronous clocks
+crossings                                             24
+=============================================  =====  =========  ============================================
+
+The sign-off figure of excepted endpoints adds these counts over the
+exceptions and the two modes, so an endpoint counts once for each
+exception and mode whose paths reach it. Of its 31,410, 30,458 are the
+scan enable pins, each counted by a ``set_max_delay`` and a
+``set_false_path -hold`` in ``func``. Before the crossing bounds named
+their launching registers, they were written between the two clocks and
+also matched the 15,229 scan enable pins from the other clock, whose hold
+check they removed without saying so; the figure was then 46,639.
+
+With every exception in place, each endpoint that a clock captures, the
+six synchronizer first stages aside, has a normal setup and hold check from
+that same clock. The exception report counts them all and fails when an
+exception reaches any other path inside one clock. The counts are listed
+below.
+
+===================================  ========  =========  ============  ============
+Endpoints                            ``clk``   ``clk``    ``ring_clk``  ``ring_clk``
+                                     in        in         in ``func``   in ``shift``
+                                     ``func``  ``shift``
+===================================  ========  =========  ============  ============
+Register data inputs                 14,874    14,874     308           308
+Macro inputs                         1,646     1,646      0             0
+Clock gate enables                   32        32         0             0
+Output ports                         1,383     1,383      50            50
+Scan inputs                          14,886    14,886     311           311
+Scan enables                         14,918    0          311           0
+Total, each with a normal check      47,739    32,821     980           669
+===================================  ========  =========  ============  ============
 
 11. Floorplan
 =============
