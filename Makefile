@@ -262,9 +262,10 @@ ci: ci-function ci-eco-function ci-flow
 # ----------------------------------------------------------------------
 
 # The routed netlist once it exists, else the placed one
-NETLIST      ?= $(firstword $(wildcard $(BUILD)/final.v) $(BUILD)/place_detail.v)
-FINAL_DEF    ?= $(BUILD)/final.def
-OWN_DIR      := $(BUILD)/own
+OWN_BUILD    ?= $(BUILD)
+NETLIST      ?= $(firstword $(wildcard $(OWN_BUILD)/final.v) $(OWN_BUILD)/place_detail.v)
+FINAL_DEF    ?= $(OWN_BUILD)/final.def
+OWN_DIR      := $(OWN_BUILD)/own
 SIM_SEED     ?= 1
 MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram_256x64.sv
 
@@ -279,7 +280,7 @@ endef
 # Scan shift through every chain: netlist, folder
 define scan_run
 	$(call sim_files,$(2),$(1),$(2)/scan_chain_table.sv tests/scan/scan_shift_tb.sv)
-	@python3 tests/scan/scan_chains.py --chains $(BUILD)/scan_chains.txt --netlist $(1) \
+	@python3 tests/scan/scan_chains.py --chains $(OWN_BUILD)/scan_chains.txt --netlist $(1) \
 	  --out $(2)/scan_chain_table.sv >> $(2)/setup.log
 	@$(call run_gate_sim,$(2)/files.f,scan_shift_tb,$(SIM_SEED)) > $(2)/sim.log 2>&1; echo $$? > $(2)/status
 	@grep -h '^note' $(2)/setup.log || true
@@ -357,10 +358,11 @@ own-checks:
 	  done; \
 	  test -z "$$failed" || { echo "own checks failed:$$failed"; exit 1; }
 
-# The same checks on the late change's layout and RTL
+# The checks on the late change's layout and RTL; their failing cases
+# are those of the base, which test the checks themselves
 own-checks-eco:
-	@$(MAKE) --no-print-directory own-checks BUILD=$(ECO) DESIGN_JSON=$(ECO)/design.json \
-	  FLOORPLAN_DEF=$(BUILD)/scan_swap.def
+	@$(MAKE) --no-print-directory own-checks OWN_BUILD=$(ECO) DESIGN_JSON=$(ECO)/design.json \
+	  OWN_CHECKS="scan-sim xcheck check-targets"
 
 .PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks own-checks-eco
 
