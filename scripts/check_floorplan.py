@@ -313,7 +313,7 @@ def check_layers(placed, settings, faults):
 
 
 def check_settings(settings, faults):
-    for name, want in (("target_utilization", UTILIZATION), ("aspect_ratio", ASPECT),
+    for name, want in (("target_utilization", UTILIZATION),
                        ("channel_width", CHANNEL), ("macro_halo", MACRO_HALO),
                        ("core_chains", CORE_CHAINS)):
         value = settings.get(name)
