@@ -49,6 +49,7 @@ STYLES = [
     ("die",          "#000000", "#000000", 1, 2, 0),
     ("stage_one",    "#d9480f", "#d9480f", 0, 0, 0),
     ("stage_two",    "#5f3dc4", "#5f3dc4", 0, 0, 0),
+    ("changed",      "#000000", "#000000", 0, 0, 0),
     ("label_box",    "#ffffff", "#404040", 0, 1, 0),
     ("ink",          "#000000", "#000000", 0, 0, 0),
 ]
@@ -158,8 +159,8 @@ def route_segments(statement):
     return segments
 
 
-def read_def(path, masters):
-    design = {"units": 1000, "die": None, "rows": [], "macros": [], "cells": [],
+def read_def(path, masters, changed=None):
+    design = {"units": 1000, "die": None, "rows": [], "macros": [], "cells": [], "changed": [],
               "stage_one": [], "stage_two": [], "masters": {}, "nets": {},
               "pins": {"in": [], "out": []}}
     unknown = set()
@@ -207,6 +208,8 @@ def read_def(path, masters):
                     design["stage_two"].append((name, box))
                 else:
                     design["cells"].append(box)
+                if changed and changed.match(name):
+                    design["changed"].append(box)
 
             elif section == "PINS":
                 words = statement.split()
@@ -374,6 +377,8 @@ def draw(design, masters, scale_um):
     for box in design["cells"]:
         cells.insert(box)
     drawing.insert("cells", cells.merged())
+    for box in design["changed"]:
+        drawing.insert("changed", box)
 
     # Channels between macro pairs
     rows = macro_rows(design["macros"])
@@ -433,6 +438,7 @@ def draw(design, masters, scale_um):
     entries = [
         *((MACRO_LAYERS[master], f"{master} ({count})") for master, count in sorted(masters_count.items(), reverse=True)),
         ("cells", "standard cells"),
+        *((("changed", f"cells of the late change ({len(design['changed'])})"),) if design["changed"] else ()),
         ("channel", "channel"),
         ("stage_one", f"stage-one registers ({len(design['stage_one'])})"),
         ("stage_two", f"stage-two registers ({len(design['stage_two'])})"),
@@ -483,7 +489,7 @@ def draw(design, masters, scale_um):
     return drawing, route_counts
 
 
-def render(drawing, out, width):
+def render(drawing, out, width, area=None):
     view = lay.LayoutView()
     for key, value in (("background-color", "#ffffff"), ("grid-visible", "false"),
                        ("text-visible", "true"), ("text-color", "#000000"),
@@ -504,6 +510,8 @@ def render(drawing, out, width):
         view.insert_layer(view.end_layers(), properties)
 
     frame = drawing.top.dbbox().enlarged(2.0)
+    if area:
+        frame = db.DBox(*area)
     height = round(width * frame.height() / frame.width())
     view.save_image_with_options(out, width, height, 0, 2, 0, frame, False)
     return width, height
@@ -516,6 +524,8 @@ def main():
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--width", type=int, default=1300)
     parser.add_argument("--scale", type=int, default=20)
+    parser.add_argument("--changed", help="regular expression of the instances to draw in black")
+    parser.add_argument("--area", nargs=4, type=float, help="window in um, x1 y1 x2 y2")
     args = parser.parse_args()
 
     # Build folder and views from the make environment unless given
@@ -530,9 +540,9 @@ def main():
         sys.exit("floorplan_image: give --lef, or set CELL_LEFS and MACRO_LEFS")
 
     masters = read_lef_masters(args.lef)
-    design = read_def(args.def_file, masters)
+    design = read_def(args.def_file, masters, re.compile(args.changed) if args.changed else None)
     drawing, route_counts = draw(design, masters, args.scale)
-    width, height = render(drawing, args.out, args.width)
+    width, height = render(drawing, args.out, args.width, args.area)
 
     print(f"floorplan_image: {len(design['macros'])} macros, {len(design['cells'])} cells, "
           f"{len(design['stage_one'])} stage-one and {len(design['stage_two'])} stage-two registers")
