@@ -7,7 +7,7 @@ rxpe integration notes
 ==========================================
 
 The rxpe block is delivered as a hardened macro with a set of hand-off
-views for each revision. The base revision is signed off (run 006d). The
+views for each revision. Both revisions are signed off (run 007). The
 late change adds an overrun check as an ECO on the base layout, and keeps
 its outline, pins, clock tree and power grid, so the chip takes either
 revision in the same place. Ports, registers and behaviour are specified
@@ -134,12 +134,11 @@ faults.
 2.4 Figures of the base views
 -----------------------------
 
-The figures in this section come from ``make views`` on a rebuild of the
-base revision (the RTL and flow of run 006d, 64,269 cells as in that
-run). The check passed. The netlist has 2,863 ports and 67,039 nets with
-a port or two pins, and each SPEF holds those 67,039 nets. A further 102
-nets reach one cell pin alone, such as unused macro outputs, and carry
-no wire.
+The figures in this section come from ``make views`` on the base of run
+007 (60,726 cells). The check passed. The netlist has 2,863 ports and
+63,488 nets with a port or two pins, and each SPEF holds those 63,488
+nets. A further 99 nets reach one cell pin alone, such as unused macro
+outputs, and carry no wire.
 
 The clock to output of one port of each interface is listed below, at
 10 fF and an ideal clock edge, in ps.
@@ -147,13 +146,13 @@ The clock to output of one port of each interface is listed below, at
 =====================  ============  ======  ======  ======
 Output                 Clock         SS      TT      FF
 =====================  ============  ======  ======  ======
-``ing_tready``         ``clk``       465.3   333.0   258.0
-``hw_awvalid``         ``clk``       432.1   302.6   230.1
-``cpl_valid``          ``clk``       484.0   333.7   249.7
-``miss_req_valid``     ``clk``       379.3   273.5   213.1
-``pt_out[0]``          ``clk``       444.1   309.2   233.5
-``ring_out_valid``     ``ring_clk``  244.3   165.7   122.1
-``scan_out[0]``        ``clk``       490.2   349.5   269.3
+``ing_tready``         ``clk``       466.0   333.5   259.5
+``hw_awvalid``         ``clk``       486.1   338.7   257.1
+``cpl_valid``          ``clk``       518.0   359.6   271.9
+``miss_req_valid``     ``clk``       436.2   312.1   242.7
+``pt_out[0]``          ``clk``       476.3   335.4   256.9
+``ring_out_valid``     ``ring_clk``  242.0   163.9   120.6
+``scan_out[0]``        ``clk``       463.0   338.0   270.2
 =====================  ============  ======  ======  ======
 
 Of the 2,863 ports, 110 have no arc in any model. They are the constant
@@ -167,7 +166,7 @@ outputs ``hw_awsize`` and ``hw_awburst`` and the unread inputs
 ---------------------
 
 The outline is a rectangle of 230.04 x 144.72 um, long side east to west,
-with a core of 225.72 x 140.4 um (run 006d). Pins lie on the edges below,
+with a core of 225.72 x 140.4 um (run 007). Pins lie on the edges below,
 for an instance placed in R0.
 
 =====  ==========================================  =====  ========
@@ -378,12 +377,12 @@ The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide
 and 20 um apart for each net, with the two nets alternating 10 um apart.
 The chip's grid connects to them from above, because the abstract blocks
 M9 over the die. The block's own static IR drop, from its M9 pins to the
-cells, was 2.93% on VDD and 2.65% on VSS in run 006d, against a limit of
+cells, was 2.93% on VDD and 2.94% on VSS in run 007, against a limit of
 3% for each rail (19 mV at 0.63 V). It was computed with the sign-off
 command's sources on every M9 strap and with 3 mW for each two-port macro
 and 4 mW for each 256x64 macro (estimates). The chip's own drop to those
 pins adds to it and is budgeted at the chip level. The block drew
-229.9 mW in the workload run of run 006d, with the SRAMs' power taken
+229.9 mW in the workload run of run 007, with the SRAMs' power taken
 from their views.
 
 9. SRAM views
@@ -418,12 +417,13 @@ again. It is made as an ECO on the base layout, and its macros, pins,
 clock tree and power grid are those of the base revision, so the
 outline, the pin order and the supply connections do not change. Its
 views are built by ``make views-eco`` and checked as in section 2.3. Its
-three new flip-flops are planned to join the nearest scan chain, which
-then holds three more than in section 7.
+15 new flip-flops join the scan chain of the nearest register on the same
+clock. ``STATUS`` bit 17 reads 1 in the late revision, which tells
+software the revisions apart.
 
-**Late-change figures, from the ECO run (to be filled in from that
-run).** In the ECO run, ``make views-eco`` passed its check with ...
-ports and ... nets. The clock to output of ``cpl_valid`` at 10 fF was
-... ps at SS and ... ps at FF, the longest scan chain held ...
-flip-flops, and the static IR drop at the supply pins was ...% on VDD and
-...% on VSS.
+In run 007, ``make views-eco`` passed its check with 2,863 ports and
+63,683 nets. The clock to output of ``cpl_valid`` at 10 fF was 518.2 ps at
+SS and 272.0 ps at FF, against 518.0 ps and 271.9 ps in the base. The ECO
+put its 15 new flip-flops into chains 8, 9 and 10, and the longest chain
+holds 943 flip-flops. The static IR drop at the supply pins was 2.93% on
+VDD and 2.94% on VSS, as in the base.

@@ -55,6 +55,37 @@ design review. At the 52% starting utilization it gives a core of
 225.72 x 140.4 um inside a die of 230.04 x 144.72 um (33,291 um2), as laid
 out in run 006.
 
+1.3 Size
+--------
+
+The plan counted about 50,000 placed cells: 15,000 scan flip-flops and
+35,000 other cells (section 11.1). The table below gives the counts of the
+base revision's final build (run 007), fill and tap cells aside.
+
+===================================  ========  ==========================================
+Stage and kind                       Cells     Cause of the difference to the plan
+===================================  ========  ==========================================
+Synthesis                            47,676    15,197 flip-flops, 32 clock gates, 32,447
+                                               logic cells, 22 macros
+Placement, after the first repair    55,684    Port buffers (2,741) and setup repair
+Final netlist                        60,726
+  Synthesized logic                  31,614
+  Flip-flops and clock gates         15,229    As planned
+  Setup repair (resized and new)     6,728     The 218 ps SRAM reads and the one-cycle
+                                               count loop; setup aims 30 ps past zero
+  Hold buffers                       3,484     Port inputs against the mean clock
+                                               arrival (2,308), registers (751), scan
+                                               links (234), SRAM pins (191)
+  Port buffers                       2,741     One on every port that switches
+  Clock tree and SRAM clock buffers  625
+  Tie cells                          245       One per eight write mask pins
+===================================  ========  ==========================================
+
+The final count is 21% over the plan. No function was added or removed to
+move it: the planned figure left out the port buffers, the timing repair
+and the hold buffers of a 1.1 GHz block whose ports are budgeted from the
+clock tree's mean arrival.
+
 2. Units and pipeline
 =====================
 
@@ -989,6 +1020,13 @@ registers sit below the north row and stage-two registers above the south
 row. Spread over about 180 um of the edge and split between the two
 layers, the 576 bits take about 8% of the M5 tracks and 10% of the M7
 tracks in their span.
+
+The placer does not keep the stages apart, since nothing pins them: in
+the layout of run 007 the two registers of a bit stand about 5 um apart
+near the middle of the logic band, stage one at a median height of 70 um
+and stage two at 59 um. The long wires therefore run from the pins to the
+stages rather than between them. Timing is met with them there, so no
+region holds them.
 
 The east-west buses use M4 and M6, at right angles to the pass-through.
 Signals stay on M1 to M7, and M8 and M9 carry only supply.
