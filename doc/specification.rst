@@ -769,7 +769,7 @@ Part                                       Estimate  ECO run
 =========================================  ========  ========
 Last byte: add in L1 and its 12 registers  (in the   60
                                            compare)
-Two compares and the select into the       60        80
+Two compares and the select into the       60        85
 overrun register
 Errored detect and its register            10        12
 Written length, count, drop and            34        31
@@ -779,12 +779,12 @@ bit 10, the status bits to the ring
 Status flag and its register               3         12
 Repair on the extracted routes (added      20        13
 and resized)
-Total added or resized                     127       230
+Total added or resized                     127       235
 =========================================  ========  ========
 
 The last byte's registers were not planned: with the add in L2, the path
 into the overrun register missed setup by 400 ps in the routed layout.
-Within the 250-cell budget, 20 cells remain.
+Within the 250-cell budget, 15 cells remain.
 
 9.5 Test plan
 -------------

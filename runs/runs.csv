@@ -20,3 +20,9 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 006b,d88c943 (working tree),signoff,30.7,0.0,11.6,n/a,0,0,n/a,n/a,58,n/a,"sign-off report, partial","V4 kept out of the pin strips, SDC read again on the global routes, route hold margin 20 ps; routing, lvs, drc, parasitics and slack only"
 006c,eaa38a1,signoff,55.1,0.0,4.8,48.0,0,0,64269,9994.2,57,5.8,"sign-off report, partial","route hold margin 10 ps and the route_repair stage; slack and electrical only"
 006d,9fe37f9,signoff,55.1,0.0,4.8,48.0,0,0,64269,9994.2,57,5.8,sign-off report,"clean rebuild with --record; SIGNOFF PASS, 28 passed; own checks passed"
+007a,working tree,route_repair,35.3,0.0,7.8,35.3,0,0,59957,n/a,n/a,n/a,flow report,"attempt 1: SRAM clocks three levels above the leaf, scan chains ordered by leaf, mask ties shared; 3,271 hold buffers"
+007b,working tree,route_repair,33.3,0.0,7.6,33.3,0,0,58495,n/a,n/a,n/a,flow report,"attempt 2: route hold margin 7 ps, setup margin 30 ps; 3,188 hold buffers"
+007c,working tree,route_repair,67.7,0.0,8.5,67.7,0,0,60521,n/a,n/a,n/a,flow report,"attempt 3: no hold repair on the placement estimate; 3,350 hold buffers"
+007e,937bf6b,route_repair,77.9,0.0,7.2,77.9,0,0,60726,9749,n/a,7.4,flow report,"clean clone, hook nets, frozen outline, named crossings; 3,484 hold buffers, 245 ties; ECO +223 cells, 12 resized, 3 moved"
+007f,937bf6b,signoff,80.9,0.0,7.0,n/a,0,0,60726,9749,n/a,7.4,sign-off report,"base, whole run with --record; SIGNOFF PASS, 29 passed"
+007f-eco,937bf6b,signoff,28.3,0.0,6.6,n/a,0,0,60921,9776,n/a,7.6,sign-off report,"late change, whole run with --record; SIGNOFF PASS, 29 passed; 223 added, 12 resized, 3 moved"
