@@ -219,7 +219,8 @@ Late packet after a completed message, new     Findings 11 and 13
 message before and after it
 Retransmission of an overrun packet while      Finding 14
 errored and after ``CLEAR`` and a new message
-Overlapping packets past the length, ``CLEAR``  Finding 20
+Overlapping packets past the length, then      Finding 20
+``CLEAR``
 Flush with an errored context's packet held,   Finding 15
 and with a held overrun on a marked request
 Ring reset, then ``STATUS`` bit 16 read as 1   Plan, finding 17
