@@ -309,7 +309,7 @@ Flag kept through a core reset              ring read of register 03 returned 00
                                             expected 00000001
 Offset plus length in 24 bits               burst at 6bf7e9fff000 with awlen 63 matches no
                                             placed packet
-Overrun completion released at once        completion of msg 10 released with 0 of its 1
+Overrun completion released at once         completion of msg 10 released with 0 of its 1
                                             bursts answered
 Overrun counted in ``PACKETS``              ring read of register 04 returned 00000005,
                                             expected 00000004
