@@ -195,8 +195,9 @@ limit when a release run started beside it, and was run again alone.
 * The pass-through registers are placed together in the middle of the
   logic band, not below and above the macro rows as the design
   specification's floorplan sections plan; timing is met with them there.
-* ``signoff run --release`` was not run to completion. The base's release
-  run passed its first 17 checks, none failing, and was stopped when three
-  sign-off runs at once ran the machine out of memory.
+* ``signoff run --release`` was not run to completion in run 007. The
+  base's release run passed its first 17 checks, none failing, and was
+  stopped when three sign-off runs at once ran the machine out of memory.
+  Run 008 made the release runs of both revisions.
 * The base's hold at SS fell from +19.1 ps (run 006d) to +17.1 ps; setup
   and hold at FF improved.

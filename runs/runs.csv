@@ -26,3 +26,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 007e,937bf6b,route_repair,77.9,0.0,7.2,77.9,0,0,60726,9749,n/a,7.4,flow report,"clean clone, hook nets, frozen outline, named crossings; 3,484 hold buffers, 245 ties; ECO +223 cells, 12 resized, 3 moved"
 007f,937bf6b,signoff,80.9,0.0,7.0,n/a,0,0,60726,9749,n/a,7.4,sign-off report,"base, whole run with --record; SIGNOFF PASS, 29 passed"
 007f-eco,937bf6b,signoff,28.3,0.0,6.6,n/a,0,0,60921,9776,n/a,7.6,sign-off report,"late change, whole run with --record; SIGNOFF PASS, 29 passed; 223 added, 12 resized, 3 moved"
+008a,19fea72,signoff,80.9,0.0,7.0,n/a,0,0,60726,9749,n/a,7.4,sign-off report,"base, clean clone, release run (--release); SIGNOFF PASS, 30 passed; own checks passed"
+008b,19fea72,signoff,28.3,0.0,6.6,n/a,0,0,60921,9776,n/a,7.6,sign-off report,"late change, release run (--release) on the same build; SIGNOFF PASS, 30 passed; own checks passed"
