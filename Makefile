@@ -388,3 +388,11 @@ report-exceptions: $(BUILD)/final.v scripts/report_exceptions.tcl $(SDC)
 	done
 
 .PHONY: report-exceptions
+
+# Power and area record of a whole sign-off run (scripts/power_record.py)
+POWER_RUN ?= build/signoff-full
+POWER_LABEL ?=
+power-record:
+	python3 scripts/power_record.py $(POWER_RUN) --lef-dir $(LEF_DIR) --label "$(POWER_LABEL)"
+
+.PHONY: power-record

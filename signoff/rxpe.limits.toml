@@ -127,3 +127,10 @@ max    = 10
 [[goal]]
 figure = "die_area_um2"
 max    = 33300
+
+# Release 1.1, power recovery: workload power at TT, 15% below the
+# 229.9 mW of release 1.0. Most of it is SRAM clock power that is spent
+# whether the macro is accessed or not.
+[[goal]]
+figure = "power_mw"
+max    = 195
