@@ -194,7 +194,7 @@ index 355afd9..eef3176 100644
      // Events
      assign event_packet     = counted;
 diff --git a/rtl/rxpe.sv b/rtl/rxpe.sv
-index 50139b4..5472e0b 100644
+index b0db42c..f8abf0a 100644
 --- a/rtl/rxpe.sv
 +++ b/rtl/rxpe.sv
 @@ -94,6 +94,7 @@ module rxpe #(
@@ -266,7 +266,7 @@ index 50139b4..5472e0b 100644
          .message_length (context_length),
          .buffer_handle  (context_handle)
      );
-@@ -618,7 +632,8 @@ module rxpe #(
+@@ -620,7 +634,8 @@ module rxpe #(
          .clear_message   (clear_message),
          .stat_ready      (status_ready),
          .stat_flushing   (flushing),

@@ -6,6 +6,7 @@ module cpl_queue #(
     parameter int DEPTH = 16
 ) (
     input  logic         clk,
+    input  logic         scan_en,
     input  logic         reset,
 
     input  logic         push_valid,
@@ -62,12 +63,27 @@ module cpl_queue #(
     assign store_pop   = head_load & ~store_empty;
     assign store_push  = push_valid & ~(head_load & store_empty);
 
-    // Record store
-    always_ff @(posedge clk) begin
-        if (store_push) begin
-            record_store[write_index] <= push_record;
-            stamp_store[write_index]  <= push_burst_count;
+    // Record store. A record stays for many cycles, so each slot is
+    // clocked through a gate of its own, opened by the push that writes it
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : slots
+        logic         slot_clock;
+        logic [127:0] record;
+        logic [7:0]   stamp;
+
+        clock_gate slot_gate (
+            .clk       (clk),
+            .enable    (store_push & (write_index == INDEX_WIDTH'(slot))),
+            .scan_en   (scan_en),
+            .gated_clk (slot_clock)
+        );
+
+        always_ff @(posedge slot_clock) begin
+            record <= push_record;
+            stamp  <= push_burst_count;
         end
+
+        assign record_store[slot] = record;
+        assign stamp_store[slot]  = stamp;
     end
 
     always_ff @(posedge clk) begin
@@ -119,6 +135,7 @@ module cpl_queue #(
         .WIDTH (128)
     ) output_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (head_release),
         .in_ready  (skid_ready),

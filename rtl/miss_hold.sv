@@ -223,6 +223,7 @@ module miss_hold #(
         .WIDTH (23)
     ) request_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (|pending),
         .in_ready  (request_ready),

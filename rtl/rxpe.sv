@@ -455,6 +455,7 @@ module rxpe #(
         .WIDTH (32)
     ) response_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (core_reset),
         .in_valid  (miss_rsp_valid),
         .in_ready  (miss_rsp_ready),
@@ -562,6 +563,7 @@ module rxpe #(
         .DEPTH (16)
     ) completions (
         .clk              (clk),
+        .scan_en          (scan_en),
         .reset            (core_reset),
         .push_valid       (cpl_push),
         .push_record      (cpl_record),

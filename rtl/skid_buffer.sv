@@ -7,6 +7,7 @@ module skid_buffer #(
     parameter bit CLEAR_DATA = 1'b0
 ) (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             reset,
 
     input  logic             in_valid,
@@ -44,17 +45,30 @@ module skid_buffer #(
     // Data, cleared by reset only where it drives a control output
     always_ff @(posedge clk) begin
         if (CLEAR_DATA & reset) begin
-            out_data   <= '0;
+            out_data <= '0;
+        end else if (out_open & spare_valid) begin
+            out_data <= spare_data;
+        end else if (out_open & in_fire) begin
+            out_data <= in_data;
+        end
+    end
+
+    // The spare is loaded only when the output stalls, so it is clocked
+    // through a gate opened by that load (or by the clearing reset)
+    logic spare_clock;
+
+    clock_gate spare_gate (
+        .clk       (clk),
+        .enable    ((CLEAR_DATA & reset) | (~out_open & in_fire)),
+        .scan_en   (scan_en),
+        .gated_clk (spare_clock)
+    );
+
+    always_ff @(posedge spare_clock) begin
+        if (CLEAR_DATA & reset) begin
             spare_data <= '0;
         end else begin
-            if (out_open & spare_valid) begin
-                out_data <= spare_data;
-            end else if (out_open & in_fire) begin
-                out_data <= in_data;
-            end
-            if (~out_open & in_fire) begin
-                spare_data <= in_data;
-            end
+            spare_data <= in_data;
         end
     end
 

@@ -11,8 +11,21 @@ module sram_1p256x64 (
     output logic [63:0] read_data
 );
 
+    // The macro draws the same energy at every clock edge, accessed or
+    // not, so its clock runs only in the cycles that access it. The gate
+    // has no scan enable: the macro is in no scan chain, and in shift it
+    // is clocked wherever the shifting flops drive its enable high
+    logic macro_clock;
+
+    clock_gate access_gate (
+        .clk       (clk),
+        .enable    (enable),
+        .scan_en   (1'b0),
+        .gated_clk (macro_clock)
+    );
+
     fakeram_256x64 macro (
-        .clk     (clk),
+        .clk     (macro_clock),
         .ce_in   (enable),
         .we_in   (write_enable),
         .addr_in (addr),

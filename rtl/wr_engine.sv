@@ -133,6 +133,7 @@ module wr_engine (
         .WIDTH (56)
     ) address_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (address_waiting & entry_place[address_index] & (outstanding < max_bursts)),
         .in_ready  (address_ready),
@@ -166,6 +167,7 @@ module wr_engine (
         .WIDTH (2)
     ) response_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (hw_bvalid),
         .in_ready  (hw_bready),
@@ -404,6 +406,7 @@ module wr_engine (
         .WIDTH (576)
     ) data_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (rotated_valid),
         .in_ready  (advance),
@@ -423,6 +426,7 @@ module wr_engine (
         .CLEAR_DATA (1'b1)
     ) last_skid (
         .clk       (clk),
+        .scan_en   (scan_en),
         .reset     (reset),
         .in_valid  (rotated_valid),
         .in_ready  (last_in_ready),
