@@ -9,27 +9,42 @@ load_checkpoint place_detail both
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ----------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own,
-# clocked well apart from the registers, so their clock pins wait off
-# the net until the register tree is built
-set macro_clocks {}
+# Each SRAM clock pin is driven by a clock gate of its own, opened by
+# that pin's access. Built with the registers, the gates' clock inputs
+# would be timed as sinks at the registers' latency and the macros
+# clocked a gate's delay after them, so the gates wait off the net and
+# get a tree of their own once the register tree is built.
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
             continue
         }
-        lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+        set gate ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                set gate [$driver getInst]
+            }
+        }
+        if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+            error "cts: [plain_name $inst]/$pin is not driven by a clock gate"
+        }
+        if {[llength [$net getITerms]] != 2} {
+            error "cts: [plain_name $gate] drives more than [plain_name $inst]/$pin"
+        }
+        set clock_iterm [$gate findITerm CLK]
+        lappend sram_gates [list $gate $iterm [[$clock_iterm getNet] getName]]
+        $clock_iterm disconnect
     }
 }
-puts "cts: [llength $macro_clocks] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_gates] SRAM clock gates taken off the tree"
 
 # ----------------------------------------------------------------------
 # Trees
@@ -42,107 +57,246 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew
 
 # ----------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# Taps by arrival
 # ----------------------------------------------------------------------
 
-# Leaf buffers of a clock: tree buffers that drive register clock pins
-proc leaf_buffers {root_net} {
-    set leaves {}
-    set pending [list $root_net]
+# Arrivals are the midpoint of the early and late clock at a pin, as the
+# sign-off's clock check takes them, at the slow corner, in ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc mid_arrival {pin {scene slow}} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return ""
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Mean arrival at the registers of clk, as the port budgets take it
+proc register_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+        set cell [[$pin instance] cell]
+        if {[string match ICG* [get_name $cell]]} {
+            continue
+        }
+        set time [mid_arrival $pin]
+        if {$time ne ""} {
+            set sum [expr {$sum + $time}]
+            incr count
+        }
+    }
+    expr {$sum / $count}
+}
+
+set mean_before [register_mean]
+puts [format "cts: mean register arrival %.1f ps at SS" $mean_before]
+
+# ----------------------------------------------------------------------
+# SRAM clock tree
+# ----------------------------------------------------------------------
+
+# The SRAM clock gates get a balanced tree of their own, rooted at a
+# buffer on the clock port's net beside the register tree's root, so
+# that every SRAM pin is clocked ahead of the registers by about the
+# same time. An SRAM clocked after its write registers turned the SRAM
+# views' 50 ps hold into about 2,800 hold buffers on the write pins (run
+# 006d); clocked ahead, write paths meet hold from the launching register
+# alone, and the 218 ps read paths gain the same time. Each gate sits at
+# its pin and drives it alone.
+set gate_master [[ord::get_db] findMaster $sram_gate_master]
+set root_inst [$block findInst $clock_root_name]
+if {$root_inst eq "NULL"} {
+    error "cts: no register tree root $clock_root_name"
+}
+set sram_root [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] sram_clock_root]
+lassign [$root_inst getLocation] root_x root_y
+$sram_root setLocation $root_x $root_y
+$sram_root setPlacementStatus PLACED
+[$sram_root findITerm A] connect [[$root_inst findITerm A] getNet]
+set sram_net [odb::dbNet_create $block sram_clock]
+$sram_net setSigType CLOCK
+[$sram_root findITerm Y] connect $sram_net
+foreach entry $sram_gates {
+    lassign $entry gate iterm root_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    $gate swapMaster $gate_master
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $sram_net
+    [$iterm getNet] setSigType CLOCK
+}
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets sram_clock -max_skew $sram_clock_max_skew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set mean_after [register_mean]
+set offsets {}
+foreach entry $sram_gates {
+    lassign $entry gate iterm root_name
+    set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+    set offset [expr {[mid_arrival $pin] - $mean_after}]
+    lappend offsets $offset
+    puts [format "cts: %s/%s gated by %s (%s): clock %+.1f ps from the registers' mean at SS" \
+        [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [plain_name $gate] \
+        [[$gate getMaster] getName] $offset]
+}
+puts [format "cts: SRAM pins %+.1f to %+.1f ps from the registers' mean (%.1f ps) at SS" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean_after]
+
+# ----------------------------------------------------------------------
+# Input capture registers
+# ----------------------------------------------------------------------
+
+# A port's minimum input delay is 0 at the registers' mean arrival, so a
+# register that captures an input port and is clocked after the mean
+# needs hold padding on the port's path (2,256 buffers in run 007, whose
+# ingress registers hang under gated branches 12 to 27 ps after the
+# mean). A clock gate whose registers mostly capture input ports, or a
+# leaf buffer whose registers nearly all do, is fed one buffer level
+# higher, unless its registers already come half of input_capture_lead
+# ahead of the mean. A level is about 45 ps at SS, which keeps them
+# within the clock check's window around the mean.
+set capture_registers {}
+foreach port [get_ports $input_capture_ports] {
+    if {[get_property $port direction] ne "input"} {
+        continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+        dict set capture_registers [get_full_name [$pin instance]] 1
+    }
+}
+# Registers that move with the captures: the pass-through's second stage,
+# whose only path in is a direct copy from the first
+foreach inst [$block getInsts] {
+    foreach pattern $input_capture_followers {
+        if {[string match $pattern [plain_name $inst]] && [string match *DF* [[$inst getMaster] getName]]} {
+            dict set capture_registers [plain_name $inst] 1
+        }
+    }
+}
+# Registers under a clock gate, through its own tree
+proc gated_registers {gate} {
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    set registers {}
     while {[llength $pending]} {
         set net [lindex $pending 0]
         set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} {
                 continue
             }
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
+            set master [[[$load getInst] getMaster] getName]
             if {[string match BUF* $master]} {
-                set output [[$inst findITerm Y] getNet]
-                lappend pending $output
-                foreach load [$output getITerms] {
-                    if {[string match *DF* [[[$load getInst] getMaster] getName]]} {
-                        lappend leaves $inst
-                        break
-                    }
-                }
+                lappend pending [[[$load getInst] findITerm Y] getNet]
+            } elseif {[string match *DF* $master]} {
+                lappend registers [$load getInst]
             }
         }
     }
-    return $leaves
+    return $registers
 }
 
-# Each SRAM gets a buffer of its own at its clock pins, fed from the
-# tree some levels above the nearest leaf buffer. Hung straight on a
-# leaf, an SRAM clock came 170 ps late, and a buffer fed from the leaf's
-# own input still came 43 ps after the registers at FF, which the SRAM
-# views' 50 ps hold made into about 2,800 hold buffers on the write
-# pins. Two levels above the leaf, the SRAMs are clocked a little ahead
-# of their registers: write paths then meet hold from the launching
-# register alone, and the 218 ps read paths gain the same time.
-set sram_clock_levels 3
-
-# Clock net some buffer levels above a leaf buffer's input
-proc tree_net_above {leaf levels} {
-    set net [[$leaf findITerm A] getNet]
-    for {set level 1} {$level < $levels} {incr level} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
+# Registers that a leaf buffer clocks
+proc leaf_registers {buffer} {
+    set registers {}
+    foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$load isOutputSignal] && [string match *DF* [[[$load getInst] getMaster] getName]]} {
+            lappend registers [$load getInst]
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            break
-        }
-        set net [[$driver findITerm A] getNet]
     }
-    return $net
-}
-set macro_pins {}
-foreach entry $macro_clocks {
-    lassign $entry iterm root_name
-    dict lappend macro_pins [list [$iterm getInst] $root_name] $iterm
+    return $registers
 }
 
-set leaves_of {}
-set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
-set index 0
-dict for {key iterms} $macro_pins {
-    lassign $key macro root_name
-    if {![dict exists $leaves_of $root_name]} {
-        set leaves [leaf_buffers [$block findNet $root_name]]
-        if {![llength $leaves]} {
-            error "cts: $root_name has no register leaf for the SRAM clock pins"
+# Clock gates (other than the SRAMs') and leaf buffers, with the
+# registers each clocks and the least share of input captures among them
+# that moves it
+set sram_gate_names [lmap entry $sram_gates {plain_name [lindex $entry 0]}]
+set candidates {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        if {[plain_name $inst] in $sram_gate_names} {
+            continue
         }
-        dict set leaves_of $root_name $leaves
-    }
-    lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
-    set nearest ""
-    set nearest_distance inf
-    foreach leaf [dict get $leaves_of $root_name] {
-        lassign [$leaf getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $leaf
-            set nearest_distance $distance
+        lappend candidates [list $inst CLK [gated_registers $inst] 0.5]
+    } elseif {[string match clkbuf_* [$inst getName]] && [string match BUF* $master]} {
+        set registers [leaf_registers $inst]
+        if {[llength $registers]} {
+            lappend candidates [list $inst A $registers $input_capture_leaf_share]
         }
     }
-    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect [tree_net_above $nearest $sram_clock_levels]
-    set net [odb::dbNet_create $block "sram_clock_$index"]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    puts [format "cts: %s on %s, fed beside %s, %.1f um away" [plain_name $macro] \
-        [$buffer getName] [plain_name $nearest] [um $nearest_distance]]
-    incr index
 }
+
+set moved {}
+foreach candidate $candidates {
+    lassign $candidate inst pin_name registers share
+    if {![llength $registers]} {
+        continue
+    }
+    set captures 0
+    set times {}
+    foreach register $registers {
+        if {[dict exists $capture_registers [plain_name $register]]} {
+            incr captures
+        }
+        set time [mid_arrival [get_pins [plain_name $register]/CLK]]
+        if {$time ne ""} {
+            lappend times $time
+        }
+    }
+    # Registers of clk only
+    if {$captures < $share * [llength $registers] || [llength $times] < [llength $registers]} {
+        continue
+    }
+    set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean_after}]
+    if {$offset < -$input_capture_lead / 2.0} {
+        continue
+    }
+    # One buffer level up: the net that feeds the present driver
+    set clock_iterm [$inst findITerm $pin_name]
+    set driver ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set net [[$driver findITerm A] getNet]
+    set old_net [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    lappend moved [list $inst $registers $captures $offset $driver $clock_iterm $old_net]
+}
+estimate_parasitics -placement
+
+# A move that takes any of its registers further ahead than
+# input_capture_limit is taken back, to stay within the clock check's
+# window of 5% of the period around the mean
+set kept 0
+foreach entry $moved {
+    lassign $entry inst registers captures offset driver clock_iterm old_net
+    set times [lmap register $registers {mid_arrival [get_pins [plain_name $register]/CLK]}]
+    set mean_now [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [expr {[tcl::mathfunc::min {*}$times] - $mean_after}]
+    if {$earliest < -$input_capture_limit} {
+        $clock_iterm disconnect
+        $clock_iterm connect $old_net
+        set verdict "taken back"
+    } else {
+        set verdict "kept"
+        incr kept
+    }
+    puts [format "cts: %s (%d registers, %d capture inputs) fed above %s: %+.1f ps from the mean (earliest %+.1f), was %+.1f; %s" \
+        [plain_name $inst] [llength $registers] $captures [plain_name $driver] \
+        [expr {$mean_now - $mean_after}] $earliest $offset $verdict]
+}
+estimate_parasitics -placement
+puts [format "cts: %d of %d gates and leaves moved; mean register arrival %.1f ps at SS" $kept [llength $moved] [register_mean]]
 global_connect
 
 # ----------------------------------------------------------------------

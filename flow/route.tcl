@@ -8,6 +8,11 @@ set ::clock_tree_built 1
 load_checkpoint cts both
 set_propagated_clock [all_clocks]
 
+# Estimates on the global routes from the extraction's own rules
+if {$estimate_from_rules} {
+    set_extraction_rules_file -flow $platform_dir/rcx_patterns.rules
+}
+
 set block [ord::get_db_block]
 set report_dir $build_dir/reports
 file mkdir $report_dir

@@ -262,6 +262,76 @@ foreach inst [$block getInsts] {
 }
 puts "scan_stitch: $tie_index write mask ties of $tie_pins_per_cell pins"
 
+# ----------------------------------------------------------------------
+# Other constant inputs
+# ----------------------------------------------------------------------
+
+# Synthesis drives every other constant input from one tie cell of each
+# value, and the repair would give each pin a tie of its own: 660
+# registers of the completion records hold bits that are always 0, and
+# the SRAM clock gates have no scan enable. Each tie serves the eight
+# nearest pins instead, placed among them and kept whole.
+set shared_ties 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match TIE* $master] || [string match mask_tie_* [$inst getName]]} {
+        continue
+    }
+    set output [$inst findITerm [expr {[string match TIEHI* $master] ? "H" : "L"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+        continue
+    }
+    # Register and clock gate inputs; other loads stay on the tie
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set load_master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && ([string match *DF* $load_master] || [string match ICG* $load_master])} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    if {[llength $loads] <= $tie_pins_per_cell} {
+        continue
+    }
+    set tie_master_here [$inst getMaster]
+    set pin_name [$output getMTerm]
+    while {[llength $loads]} {
+        # The lowest remaining pin and its nearest neighbours
+        set loads [lsort -real -index 1 $loads]
+        lassign [lindex $loads 0] x0 y0
+        set ranked {}
+        foreach load $loads {
+            lassign $load x y
+            lappend ranked [list [expr {abs($x - $x0) + abs($y - $y0)}] $load]
+        }
+        set ranked [lsort -real -index 0 $ranked]
+        set group [lmap entry [lrange $ranked 0 [expr {$tie_pins_per_cell - 1}]] {lindex $entry 1}]
+        set loads [lmap entry [lrange $ranked $tie_pins_per_cell end] {lindex $entry 1}]
+        set tie [odb::dbInst_create $block $tie_master_here "const_tie_$shared_ties"]
+        set tie_net [odb::dbNet_create $block "const_tie_net_$shared_ties"]
+        [$tie findITerm [$pin_name getName]] connect $tie_net
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+            lassign $load x y iterm
+            $iterm disconnect
+            $iterm connect $tie_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $tie setPlacementStatus PLACED
+        set_dont_touch [get_nets [$tie_net getName]]
+        set_dont_touch [get_cells [$tie getName]]
+        incr shared_ties
+    }
+    if {$net ni $orphans} {
+        lappend orphans $net
+    }
+}
+puts "scan_stitch: $shared_ties ties for other constant inputs, $tie_pins_per_cell pins each at most"
+
 # Tie cells and buffers that drove the scan outputs or the write masks now drive nothing
 while {[llength $orphans]} {
     set net [lindex $orphans 0]

@@ -104,10 +104,30 @@ set clock_root_buffer  BUFx12_ASAP7_75t_L
 # Port registers must stay within 30 ps of the mean arrival
 set clock_max_skew     25
 
-# SRAM clock pins, hung on the register tree after it is built
+# SRAM clock pins, each behind a clock gate of its own, which get a tree
+# of their own after the register tree (cts.tcl)
 set macro_clock_pins   {clk rclk wclk}
+set clock_root_name    clkbuf_0_clk
+set sram_gate_master   ICGx8DC_ASAP7_75t_L
+set sram_clock_max_skew 10
+
+# Clock gates whose registers mostly capture input ports of clk, unless
+# already half this far ahead of the mean (ps, at SS), are fed one buffer
+# level higher (cts.tcl), within the clock check's 45 ps around the mean
+set input_capture_ports {ing_* pt_in* hw_* miss_* cpl_ready}
+set input_capture_lead 20
+set input_capture_leaf_share 0.75
+set input_capture_limit 38
+set input_capture_followers {pass_through.pt_out*}
 
 set cts_setup_margin   30
+
+# Pass-through stages: "" leaves them where the placer puts them;
+# "planned" moves stage one under the north row and stage two over the
+# south row (place_global.tcl), at these heights in um
+set pass_through_rows  [expr {[info exists ::env(PASS_THROUGH_ROWS)] ? $::env(PASS_THROUGH_ROWS) : "planned"}]
+set pass_through_north_y 100.6
+set pass_through_south_y 35.8
 
 # ----------------------------------------------------------------------
 # Routing
@@ -121,6 +141,7 @@ set route_threads      8
 # are repaired only where FF falls under 4 ps, since that repair buffers
 # every end under its margin and routes each of them again.
 set route_hold_margin  7
+set estimate_from_rules [expr {[info exists ::env(ESTIMATE_RULES)] ? $::env(ESTIMATE_RULES) : 1}]
 set eco_hold_margin    4
 
 # Each threshold flavour has its own implant, so its own fillers

@@ -166,11 +166,21 @@ def main():
     if not os.path.exists(report_path):
         fail(f"{report_path} is missing")
     report = json.load(open(report_path))
-    figures = report.get("figures", {})
-    for key in ("power_mw", "period_ns", "workload_ns"):
+    figures = {key: (value["value"] if isinstance(value, dict) else value)
+               for key, value in report.get("figures", {}).items()}
+    for key in ("power_mw", "workload_ns"):
         if key not in figures:
             fail(f"{report_path} has no {key}")
-    period = figures["period_ns"]
+    # The period: the timing figure, or the power check's own item (a run
+    # of the power check alone)
+    period = figures.get("period_ns")
+    if period is None:
+        for item in report.get("checks", {}).get("power", {}).get("items", []):
+            match = re.search(r"signs it off at ([0-9.]+) ns", item.get("text", ""))
+            if item.get("name") == "period/clk" and match:
+                period = float(match.group(1))
+    if period is None:
+        fail(f"{report_path} gives no period of clk")
     cycles = figures["workload_ns"] / period
     rows = read_instances(os.path.join(args.run_dir, "power", "instances.tsv"))
     activity = read_activity(os.path.join(args.run_dir, "activity", "activity.tcl"))
