@@ -74,7 +74,7 @@ proc mid_arrival {pin {scene slow}} {
 }
 
 # Mean arrival at the registers of clk, as the port budgets take it
-proc register_mean {} {
+proc register_mean {{scene slow}} {
     set sum 0.0
     set count 0
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
@@ -82,7 +82,7 @@ proc register_mean {} {
         if {[string match ICG* [get_name $cell]]} {
             continue
         }
-        set time [mid_arrival $pin]
+        set time [mid_arrival $pin $scene]
         if {$time ne ""} {
             set sum [expr {$sum + $time}]
             incr count
@@ -157,7 +157,10 @@ puts [format "cts: SRAM pins %+.1f to %+.1f ps from the registers' mean (%.1f ps
 # mean). A clock gate whose registers mostly capture input ports, or a
 # leaf buffer whose registers nearly all do, is fed one buffer level
 # higher, unless its registers already come half of input_capture_lead
-# ahead of the mean. A level is about 45 ps at SS, which keeps them
+# ahead of the mean. So is any other clock gate whose registers come more
+# than gated_branch_limit after the mean at FF: the tree builder leaves
+# some gated branches late, and a direct copy from a free or earlier
+# branch into them then needs hold padding. A level is about 45 ps at SS, which keeps them
 # within the clock check's window around the mean.
 set capture_registers {}
 foreach port [get_ports $input_capture_ports] {
@@ -214,6 +217,7 @@ proc leaf_registers {buffer} {
 # registers each clocks and the least share of input captures among them
 # that moves it
 set sram_gate_names [lmap entry $sram_gates {plain_name [lindex $entry 0]}]
+set mean_fast [register_mean fast]
 set candidates {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -248,12 +252,24 @@ foreach candidate $candidates {
         }
     }
     # Registers of clk only
-    if {$captures < $share * [llength $registers] || [llength $times] < [llength $registers]} {
+    if {[llength $times] < [llength $registers]} {
         continue
     }
     set offset [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean_after}]
-    if {$offset < -$input_capture_lead / 2.0} {
+    if {$captures >= $share * [llength $registers]} {
+        if {$offset < -$input_capture_lead / 2.0} {
+            continue
+        }
+    } elseif {$pin_name ne "CLK"} {
         continue
+    } else {
+        # A gated branch that comes late at FF, whatever its registers
+        # capture: its wires weigh more there than at SS
+        set fast_times [lmap register $registers {mid_arrival [get_pins [plain_name $register]/CLK] fast}]
+        set fast_offset [expr {[tcl::mathop::+ {*}$fast_times] / [llength $fast_times] - $mean_fast}]
+        if {$fast_offset <= $gated_branch_limit} {
+            continue
+        }
     }
     # One buffer level up: the net that feeds the present driver
     set clock_iterm [$inst findITerm $pin_name]

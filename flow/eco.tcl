@@ -48,7 +48,8 @@ foreach net [$block getNets] {
 # Netlist edits
 # ----------------------------------------------------------------------
 
-# The hooks are under dont_touch in the base, which the edits lift
+# The hooks and the gates beside them are under dont_touch in the base,
+# which the edits lift; the shared tie cells stay as they are
 set held_nets {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch]} {
@@ -56,7 +57,14 @@ foreach net [$block getNets] {
         $net setDoNotTouch 0
     }
 }
-puts "eco: dont_touch lifted from [llength $held_nets] nets"
+set held_insts {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && ![string match TIE* [[$inst getMaster] getName]]} {
+        lappend held_insts [$inst getName]
+        $inst setDoNotTouch 0
+    }
+}
+puts "eco: dont_touch lifted from [llength $held_nets] nets and [llength $held_insts] cells"
 
 global_route -start_incremental
 

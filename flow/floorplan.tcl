@@ -21,15 +21,35 @@ set block [ord::get_db_block]
 # Repair would merge a hook's driver with an equal gate or copy it, and
 # the late change could then no longer drive the hook alone. Hooks of a
 # few loads are kept as they are; the wide ones get their buffer trees.
+# The gates that drive the hooks are kept too: in the first layout of
+# release 1.1 the repair wrote the context select anew from the count
+# decision's own inputs, past the count_write hook, and the late change's
+# patch no longer followed from the hooks. (Keeping the hooks' loads as
+# well held the late change too, but the layout then took 365 more hold
+# buffers and lost 5 ps of setup.)
 source flow/eco_hooks.tcl
 set kept_hooks 0
+set kept_gates {}
 foreach net [get_nets $eco_hooks] {
-    if {[llength [[sta::sta_to_db_net $net] getITerms]] <= 9} {
+    set db_net [sta::sta_to_db_net $net]
+    if {[llength [$db_net getITerms]] <= 9} {
         set_dont_touch $net
         incr kept_hooks
     }
+    foreach iterm [$db_net getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        if {![string match *DF* $master] && ![string match ICG* $master] && ![[[$iterm getInst] getMaster] isBlock]} {
+            dict set kept_gates [[$iterm getInst] getName] 1
+        }
+    }
 }
-puts "floorplan: $kept_hooks hook nets kept as they are"
+foreach name [dict keys $kept_gates] {
+    set_dont_touch [get_cells [string map {[ \\[ ] \\]} $name]]
+}
+puts "floorplan: $kept_hooks hook nets kept as they are, [dict size $kept_gates] gates that drive hooks"
 
 # ----------------------------------------------------------------------
 # Outline from the synthesized area

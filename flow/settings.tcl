@@ -119,6 +119,7 @@ set input_capture_lead 20
 set input_capture_leaf_share 0.75
 set input_capture_limit 38
 set input_capture_followers {pass_through.pt_out*}
+set gated_branch_limit 8
 
 set cts_setup_margin   30
 
