@@ -12,6 +12,11 @@ import sys
 # Targets
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005
+# The outline fixed at the RTL freeze of release 1.0 (52% of its netlist),
+# which chip integration has taken; release 1.1's netlist is smaller, so
+# its utilization at the floorplan may be lower, never higher
+FROZEN_CORE = (225.72, 140.4)
+CORE_TOLERANCE = 0.3
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.05
 MACRO_HALO = 2.0
@@ -186,9 +191,12 @@ def check_outline(floorplan, masters, faults):
     aspect = width / height
     print("outline: core %.2f x %.2f um, utilization %.2f%%, aspect %.3f"
           % (width, height, 100 * utilization, aspect))
-    if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE:
-        faults.append("utilization at the floorplan is %.2f%%, target %.0f%%"
+    if utilization > UTILIZATION + UTILIZATION_TOLERANCE:
+        faults.append("utilization at the floorplan is %.2f%%, target %.0f%% at most"
                       % (100 * utilization, 100 * UTILIZATION))
+    if abs(width - FROZEN_CORE[0]) > CORE_TOLERANCE or abs(height - FROZEN_CORE[1]) > CORE_TOLERANCE:
+        faults.append("core is %.2f x %.2f um, the frozen outline's %.2f x %.2f um"
+                      % (width, height, FROZEN_CORE[0], FROZEN_CORE[1]))
     if abs(aspect - ASPECT) > ASPECT_TOLERANCE:
         faults.append("core aspect (east-west over north-south) is %.3f, target %.1f" % (aspect, ASPECT))
 
