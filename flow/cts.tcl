@@ -311,8 +311,31 @@ foreach entry $moved {
         [plain_name $inst] [llength $registers] $captures [plain_name $driver] \
         [expr {$mean_now - $mean_after}] $earliest $offset $verdict]
 }
+# A tree buffer that a move left without loads goes
+set idle_buffers 0
+foreach entry $moved {
+    lassign $entry inst registers captures offset driver clock_iterm old_net
+    if {[$clock_iterm getNet] eq $old_net} {
+        continue
+    }
+    set loads 0
+    set old_driver ""
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set old_driver [$iterm getInst]
+        } else {
+            incr loads
+        }
+    }
+    if {!$loads && $old_driver ne "" && [string match BUF* [[$old_driver getMaster] getName]]} {
+        odb::dbInst_destroy $old_driver
+        odb::dbNet_destroy $old_net
+        incr idle_buffers
+    }
+}
 estimate_parasitics -placement
-puts [format "cts: %d of %d gates and leaves moved; mean register arrival %.1f ps at SS" $kept [llength $moved] [register_mean]]
+puts [format "cts: %d of %d gates and leaves moved, %d tree buffers left idle removed; mean register arrival %.1f ps at SS" \
+    $kept [llength $moved] $idle_buffers [register_mean]]
 global_connect
 
 # ----------------------------------------------------------------------

@@ -224,7 +224,7 @@ foreach net [$block getNets] {
 while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    if {[dict exists $removed $net] || [has_loads $net]} {
+    if {[dict exists $removed $net] || [has_loads $net] || [$net getSigType] eq "CLOCK"} {
         continue
     }
     set driver ""
