@@ -54,12 +54,14 @@ module skid_buffer #(
     end
 
     // The spare is loaded only when the output stalls, so it is clocked
-    // through a gate opened by that load (or by the clearing reset)
+    // through a gate opened by that load, and by reset: a skid whose
+    // output is always ready never loads its spare, and its gate would
+    // otherwise never open in function, which leaves the spare untimed
     logic spare_clock;
 
     clock_gate spare_gate (
         .clk       (clk),
-        .enable    ((CLEAR_DATA & reset) | (~out_open & in_fire)),
+        .enable    (reset | (~out_open & in_fire)),
         .scan_en   (scan_en),
         .gated_clk (spare_clock)
     );
