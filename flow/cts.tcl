@@ -313,11 +313,14 @@ foreach entry $moved {
 }
 # A tree buffer that a move left without loads goes
 set idle_buffers 0
+set old_nets {}
 foreach entry $moved {
     lassign $entry inst registers captures offset driver clock_iterm old_net
-    if {[$clock_iterm getNet] eq $old_net} {
-        continue
+    if {[$clock_iterm getNet] ne $old_net} {
+        dict set old_nets [$old_net getName] $old_net
     }
+}
+foreach old_net [dict values $old_nets] {
     set loads 0
     set old_driver ""
     foreach iterm [$old_net getITerms] {
