@@ -132,19 +132,45 @@ clock_tree_synthesis -buf_list $clock_buffers -clk_nets sram_clock -max_skew $sr
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-set mean_after [register_mean]
-set offsets {}
-foreach entry $sram_gates {
-    lassign $entry gate iterm root_name
-    set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
-    set offset [expr {[mid_arrival $pin] - $mean_after}]
-    lappend offsets $offset
-    puts [format "cts: %s/%s gated by %s (%s): clock %+.1f ps from the registers' mean at SS" \
-        [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] [plain_name $gate] \
-        [[$gate getMaster] getName] $offset]
+# SRAM pins' offsets from the registers' mean at SS
+proc sram_offsets {sram_gates mean} {
+    set offsets {}
+    foreach entry $sram_gates {
+        lassign $entry gate iterm root_name
+        set pin [get_pins "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"]
+        lappend offsets [expr {[mid_arrival $pin] - $mean}]
+    }
+    return $offsets
 }
+
+# The two trees' depths follow the placement, and the SRAM tree alone
+# cannot come earlier than its own depth allows. Where the latest SRAM
+# pin is not ahead of the registers' mean by sram_clock_lead, the
+# register tree gets one buffer more at its root, which delays every
+# register alike and leaves the SRAM tree as it is.
+set mean_after [register_mean]
+set offsets [sram_offsets $sram_gates $mean_after]
 puts [format "cts: SRAM pins %+.1f to %+.1f ps from the registers' mean (%.1f ps) at SS" \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean_after]
+set delays 0
+while {[tcl::mathfunc::max {*}$offsets] > -$sram_clock_lead && $delays < 2} {
+    set root_net [[$root_inst findITerm A] getNet]
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "clock_root_delay_$delays"]
+    $delay setLocation $root_x $root_y
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "clock_root_delayed_$delays"]
+    $delayed setSigType CLOCK
+    [$root_inst findITerm A] disconnect
+    [$root_inst findITerm A] connect $delayed
+    [$delay findITerm A] connect $root_net
+    [$delay findITerm Y] connect $delayed
+    incr delays
+    estimate_parasitics -placement
+    set mean_after [register_mean]
+    set offsets [sram_offsets $sram_gates $mean_after]
+    puts [format "cts: register tree delayed by %d buffers at its root; SRAM pins %+.1f to %+.1f ps from the registers' mean (%.1f ps) at SS" \
+        $delays [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $mean_after]
+}
 
 # ----------------------------------------------------------------------
 # Input capture registers

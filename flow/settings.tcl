@@ -110,6 +110,7 @@ set macro_clock_pins   {clk rclk wclk}
 set clock_root_name    clkbuf_0_clk
 set sram_gate_master   ICGx8DC_ASAP7_75t_L
 set sram_clock_max_skew 10
+set sram_clock_lead    5
 
 # Clock gates whose registers mostly capture input ports of clk, unless
 # already half this far ahead of the mean (ps, at SS), are fed one buffer

@@ -120,7 +120,7 @@ def group_of(name, cell):
         return "clock gates"
     if re.match(r"(S?DFF?|DHL|DLL|ASYNC)", cell):
         return "registers"
-    if re.match(r"(clkbuf_|sram_clock_buffer_|clkload)", name):
+    if re.match(r"(clkbuf_|sram_clock_buffer_|sram_clock_root|clock_root_delay|clkload)", name):
         return "clock tree buffers"
     if re.match(r"hold\d+$", name):
         return "hold buffers"
