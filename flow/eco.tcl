@@ -591,10 +591,12 @@ snapshot placed_repair nets_repair
 global_route -start_incremental
 repair_design
 # Setup aims 10 ps past zero, about what the sign-off figure may differ
-# from the flow's
+# from the flow's. The repair changes cells of the failing paths alone,
+# a few at a time: sized all together, it also swapped the threshold of
+# cells on paths that met and took the change past its budget (254).
 set eco_setup_margin 10
 if {[worst_slack_ps max slow] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 }
 if {[worst_slack_ps min fast] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
