@@ -591,12 +591,21 @@ snapshot placed_repair nets_repair
 global_route -start_incremental
 repair_design
 # Setup aims 10 ps past zero, about what the sign-off figure may differ
-# from the flow's. The repair changes cells of the failing paths alone,
-# a few at a time: sized all together, it also swapped the threshold of
-# cells on paths that met and took the change past its budget (254).
+# from the flow's. The repair first changes cells of the failing paths
+# alone, a few at a time (-few_cells): sized all together, it changed 51
+# cells' threshold voltage, most on paths that met, and took the change
+# past its budget (254). What that leaves is sized up with every cell
+# keeping its threshold, to 1 ps past zero; with thresholds kept from
+# the start, the repair
+# ended 179 ps short on the new add.
 set eco_setup_margin 10
 if {[worst_slack_ps max slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
+}
+if {[worst_slack_ps max slow] < 1} {
+    set_opt_config -keep_sizing_vt 1
+    repair_timing -setup -setup_margin 1
+    set_opt_config -keep_sizing_vt 0
 }
 if {[worst_slack_ps min fast] < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
