@@ -596,8 +596,7 @@ repair_design
 # cells' threshold voltage, most on paths that met, and took the change
 # past its budget (254). What that leaves is sized up with every cell
 # keeping its threshold, to 1 ps past zero; with thresholds kept from
-# the start, the repair
-# ended 179 ps short on the new add.
+# the start, the repair ended 179 ps short on the new add.
 set eco_setup_margin 10
 if {[worst_slack_ps max slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
