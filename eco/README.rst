@@ -373,3 +373,13 @@ the net it replaces taken out, it reported the loop through ``eco_146``.
 Both checks rest on random patterns, and the proof is the sign-off
 command's equivalence check of the final netlist against the patched
 synthesis.
+
+On the first base layout of release 1.1 the first check stopped the ECO:
+57 endpoints of the context table's L2 to D3 stage differed from the
+patched netlist. The base's timing repair had written the context word's
+select anew from ``header_pipeline.counted`` and the clear flag, the
+inputs of the ``count_write`` hook, so the select no longer read the hook
+and driving the hook anew could not reach it. The base flow now keeps the
+gates that drive the hooks (floorplan stage), and the late change's patch
+follows from the hooks again; ``flow/eco.tcl`` lifts that hold with the
+hooks' own.

@@ -102,17 +102,15 @@ start  = "build/rxpe/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["contexts.d3_overrun*", "contexts.d3_errored*", "header_pipeline.overrun_seen*",
           "header_pipeline.l2_last_byte*",
-          "_050445_", "_069647_", "_069648_", "_069649_", "_069650_", "_069652_", "_070863_",
-          "_070864_", "_071074_", "_071075_", "_071286_", "_071287_", "_071497_", "_071498_",
-          "_072131_", "_072132_", "_072553_", "_072554_", "_072747_", "_072748_", "_072951_",
-          "_072952_", "_073367_", "_073368_", "_073571_", "_073572_", "_076183_", "_076184_",
-          "header_pipeline.l1_offset[0]$_DFF_P_", "header_pipeline.l1_packet_length[2]$_DFFE_PP_",
-          "header_pipeline.l1_packet_length[4]$_DFFE_PP_"]
+          "_046078_", "_046079_", "_046080_", "_064959_", "_064960_", "_064961_", "_064963_",
+          "_064964_", "_064965_", "_064966_", "_064967_", "_064968_", "_068408_", "_068409_",
+          "_047554_", "header_pipeline.l1_packet_length[0]$_DFFE_PP_"]
 reason = """The late change's 15 new registers join existing clock leaves (design specification,
-section 9.3). The 28 base gates listed drive nothing once the change's hook nets are driven
-anew and are swept. The three L1 registers feed the new last-byte add and were resized by the
-setup repair on the extracted routes, which moved them within their rows. The list was read
-from the frozen check of the ECO run of the final commit (run 007)."""
+section 9.3). The 14 base gates listed drive nothing once the change's hook nets are driven
+anew and are swept. The L1 register, which feeds the new last-byte add, was resized by the
+setup repair on the extracted routes and moved within its row, and the gate _047554_ moved
+within its row to give it room.
+The list was read from the frozen check of the ECO run of commit ae29e6e (run 010)."""
 
 # ----------------------------------------------------------------------
 # Change budget
