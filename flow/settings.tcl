@@ -211,6 +211,10 @@ proc load_checkpoint {stage {corners slow}} {
     set_layer_rc -layer M9 -resistance $::m9_resistance -capacitance 1e-10
     set_dont_use $::env(DONT_USE)
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    # Every port keeps its buffer: the repair took out the buffers of
+    # three inputs that it found did not pay, which the sign-off's
+    # electrical check fails
+    set_opt_config -keep_port_buffers 1
 }
 
 proc save_checkpoint {stage args} {
