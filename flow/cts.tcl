@@ -318,7 +318,10 @@ estimate_parasitics -placement
 
 # A move that takes any of its registers further ahead than
 # input_capture_limit is taken back, to stay within the clock check's
-# window of 5% of the period around the mean
+# window of 5% of the period (45.45 ps) around the mean. The placement's
+# estimate reads the moved registers up to 11 ps later than the routes
+# do: with a limit of 38 ps, an ingress register came 47.9 ps ahead at
+# sign-off.
 set kept 0
 foreach entry $moved {
     lassign $entry inst registers captures offset driver clock_iterm old_net

@@ -118,7 +118,7 @@ set sram_clock_lead    5
 set input_capture_ports {ing_* pt_in* hw_* miss_* cpl_ready}
 set input_capture_lead 20
 set input_capture_leaf_share 0.75
-set input_capture_limit 38
+set input_capture_limit 30
 set input_capture_followers {pass_through.pt_out*}
 set gated_branch_limit 8
 
