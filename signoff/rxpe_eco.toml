@@ -104,16 +104,13 @@ except = ["contexts.d3_overrun*", "contexts.d3_errored*", "header_pipeline.overr
           "header_pipeline.l2_last_byte*",
           "_046078_", "_046079_", "_046080_", "_064959_", "_064960_", "_064961_", "_064963_",
           "_064964_", "_064965_", "_064966_", "_064967_", "_064968_", "_068408_", "_068409_",
-          "_048268_", "header_pipeline.l1_offset[1]$_DFF_P_",
-          "header_pipeline.l1_packet_length[0]$_DFFE_PP_",
-          "_047389_", "hold16723", "writer.queue[10].offset[15]$_DFF_P_"]
+          "_048268_", "header_pipeline.l1_packet_length[0]$_DFFE_PP_"]
 reason = """The late change's 15 new registers join existing clock leaves (design specification,
 section 9.3). The 14 base gates listed drive nothing once the change's hook nets are driven
-anew and are swept. Two L1 registers, which feed the new last-byte add, and the gate _048268_
-were resized by the setup repair on the extracted routes and moved; the gate
-_047389_, the hold buffer hold16723 and one write queue register moved within their rows to
-give them room. The list was read from the frozen check of the ECO run of commit a11a496
-(run 010)."""
+anew and are swept. An L1 register, which feeds the new last-byte add, and the gate _048268_
+were resized by the setup repair on the extracted routes and moved within their rows. The list
+was read from the base and late-change layouts of commit a391454 (run 010), as the frozen check
+compares them."""
 
 # ----------------------------------------------------------------------
 # Change budget
