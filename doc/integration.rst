@@ -7,10 +7,10 @@ rxpe integration notes
 ==========================================
 
 The rxpe block is delivered as a hardened macro with a set of hand-off
-views for each revision. Both revisions are signed off (run 007). The
-late change adds an overrun check as an ECO on the base layout, and keeps
-its outline, pins, clock tree and power grid, so the chip takes either
-revision in the same place. Ports, registers and behaviour are specified
+views for each revision. Both revisions of release 1.1 are signed off
+(run 010). The late change adds an overrun check as an ECO on the base
+layout, and keeps its outline, pins, clock tree and power grid, so the
+chip takes either revision in the same place. Ports, registers and behaviour are specified
 in the rxpe interface specification, and the design in the rxpe design
 specification.
 
@@ -377,13 +377,16 @@ The block's supply pins are its VDD and VSS straps on M9, 1.6 um wide
 and 20 um apart for each net, with the two nets alternating 10 um apart.
 The chip's grid connects to them from above, because the abstract blocks
 M9 over the die. The block's own static IR drop, from its M9 pins to the
-cells, was 2.93% on VDD and 2.94% on VSS in run 007, against a limit of
-3% for each rail (19 mV at 0.63 V). It was computed with the sign-off
-command's sources on every M9 strap and with 3 mW for each two-port macro
-and 4 mW for each 256x64 macro (estimates). The chip's own drop to those
-pins adds to it and is budgeted at the chip level. The block drew
-229.9 mW in the workload run of run 007, with the SRAMs' power taken
-from their views.
+cells, was 2.66% on VDD and 2.54% on VSS in release 1.1 (run 010g), and
+2.93% and 2.94% in release 1.0 (run 007), against a limit of 3% for each
+rail (19 mV at 0.63 V). It was computed with the sign-off command's
+sources on every M9 strap and with 3 mW for each two-port macro and 4 mW
+for each 256x64 macro (estimates). The chip's own drop to those pins adds
+to it and is budgeted at the chip level. The block drew 172.4 mW in
+the workload run at TT of run 010g (229.9 mW in release 1.0), with the
+SRAMs' power taken from their views: the SRAMs' own Liberty power fell
+from 121.5 mW to 68.7 mW with their clocks gated by access, and the
+limits' fixed 70.0 mW for them stands.
 
 9. SRAM views
 =============
@@ -406,6 +409,17 @@ rests on those views and is an estimate.
 The port arcs of the timing models do not pass through a macro, because
 every port is registered.
 
+Since release 1.1 each of the 40 SRAM clock pins is driven by a clock gate
+of its own inside the block, which opens only in the cycles that read or
+write that pin's port (rxpe design specification, section 3.1). The chip
+sees no difference at the block's pins: the gates hang on the block's own
+``clk`` tree. The power saving rests on the views above, whose Liberty
+charges every clock edge alike; memories that gate their own clocks on
+their enables would draw less when idle, and the gates would then save
+less than the figures of section 8 show. In ``shift`` the gates follow
+the macros' enables as the shifting flip-flops drive them, so the
+memories' contents are not kept across a scan test, as in release 1.0.
+
 10. Late change
 ===============
 
@@ -421,9 +435,10 @@ views are built by ``make views-eco`` and checked as in section 2.3. Its
 clock. ``STATUS`` bit 17 reads 1 in the late revision, which tells
 software the revisions apart.
 
-In run 007, ``make views-eco`` passed its check with 2,863 ports and
-63,683 nets. The clock to output of ``cpl_valid`` at 10 fF was 518.2 ps at
-SS and 272.0 ps at FF, against 518.0 ps and 271.9 ps in the base. The ECO
-put its 15 new flip-flops into chains 8, 9 and 10, and the longest chain
-holds 943 flip-flops. The static IR drop at the supply pins was 2.93% on
-VDD and 2.94% on VSS, as in the base.
+In release 1.1 (run 010g), ``make views`` and ``make views-eco`` passed
+their checks with 2,863 ports, and 59,671 and 59,873 nets. The clock to
+output of ``cpl_valid`` at 10 fF was 501.5 ps at SS and 257.5 ps at FF in
+the late revision, against 501.3 ps and 257.4 ps in the base (518.2 ps
+and 272.0 ps in release 1.0). The longest scan chain of the late revision
+holds 942 flip-flops. The static IR drop
+at the supply pins was 2.66% on VDD and 2.54% on VSS, as in the base.

@@ -50,41 +50,91 @@ and a boundary across the 512-bit datapath would need budgets on more than
 
 The one sizing parameter is ``MISS_DEPTH`` (section 5.1).
 
-The RTL is frozen at commit 01df9d1, which holds the changes of the second
-design review. At the 52% starting utilization it gives a core of
-225.72 x 140.4 um inside a die of 230.04 x 144.72 um (33,291 um2), as laid
-out in run 006.
+The RTL is frozen at commit e796955, which holds the power changes of
+release 1.1 (section 1.4) on top of commit 01df9d1, the changes of the
+second design review. The outline is that of the freeze at 01df9d1: at the
+52% starting utilization it gives a core of 225.72 x 140.4 um inside a die
+of 230.04 x 144.72 um (33,291 um2), as laid out in run 006, and release
+1.1 keeps it.
 
 1.3 Size
 --------
 
 The plan counted about 50,000 placed cells: 15,000 scan flip-flops and
 35,000 other cells (section 11.1). The table below gives the counts of the
-base revision's final build (run 007), fill and tap cells aside.
+base revision's final build in release 1.1 (run 010g) and in release 1.0
+(run 007), fill and tap cells aside, by instance name and master.
 
-===================================  ========  ==========================================
-Stage and kind                       Cells     Cause of the difference to the plan
-===================================  ========  ==========================================
-Synthesis                            47,676    15,197 flip-flops, 32 clock gates, 32,447
-                                               logic cells, 22 macros
-Placement, after the first repair    55,684    Port buffers (2,741) and setup repair
-Final netlist                        60,726
-  Synthesized logic                  31,614
-  Flip-flops and clock gates         15,229    As planned
-  Setup repair (resized and new)     6,728     The 218 ps SRAM reads and the one-cycle
-                                               count loop; setup aims 30 ps past zero
-  Hold buffers                       3,484     Port inputs against the mean clock
-                                               arrival (2,308), registers (751), scan
-                                               links (234), SRAM pins (191)
-  Port buffers                       2,741     One on every port that switches
-  Clock tree and SRAM clock buffers  625
-  Tie cells                          245       One per eight write mask pins
-===================================  ========  ==========================================
+===================================  ========  ========  ==========================================
+Stage and kind                       1.1       1.0       Cause of the difference to the plan
+===================================  ========  ========  ==========================================
+Synthesis                            43,724    47,676    15,197 flip-flops, 94 clock gates (32 in
+                                                         1.0), 22 macros; the gated registers lost
+                                                         their hold multiplexers (section 1.4)
+Placement, after the first repair    51,399    55,684    Port buffers and setup repair
+Final netlist                        56,910    60,726
+  Synthesized logic                  27,871    31,614
+  Flip-flops and clock gates         15,291    15,229    As planned
+  Setup repair (resized and new)     6,656     6,728     The 218 ps SRAM reads and the one-cycle
+                                                         count loop; setup aims 30 ps past zero
+  Hold buffers                       3,304     3,484     Port inputs against the mean clock
+                                                         arrival (1,981 in 1.1), registers (877),
+                                                         scan links (330), SRAM write data (102)
+  Port buffers                       2,743     2,741     One on every port that switches
+  Clock trees                        697       625       Register tree, the SRAM clock tree and
+                                                         the ring tree
+  Tie cells                          326       245       One per eight pins
+===================================  ========  ========  ==========================================
 
-The final count is 21% over the plan. No function was added or removed to
-move it: the planned figure left out the port buffers, the timing repair
-and the hold buffers of a 1.1 GHz block whose ports are budgeted from the
-clock tree's mean arrival.
+The final count is 14% over the plan (21% in release 1.0). No function
+was added or removed to move it: the planned figure left out the port
+buffers, the timing repair and the hold buffers of a 1.1 GHz block whose
+ports are budgeted from the clock tree's mean arrival.
+
+1.4 Release 1.1 changes
+-----------------------
+
+Release 1.0 drew 229.9 mW in the workload at TT, of which 121.5 mW was
+the SRAM macros' own Liberty power and 70.0 mW the limits' fixed estimate
+for them. The power record of release 1.0 (run 009) traced it to its
+causes, and each RTL change of release 1.1 answers one of them. The
+function does not change: the bench, its cases and its results are those
+of release 1.0.
+
+==================================  ==========================================  ============================
+Change                              Cause in the power record (run 009)         Where
+==================================  ==========================================  ============================
+A clock gate at each of the 40      Each pin draws 2.69 pJ at every edge,       ``sram_2p128x64``,
+SRAM clock pins, opened by that     2.96 mW at 1.1 GHz, accessed or not; the    ``sram_1p256x64``
+pin's enable                        context banks are written in 15 to 17%
+                                    of the cycles and read in under 0.5%
+A clock gate for each of the 15     2,040 registers loaded on a push and        ``cpl_queue``
+completion record slots, opened by  clocked at every edge: 100% of their
+the push that writes it             edges idle, 2.7 mW
+A clock gate for each skid          The spare loads only when the output        ``skid_buffer``
+buffer's spare register, opened by  stalls: the write engine's 576-bit spare
+its load and in reset               never changed in the workload (0.77 mW)
+==================================  ==========================================  ============================
+
+In the workload at TT the base of release 1.1 draws 172.4 mW (run 010g),
+57.5 mW below release 1.0 and 22.6 mW within the limits' goal of 195 mW:
+the macros' own Liberty power fell from 121.5 to 68.7 mW and the
+registers' from 20.4 to 17.2 mW. The gates also remove the hold
+multiplexer in front of each gated register. A skid buffer's spare gate opens in reset too: the write
+engine's response skid has an output that is always ready, so its spare
+never loads, and a gate that never opened in function would leave the
+spare unclocked and the next scan input untimed. Registers that the record shows clocked while idle but that
+were not gated:
+
+* The wide data pipelines that load every cycle (pass-through stages,
+  rotator, skid outputs, 512 to 576 bits): their value stays only where a
+  random data bit repeats, and no enable exists to gate them on.
+* The payload presence and free maps (128 bits each): a beat picks or
+  releases a slot in almost every cycle, so a gate for a whole map would
+  stay open, and a gate for one bit would serve one register.
+* The ring's status words (210 registers on ``ring_clk``, 0.28 mW): the
+  ring runs at 200 MHz, where a gate saves a fifth of what it would on
+  ``clk``.
 
 2. Units and pipeline
 =====================
@@ -249,6 +299,33 @@ The context bank is message ID[2:0] and the row is ID[9:3]. The filter set
 is request ID[6:0] and the tag is ID[31:7]. The replacement pointer of each
 set lives in spare bits of the first filter macro. The cache key is the
 handle and offset[23:21], and its set is {handle[4:0], offset[23:21]}.
+
+Each macro clock pin has a clock gate of its own inside the wrapper: the
+register file's ``wclk`` opens on its write enable and ``rclk`` on its read
+enable, and the RAM's ``clk`` on its chip enable. The macro's own enable
+pins stay connected, so a gate changes only which edges reach the macro,
+never what a clocked edge does. The gate is the kit's integrated clock
+gate, which latches the enable while the clock is low, so the enable has a
+setup at the gate as at a register. The enables come from registers or
+from short logic after them at L1 and D3, and from the init sweep.
+
+* In ``func``, a macro sees an edge only in the cycles that read or write
+  it. In the workload (section 1.4) the context banks are written in 15 to
+  17% of the cycles and read in under 0.5%; the payload lanes, the filter
+  and the cache are accessed in 86 to 91%.
+* At reset every enable is low, so the macros see no edge until the init
+  sweep writes the filter, the context table and the cache; the payload
+  buffer sees none until the first beat.
+* In ``shift`` the gates have no scan enable. The macros are in no scan
+  chain, and they are clocked only where the shifting flip-flops happen to
+  drive their enables high, so their contents are not kept across a scan
+  test; in release 1.0, whose macro clocks ran at every edge, they were
+  not kept either.
+
+The saving rests on the macro views: their Liberty is typical only and
+charges every clock edge 1.345 pJ whether it reads, writes or does nothing.
+An SRAM that gates its own clock on its enable would draw less at an idle
+edge, and the outside gate would then gain less than the record shows.
 
 3.2 Macro views
 ---------------
@@ -590,8 +667,10 @@ clocks. With about 15,000 flip-flops on ``clk``, a chain holds about 940
 (estimate).
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with their
-test enable on ``scan_en`` so that gated registers shift. The pass-through
-registers have no clock gate and no reset.
+test enable on ``scan_en`` so that gated registers shift. The SRAM clock
+gates alone have their test enable tied low, since no register is behind
+them (section 3.1). The pass-through registers have no clock gate and no
+reset.
 
 7.3 Resets
 ----------
@@ -785,6 +864,14 @@ Total added or resized                     127       235
 The last byte's registers were not planned: with the add in L2, the path
 into the overrun register missed setup by 400 ps in the routed layout.
 Within the 250-cell budget, 15 cells remain.
+
+On release 1.1's base the same patch added 216 cells and the repair on
+the extracted routes resized 28 base cells, 244 of the 250 (run 010g).
+The base has less setup slack to give on the paths into the new add
+(+39 ps against +78 ps at the flow), and the repair now changes only the
+cells of the failing paths first: on an earlier layout of this release,
+sized all together, it resized 32 base cells, most of them threshold swaps
+on paths that met, and the change took 254 cells.
 
 9.5 Test plan
 -------------
@@ -1022,11 +1109,17 @@ layers, the 576 bits take about 8% of the M5 tracks and 10% of the M7
 tracks in their span.
 
 The placer does not keep the stages apart, since nothing pins them: in
-the layout of run 007 the two registers of a bit stand about 5 um apart
+the layout of run 007 the two registers of a bit stood about 5 um apart
 near the middle of the logic band, stage one at a median height of 70 um
-and stage two at 59 um. The long wires therefore run from the pins to the
-stages rather than between them. Timing is met with them there, so no
-region holds them.
+and stage two at 59 um. Since release 1.1 the flow moves each stage to
+its planned row after global placement, in its pins' column, and the
+later placement steps make them legal. Run 010 measured both on the same
+flow: placed as planned, the global routes are 1.7% shorter (727,493 um
+against 739,763 um), 178 fewer hold buffers are needed (2,052 against
+2,230), and setup at SS keeps 34.9 ps against 40.1 ps. The placer's own
+places left the two stages on the same leaves of the clock tree, so the
+first stage could not be clocked ahead for its input's hold without the
+copy to the second stage needing the padding instead.
 
 The east-west buses use M4 and M6, at right angles to the pass-through.
 Signals stay on M1 to M7, and M8 and M9 carry only supply.
@@ -1046,10 +1139,41 @@ activity of the workload run.
 ---------------
 
 ``clk`` enters at the middle of the north edge and drives about 15,000
-registers. The macros' 40 clock pins, two on each two-port macro and one
-on each RAM, are joined to the register tree after clock tree synthesis.
-Registers on port paths are balanced to the mean arrival (section 10.1).
-``ring_clk`` has a separate small tree for the ring node.
+registers. Registers on port paths are balanced to the mean arrival
+(section 10.1). ``ring_clk`` has a separate small tree for the ring node.
+
+The macros' 40 clock pins, two on each two-port macro and one on each
+RAM, each have a clock gate of their own (section 3.1). The gates are
+taken off the tree while the register tree is built, then placed at their
+pins and given a balanced tree of their own, rooted at a buffer on the
+clock port's net beside the register tree's root. An SRAM clocked after
+its write registers turns the views' 50 ps hold into hold buffers on its
+write pins; clocked ahead of them, a write path meets hold from its
+launching register alone, and the 218 ps read paths gain the same time.
+Release 1.0 fed a buffer at each macro from the register tree three
+levels above the nearest leaf; a clock gate there came 15 to 20 ps later
+at FF, since the kit's gates are slower than its buffers, and taps higher
+up reached nets far from the macros. The two trees' depths follow the
+placement, so where the latest SRAM pin is not 5 ps ahead of the
+registers' mean, the register tree gets up to two buffers more at its
+root, which delays every register alike. In the layout of run 010 one
+buffer was added, and the SRAM pins come 13 to 37 ps ahead of the mean
+at SS on the placement's estimate.
+
+The port budgets count from the mean arrival with a minimum input delay
+of 0, so a register that captures an input port and is clocked after the
+mean needs hold padding on the port's path. Release 1.0 padded 2,256
+such paths, mostly the ingress registers, which hang under gated branches
+12 to 27 ps after the mean. After the tree is built, each clock gate
+whose registers mostly capture input ports, and each leaf buffer whose
+registers nearly all do (with the pass-through's second stage, which
+follows its first), is fed one buffer level higher, unless its registers
+already come ahead. A level is about 22 to 45 ps at SS; a move that
+takes any register more than 30 ps ahead of the mean on the placement's
+estimate is taken back, to stay within the sign-off clock check's 45 ps
+(5% of the period) around it, since the routes read such registers up
+to 11 ps earlier. So is any other clock gate whose registers come more
+than 8 ps after the mean at FF.
 
 11.8 Threshold voltage mix
 --------------------------

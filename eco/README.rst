@@ -254,18 +254,26 @@ sign-off command's lock, design, bench, coverage and mutants checks, as
 ``make ci-eco-function`` runs them, on ``rtl.patch`` as it stands in the
 repository and on the bench files of the repository with ``bench.patch``.
 
-=========================  ========================================================
-Check                      Result
-=========================  ========================================================
-lock, design, bench        Pass, twelve runs, ``hit_latency_cycles`` 5 (7 at most),
-                           ``hit_beats_per_cycle`` 1.0
-Coverage                   922 of 922 lines, 383 of 383 branches
-Mutants, all               27 of 30 caught, one proved equivalent
-Mutants, control           20 of 20 caught, one proved equivalent
-=========================  ========================================================
+=========================  ==================================  ==================================
+Check                      Release 1.1 (RTL of e796955)        Release 1.0
+=========================  ==================================  ==================================
+lock, design, bench        Pass, twelve runs,                  Pass, twelve runs,
+                           ``hit_latency_cycles`` 5 (7 at      ``hit_latency_cycles`` 5 (7 at
+                           most), ``hit_beats_per_cycle`` 1.0  most), ``hit_beats_per_cycle`` 1.0
+Coverage                   923 of 923 lines, 380 of 380        922 of 922 lines, 383 of 383
+                           branches                            branches
+Mutants, all               26 of 30 caught, one proved         27 of 30 caught, one proved
+                           equivalent                          equivalent
+Mutants, control           19 of 20 caught                     20 of 20 caught, one proved
+                                                               equivalent
+=========================  ==================================  ==================================
 
-The three survivors are those of the base revision, and each is
-equivalent at every port:
+In release 1.1 the survivors are those of the base revision (the rxpe
+README, section 5): the filter's read enable and the flush count bit
+below, two that come with the SRAM clock gates (a gate's clock inverted,
+and a read enable stuck at 1 behind its own gate), and, among the control
+mutants, the clearing of the sweep index at a flush start. The release
+1.0 survivors were these, each equivalent at every port:
 
 * ``filter.high_ways.read_enable`` stuck at 1 reads rows whose data no
   compare uses.

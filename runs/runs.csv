@@ -28,3 +28,9 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 007f-eco,937bf6b,signoff,28.3,0.0,6.6,n/a,0,0,60921,9776,n/a,7.6,sign-off report,"late change, whole run with --record; SIGNOFF PASS, 29 passed; 223 added, 12 resized, 3 moved"
 008a,19fea72,signoff,80.9,0.0,7.0,n/a,0,0,60726,9749,n/a,7.4,sign-off report,"base, clean clone, release run (--release); SIGNOFF PASS, 30 passed; own checks passed"
 008b,19fea72,signoff,28.3,0.0,6.6,n/a,0,0,60921,9776,n/a,7.6,sign-off report,"late change, release run (--release) on the same build; SIGNOFF PASS, 30 passed; own checks passed"
+009,caecf88,record,n/a,n/a,n/a,n/a,n/a,n/a,60726,9749,n/a,7.4,power record of run 008,"power by cause: SRAM macros 121.5 mW of Liberty power plus 70.0 mW fixed, registers 20.4 mW with 81% of edges idle"
+010a,working tree before e04f89b,route_repair,32.8,0.0,6.8,32.8,0,0,58146,n/a,n/a,n/a,flow report,"SRAM and register clock gates (SRAM gates then with scan enable), SRAM gates where release 1.0 had its buffers; 6,126 hold buffers; power 172.3 mW (power check alone)"
+010b,working tree,route_repair,52.6,0.0,6.8,52.6,0,0,56082,n/a,n/a,n/a,flow report,"SRAM gates on a tree of their own, input gates and leaves a level higher, estimates from the extraction rules; 2,271 hold buffers"
+010c,4446edc (working tree),route_repair,40.1,0.0,7.5,40.1,0,0,56301,n/a,n/a,n/a,flow report,"pass-through stages left to the placer; 2,230 hold buffers; 739,763 um of global routes"
+010d,4446edc,route_repair,34.9,0.0,6.9,34.9,0,0,55935,n/a,n/a,n/a,flow report,"pass-through stages in their planned rows; 2,052 hold buffers; 727,493 um of global routes"
+010g,a391454,route_repair,39.1,0.0,8.0,39.1,0,0,56910,n/a,n/a,n/a,flow report,"clean clone: hook drivers kept, port buffers kept, register tree delayed one buffer at its root, clock moves within 30 ps of the mean; 3,304 hold buffers, 326 ties; ECO +216 cells, 28 resized, 2 moved"
