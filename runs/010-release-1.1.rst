@@ -285,9 +285,9 @@ reset check on RTL and netlist, the targets) ran on the same build and
 passed on both revisions, and the base's failing cases failed as
 expected (the targets check's case after its expected line was brought
 to the floorplan check's new outline fault). ``make views`` and ``make
-views-eco`` passed their checks on the same layouts. The release runs (``--release``) have not run: they
-need this record on a commit of its own, and the session's time ran out
-before a further two hours of sign-off.
+views-eco`` passed their checks on the same layouts. The release runs
+(``--release``) need this record on a commit of their own; they ran
+later, as run 011.
 
 
 6. Tables of the base (scripts/power_record.py, run 010g)

@@ -34,3 +34,5 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 010c,4446edc (working tree),route_repair,40.1,0.0,7.5,40.1,0,0,56301,n/a,n/a,n/a,flow report,"pass-through stages left to the placer; 2,230 hold buffers; 739,763 um of global routes"
 010d,4446edc,route_repair,34.9,0.0,6.9,34.9,0,0,55935,n/a,n/a,n/a,flow report,"pass-through stages in their planned rows; 2,052 hold buffers; 727,493 um of global routes"
 010g,a391454,route_repair,39.1,0.0,8.0,39.1,0,0,56910,n/a,n/a,n/a,flow report,"clean clone: hook drivers kept, port buffers kept, register tree delayed one buffer at its root, clock moves within 30 ps of the mean; 3,304 hold buffers, 326 ties; ECO +216 cells, 28 resized, 2 moved"
+011b,7af8796,signoff,41.3,0.0,8.6,n/a,0,0,56910,9438.7,n/a,2.9,sign-off report,"base, release run (--release) on the clean clone 011a, whose final DEFs equal 010g's; SIGNOFF PASS, 30 passed; own checks passed"
+011c,7af8796,signoff,24.5,0.0,8.7,n/a,0,0,57112,9466,n/a,3.1,sign-off report,"late change, release run (--release) on the same build, run alone after a side-by-side start ran out of memory; SIGNOFF PASS, 30 passed; own checks passed; 216 added, 28 resized, 2 moved"
