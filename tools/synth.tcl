@@ -48,6 +48,22 @@ read_sdc -read_dir /opt/signoff $sdc_file
 source flow/eco_hooks.tcl
 set_dont_touch [get_nets $eco_hooks]
 
+# The metal-programmable cells stay as the RTL has them: both ties of
+# each tie pair (16 revision bits and the count hook's input), the nets
+# they drive, the count hook's OR gate and its output net
+set metal_ties [get_cells -quiet {*tie.tie_high *tie.tie_low}]
+set metal_nets [get_nets -quiet {*tie.high *tie.low}]
+set metal_hook_gates [get_cells -quiet {*_hook.gate}]
+puts "synth: [llength $metal_ties] tie cells, [llength $metal_nets] tie nets and [llength $metal_hook_gates] hook gates kept"
+if {[llength $metal_ties] != 34 || [llength $metal_hook_gates] != 1 || [llength $metal_nets] < 16} {
+    error "synth: 17 tie pairs, one hook gate and a net for each revision bit are expected"
+}
+set_dont_touch $metal_ties
+set_dont_touch $metal_nets
+set_dont_touch $metal_hook_gates
+source flow/metal_hooks.tcl
+set_dont_touch [get_nets $metal_hooks]
+
 synthesize -stages $out_dir/synth_stages -words $out_dir/synth_words.txt -removed $out_dir/synth_removed.txt
 
 write_netlist $out_dir/synth.v
