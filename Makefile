@@ -13,6 +13,8 @@ SDC         := flow/constraints/$(DESIGN).sdc
 include flow/platform.mk
 include tools/tools.mk
 include eco/eco.mk
+include eco/metal.mk
+include eco/metal_bench.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
@@ -39,7 +41,7 @@ define layout_stage
 endef
 
 synth: $(BUILD)/synth.v
-$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/platform.mk
+$(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/metal_hooks.tcl flow/platform.mk
 	@mkdir -p $(BUILD)/logs
 	@echo "stage synth"
 	@rm -rf $(BUILD)/synth_stages
@@ -49,7 +51,7 @@ $(BUILD)/synth.v: $(RTL_FILES) $(DESIGN_JSON) $(SDC) $(SYNTH_SCRIPT) flow/eco_ho
 	  echo "synth $$(( $$(date +%s) - start ))" >> $(BUILD)/logs/runtimes.txt
 
 floorplan: $(BUILD)/floorplan.odb
-$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/eco_hooks.tcl flow/rxpe.pins $(FLOW_COMMON)
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/eco_hooks.tcl flow/metal_hooks.tcl flow/rxpe.pins $(FLOW_COMMON)
 	$(call layout_stage,floorplan)
 
 pdn: $(BUILD)/pdn.odb
@@ -68,8 +70,12 @@ scan_stitch: $(BUILD)/scan_stitch.odb
 $(BUILD)/scan_stitch.odb: $(BUILD)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON)
 	$(call layout_stage,scan_stitch)
 
+spares: $(BUILD)/spares.odb
+$(BUILD)/spares.odb: $(BUILD)/scan_stitch.odb flow/spares.tcl $(FLOW_COMMON)
+	$(call layout_stage,spares)
+
 place_repair: $(BUILD)/place_repair.odb
-$(BUILD)/place_repair.odb: $(BUILD)/scan_stitch.odb flow/place_repair.tcl $(FLOW_COMMON)
+$(BUILD)/place_repair.odb: $(BUILD)/spares.odb flow/place_repair.tcl $(FLOW_COMMON)
 	$(call layout_stage,place_repair)
 
 place: $(BUILD)/place_detail.odb
@@ -114,7 +120,7 @@ ECO_RTL     := $(addprefix $(ECO)/src/,$(RTL_FILES))
 CELL_LIBS   := $(filter-out $(foreach m,$(MACRO_MASTERS),%/$(m).lib),$(SLOW_LIBS))
 
 eco-synth: $(ECO)/synth.v
-$(ECO)/synth.v: $(ECO)/design.json $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/platform.mk
+$(ECO)/synth.v: $(ECO)/design.json $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/metal_hooks.tcl flow/platform.mk
 	@mkdir -p $(ECO)/logs
 	@echo "stage eco synth"
 	@rm -rf $(ECO)/synth_stages
@@ -135,7 +141,7 @@ $(ECO)/edits.tcl: $(ECO)/synth.v $(BUILD)/final.odb $(BUILD)/arrivals.txt script
 	  --tcl $@ --report $(ECO)/reports/eco_patch.txt
 
 eco: $(ECO)/final.gds
-$(ECO)/final.odb: $(ECO)/edits.tcl $(BUILD)/final.odb flow/eco.tcl $(FLOW_COMMON)
+$(ECO)/final.odb: $(ECO)/edits.tcl $(BUILD)/final.odb flow/eco.tcl flow/metal_hooks.tcl $(FLOW_COMMON)
 	@mkdir -p $(ECO)/logs
 	@echo "stage eco"
 	@BUILD_DIR=$(ECO) ECO_BASE_DIR=$(BUILD) ECO_EDITS=$(ECO)/edits.tcl \
@@ -151,6 +157,103 @@ $(ECO)/final.gds: $(ECO)/final.odb flow/merge_gds.py
 	    || { tail -40 $(ECO)/logs/gds.log; exit 1; }
 
 .PHONY: eco eco-synth
+
+# ----------------------------------------------------------------------
+# Metal revision, as a metal-only change of the routed late change
+# ----------------------------------------------------------------------
+
+# The patched sources come from eco/metal.mk (metal-src). The change is
+# found as for the late change, mapped onto spares, made in the netlist
+# of the late change's layout, and only the touched nets are routed again.
+METAL     := build/metal
+METAL_RTL := $(addprefix $(METAL)/src/,$(RTL_FILES))
+
+metal-synth: $(METAL)/synth.v
+$(METAL)/synth.v: $(METAL)/design.json $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flow/metal_hooks.tcl flow/platform.mk
+	@mkdir -p $(METAL)/logs
+	@echo "stage metal synth"
+	@rm -rf $(METAL)/synth_stages
+	@$(call run_synth,$(METAL),$(METAL_RTL)) > $(METAL)/logs/synth.log 2>&1 \
+	  || { tail -40 $(METAL)/logs/synth.log; exit 1; }
+
+$(ECO)/arrivals.txt: $(ECO)/final.odb flow/report_arrivals.tcl
+	@echo "stage eco arrivals"
+	@BUILD_DIR=$(ECO) $(call run_layout,flow/report_arrivals.tcl) > $(ECO)/logs/arrivals.log 2>&1 \
+	  || { tail -40 $(ECO)/logs/arrivals.log; exit 1; }
+
+# Revision bits that move to their other tie, and the layout's netlist
+# with them moved, which the patch search then starts from
+$(METAL)/revision.tcl: $(METAL)/synth.v $(ECO)/final.odb scripts/metal_map.py
+	@mkdir -p $(METAL)/reports
+	@echo "stage metal revision"
+	@python3 scripts/metal_map.py revision --layout $(ECO)/final.v --patched $(METAL)/synth.v \
+	  --out-netlist $(METAL)/layout.v --tcl $@
+
+# The search starts at the metal hooks. The late change's own hooks were
+# driven anew by its ECO, so their names no longer hold their function.
+# Nets wired above M4 are neither reused nor loaded by the change, since
+# routing them again would move wires that the metal change keeps
+$(METAL)/high_nets.txt: $(ECO)/final.odb scripts/metal_map.py
+	@mkdir -p $(METAL)
+	@python3 scripts/metal_map.py high-nets --def $(ECO)/final.def --top M4 --out $@
+
+$(METAL)/patch.tcl: $(METAL)/revision.tcl $(METAL)/high_nets.txt $(ECO)/arrivals.txt scripts/eco_patch.py flow/metal_hooks.tcl
+	@echo "stage metal patch"
+	@python3 scripts/eco_patch.py --layout $(METAL)/layout.v --patched $(METAL)/synth.v --inserted-ports "scan_out*" \
+	  --arrivals $(ECO)/arrivals.txt --level-delay 30 --width 16384 --hooks flow/metal_hooks.tcl \
+	  --avoid-nets $(METAL)/high_nets.txt \
+	  --untouched "ring.*" --liberty $(CELL_LIBS) --tcl $@ --report $(METAL)/reports/eco_patch.txt
+
+$(METAL)/edits.tcl: $(METAL)/patch.tcl scripts/metal_map.py
+	@echo "stage metal map"
+	@python3 scripts/metal_map.py map --edits $(METAL)/patch.tcl --def $(ECO)/final.def \
+	  --tcl $@ --report $(METAL)/reports/spare_map.txt
+
+# Netlist edits on the late change's database, then the touched nets
+# routed alone, then the finished layout with its reports
+$(METAL)/patched.def: $(METAL)/edits.tcl $(METAL)/revision.tcl flow/metal.tcl $(FLOW_COMMON)
+	@mkdir -p $(METAL)/logs
+	@echo "stage metal"
+	@BUILD_DIR=$(METAL) METAL_BASE_DIR=$(ECO) METAL_EDITS=$(METAL)/edits.tcl METAL_REVISION=$(METAL)/revision.tcl \
+	  METAL_HIGH_NETS=$(METAL)/high_nets.txt \
+	  $(call run_layout,flow/metal.tcl) > $(METAL)/logs/metal.log 2>&1 \
+	  || { tail -40 $(METAL)/logs/metal.log; exit 1; }
+	@grep '^metal:' $(METAL)/logs/metal.log
+
+$(METAL)/routed.def: $(METAL)/patched.def flow/metal_route.tcl flow/splice_routes.py $(FLOW_COMMON)
+	@echo "stage metal route"
+	@BUILD_DIR=$(METAL) METAL_DEF_IN=$(METAL)/patched.def METAL_NETS=$(METAL)/touched_nets.txt METAL_DEF_OUT=$@ \
+	  $(call run_layout,flow/metal_route.tcl) > $(METAL)/logs/metal_route.log 2>&1 \
+	  || { tail -40 $(METAL)/logs/metal_route.log; exit 1; }
+
+metal: $(METAL)/final.gds
+$(METAL)/final.odb: $(METAL)/routed.def flow/metal_finish.tcl $(FLOW_COMMON)
+	@echo "stage metal finish"
+	@BUILD_DIR=$(METAL) METAL_BASE_DIR=$(ECO) $(call run_layout,flow/metal_finish.tcl) > $(METAL)/logs/metal_finish.log 2>&1 \
+	  || { tail -40 $(METAL)/logs/metal_finish.log; exit 1; }
+	@cat $(METAL)/metal.json
+
+$(METAL)/final.gds: $(METAL)/final.odb flow/merge_gds.py
+	@echo "stage metal gds"
+	@$(PYTHON_EXE) flow/merge_gds.py --def $(METAL)/final.def --out $@ \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	    --gds $(CELL_GDS) --empty $(MACRO_MASTERS) > $(METAL)/logs/gds.log 2>&1 \
+	    || { tail -40 $(METAL)/logs/gds.log; exit 1; }
+
+# Setup and hold at the endpoints behind the touched nets, in the late
+# change and in the metal revision, and the figures of the change
+metal-report: $(METAL)/final.gds flow/metal_slack.tcl scripts/metal_figures.py
+	@for folder in $(ECO) $(METAL); do \
+	  BUILD_DIR=$$folder METAL_ENDPOINTS=$(METAL)/endpoints.txt METAL_SLACK_OUT=$(METAL)/reports/slack_$$(basename $$folder).txt \
+	    $(call run_layout,flow/metal_slack.tcl) > $(METAL)/logs/slack_$$(basename $$folder).log 2>&1 \
+	    || { tail -20 $(METAL)/logs/slack_$$(basename $$folder).log; exit 1; }; \
+	done
+	@python3 scripts/metal_figures.py --start $(ECO)/final.def --final $(METAL)/final.def \
+	  --spares $(BUILD)/reports/spares.txt --spare-map $(METAL)/reports/spare_map.txt \
+	  --touched $(METAL)/touched_nets.txt --before $(METAL)/reports/slack_eco.txt \
+	  --after $(METAL)/reports/slack_metal.txt | tee $(METAL)/reports/metal_figures.txt
+
+.PHONY: metal metal-synth metal-report
 
 # ----------------------------------------------------------------------
 # Checks
@@ -250,11 +353,11 @@ cases:
 model:
 	bash model/run.sh
 
-ci: ci-function ci-eco-function ci-flow
+ci: ci-function ci-eco-function ci-metal-function metal-bench-late ci-flow
 
 .PHONY: ci ci-function cases model
 
-.PHONY: synth floorplan pdn scan_swap place_global scan_stitch place_repair place \
+.PHONY: synth floorplan pdn scan_swap place_global scan_stitch spares place_repair place \
         cts route route_repair finish signoff final-image floorplan-image check-placed check-floorplan check-floorplan-case early equiv ci-flow image groute clean-flow
 
 # ----------------------------------------------------------------------

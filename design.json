@@ -10,6 +10,8 @@
     "rtl/pt_pipe.sv",
     "rtl/cdc_send.sv",
     "rtl/cdc_receive.sv",
+    "rtl/metal_tie.sv",
+    "rtl/metal_or.sv",
     "rtl/ring_regs.sv",
     "rtl/ring_core.sv",
     "rtl/ring_node.sv",

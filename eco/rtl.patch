@@ -1,5 +1,5 @@
 diff --git a/rtl/ctx_table.sv b/rtl/ctx_table.sv
-index 847ba78..09737de 100644
+index 706d74a..837b0c8 100644
 --- a/rtl/ctx_table.sv
 +++ b/rtl/ctx_table.sv
 @@ -15,6 +15,8 @@ module ctx_table (
@@ -29,7 +29,7 @@ index 847ba78..09737de 100644
  
      logic [63:0]  bypass_word;
  
-@@ -51,6 +57,10 @@ module ctx_table (
+@@ -54,6 +60,10 @@ module ctx_table (
      logic [23:0]  new_count;
      logic         count_reached;
  
@@ -40,19 +40,20 @@ index 847ba78..09737de 100644
      logic         same_row_written;
  
      always_comb begin
-@@ -87,8 +97,9 @@ module ctx_table (
-     end
+@@ -105,8 +115,10 @@ module ctx_table (
+     );
  
      // A clear is masked in ahead of the select rather than through
 -    // complete, so the compare still drives the select directly
--    assign written_word = count_reached ? 64'd0 : ({d3_count, d3_length, d3_handle} & {64{~clear}});
+-    assign written_word = count_reached ? 64'd0 : ({d3_count[23:1], written_count_low, d3_length, d3_handle} & {64{~clear}});
 +    // complete, so the compare still drives the select directly. An
 +    // overrun leaves the errored word, length 0 with the new count.
-+    assign written_word = count_reached ? 64'd0 : ({d3_count, d3_length & {24{~d3_overrun}}, d3_handle} & {64{~clear}});
++    assign written_word = count_reached ? 64'd0 : ({d3_count[23:1], written_count_low, d3_length & {24{~d3_overrun}},
++                                                    d3_handle} & {64{~clear}});
  
      always_comb begin
          if (l2_follows_d3 & count_write) begin
-@@ -104,6 +115,13 @@ module ctx_table (
+@@ -122,6 +134,13 @@ module ctx_table (
      assign idle      = (current_word[63:16] == 48'd0);
      assign new_count = current_word[63:40] + 24'(packet_length);
  
@@ -66,7 +67,7 @@ index 847ba78..09737de 100644
      // L2 to D3
      always_ff @(posedge clk) begin
          d3_message <= l2_message;
-@@ -112,9 +130,23 @@ module ctx_table (
+@@ -130,9 +149,23 @@ module ctx_table (
          d3_handle  <= idle ? header_handle : current_word[15:0];
      end
  

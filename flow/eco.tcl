@@ -49,17 +49,30 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------
 
 # The hooks and the gates beside them are under dont_touch in the base,
-# which the edits lift; the shared tie cells stay as they are
+# which the edits lift. The shared tie cells, the spare cells, their tie
+# nets, the metal-programmable tie pairs, the count hook and its output
+# net stay as they are.
+source flow/metal_hooks.tcl
+proc is_spare {name} {
+    foreach pattern [concat {spare_* *tie.tie_* *tie.high *tie.low *_hook.gate} $::metal_hooks] {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set held_nets {}
 foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} {
+    if {[$net isDoNotTouch] && ![is_spare [$net getName]]} {
         lappend held_nets [$net getName]
         $net setDoNotTouch 0
     }
 }
 set held_insts {}
 foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && ![string match TIE* [[$inst getMaster] getName]]} {
+    if {[$inst isDoNotTouch] && ![string match TIE* [[$inst getMaster] getName]]
+        && ![is_spare [$inst getName]]} {
         lappend held_insts [$inst getName]
         $inst setDoNotTouch 0
     }
@@ -233,7 +246,7 @@ while {[llength $pending]} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "" || ![is_logic $driver]} {
+    if {$driver eq "" || ![is_logic $driver] || [$driver isDoNotTouch]} {
         continue
     }
     set live 0
@@ -357,7 +370,8 @@ foreach entry $new_registers {
     set nearest ""
     set nearest_distance inf
     foreach other [$block getInsts] {
-        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]} {
+        if {$other eq $inst || ![string match SDFH* [[$other getMaster] getName]]
+            || [is_spare [$other getName]]} {
             continue
         }
         set leaf [[$other findITerm CLK] getNet]
@@ -606,8 +620,8 @@ if {[worst_slack_ps max slow] < 1} {
     repair_timing -setup -setup_margin 1
     set_opt_config -keep_sizing_vt 0
 }
-if {[worst_slack_ps min fast] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+if {[worst_slack_ps min fast] < $late_hold_margin} {
+    repair_timing -hold -hold_margin $late_hold_margin
 }
 legalize_changed
 global_route -end_incremental

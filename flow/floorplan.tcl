@@ -52,6 +52,24 @@ foreach name [dict keys $kept_gates] {
 puts "floorplan: $kept_hooks hook nets kept as they are, [dict size $kept_gates] gates that drive hooks"
 
 # ----------------------------------------------------------------------
+# Metal-programmable tie pairs and the count hook
+# ----------------------------------------------------------------------
+
+# The repair gives each load of a tie net a tie of its own, and a metal
+# change of the pair would then miss the loads moved away. The pairs, the
+# nets in use, the hook gate and its output net are kept from here on.
+set metal_cells [concat [get_cells -quiet {*tie.tie_high *tie.tie_low}] [get_cells -quiet $metal_hook_pattern]]
+set metal_nets [get_nets -quiet {*tie.high *tie.low}]
+if {[llength $metal_cells] != 35 || [llength $metal_nets] < 17} {
+    error "floorplan: [llength $metal_cells] metal tie and hook cells and [llength $metal_nets] tie nets, 35 and 17 expected"
+}
+set_dont_touch $metal_cells
+set_dont_touch $metal_nets
+source flow/metal_hooks.tcl
+set_dont_touch [get_nets $metal_hooks]
+puts "floorplan: [llength $metal_cells] metal tie and hook cells and [llength $metal_nets] tie nets kept"
+
+# ----------------------------------------------------------------------
 # Outline from the synthesized area
 # ----------------------------------------------------------------------
 

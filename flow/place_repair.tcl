@@ -4,7 +4,7 @@
 
 source flow/settings.tcl
 
-load_checkpoint scan_stitch
+load_checkpoint spares
 
 estimate_parasitics -placement
 report_worst_slack -max

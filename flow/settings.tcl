@@ -132,19 +132,71 @@ set pass_through_north_y 100.6
 set pass_through_south_y 35.8
 
 # ----------------------------------------------------------------------
+# Spare cells (design specification, section 12)
+# ----------------------------------------------------------------------
+
+# One island: kind and count, low-threshold (L) cells as synthesis uses
+# most. Each of its rows has a tie cell of its own, which ties the row's
+# inputs low.
+set spare_island {
+    INVx2_ASAP7_75t_L    2
+    BUFx2_ASAP7_75t_L    1
+    NAND2x1_ASAP7_75t_L  2
+    NOR2x1_ASAP7_75t_L   2
+    AND2x2_ASAP7_75t_L   2
+    OR2x2_ASAP7_75t_L    2
+    NAND3x1_ASAP7_75t_L  1
+    NOR3x1_ASAP7_75t_L   1
+    AO21x1_ASAP7_75t_L   1
+    OA21x2_ASAP7_75t_L   1
+    AOI21x1_ASAP7_75t_L  1
+    OAI21x1_ASAP7_75t_L  1
+    AO22x1_ASAP7_75t_L   1
+    XOR2x2_ASAP7_75t_L   2
+    XNOR2x2_ASAP7_75t_L  2
+    SDFHx1_ASAP7_75t_L   1
+}
+set spare_tie_master   TIELOx1_ASAP7_75t_L
+# Rows of one island, so that it stands about 2.5 um wide
+set spare_island_rows  4
+
+# Tie pairs and hook gates that a metal change can rewire, by name
+set metal_tie_pattern  {*tie.tie_high}
+set metal_hook_pattern {*_hook.gate}
+
+# The count-update stage, found by these register names, gets a cluster
+# of islands whose centres lie within spare_cluster_radius of its centre
+set spare_anchor       {contexts.d3_count*}
+set spare_cluster      6
+set spare_cluster_radius 10.0
+
+# A uniform grid elsewhere, at this pitch in both directions, leaving
+# out points over macros and near the cluster
+set spare_grid_pitch   30.0
+
+# ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
 set route_threads      8
 
 # Hold at FF reads up to 2 ps worse on the extracted routes than on the
-# global routes, now that the extracted parasitics reach the timer. The
-# repair on the global routes aims 7 ps past zero. The extracted routes
-# are repaired only where FF falls under 4 ps, since that repair buffers
-# every end under its margin and routes each of them again.
-set route_hold_margin  7
+# global routes. Release 1.1 signed off at +8.6 ps at FF with a repair
+# aimed 7 ps past zero on the global routes and a floor of 4 ps on the
+# extracted routes; the spare islands moved the placement, and the same
+# margins gave +7.3 ps. The repair on the global routes now aims 10 ps
+# past zero, and the extracted routes are repaired where FF falls under
+# 8.5 ps (2,896 hold buffers on the trial layout, against 2,531 and
+# release 1.1's 3,304). The repair on the extracted routes buffers every
+# end under its margin and routes each of them again.
+set route_hold_margin  10
 set estimate_from_rules [expr {[info exists ::env(ESTIMATE_RULES)] ? $::env(ESTIMATE_RULES) : 1}]
-set eco_hold_margin    4
+set eco_hold_margin    8.5
+
+# The late change repairs hold only where its edits take FF under 4 ps:
+# at the base's 8.5 ps it buffered 42 more ends and resized 11 more cells
+# than the change itself needs, past the budget of 250.
+set late_hold_margin   4
 
 # Each threshold flavour has its own implant, so its own fillers
 set filler_masters     {}

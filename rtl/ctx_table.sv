@@ -44,6 +44,9 @@ module ctx_table (
 
     logic [63:0]  bypass_word;
 
+    logic         count_low_set;
+    logic         written_count_low;
+
     logic [63:0]  stored_word;
     logic [63:0]  written_word;
     logic [63:0]  current_word;
@@ -86,9 +89,24 @@ module ctx_table (
         end
     end
 
+    // Count bit 0 passes a kept OR whose other input is tied low by a tie
+    // pair of its own, so that a metal-only change can set that bit
+    // without a new gate on the count loop
+    metal_tie #(
+        .VALUE (1'b0)
+    ) count_low_tie (
+        .value (count_low_set)
+    );
+
+    metal_or count_low_hook (
+        .data  (d3_count[0]),
+        .set   (count_low_set),
+        .value (written_count_low)
+    );
+
     // A clear is masked in ahead of the select rather than through
     // complete, so the compare still drives the select directly
-    assign written_word = count_reached ? 64'd0 : ({d3_count, d3_length, d3_handle} & {64{~clear}});
+    assign written_word = count_reached ? 64'd0 : ({d3_count[23:1], written_count_low, d3_length, d3_handle} & {64{~clear}});
 
     always_comb begin
         if (l2_follows_d3 & count_write) begin

@@ -60,6 +60,17 @@ module ring_regs #(
     logic [209:0] status_mirror;
     logic         status_capture;
 
+    // The ID register's revision bits, each from tie cells of its own
+    logic [15:0]  revision;
+
+    for (genvar bit_index = 0; bit_index < 16; bit_index++) begin : revision_bits
+        metal_tie #(
+            .VALUE (ID_VALUE[bit_index])
+        ) tie (
+            .value (revision[bit_index])
+        );
+    end
+
     // Frame fields
     assign frame_write   = in_data[47];
     assign frame_done    = in_data[46];
@@ -74,7 +85,7 @@ module ring_regs #(
     // Register reads
     always_comb begin
         case (frame_address)
-            ADDRESS_ID:          read_value = ID_VALUE;
+            ADDRESS_ID:          read_value = {ID_VALUE[31:16], revision};
             ADDRESS_CTRL:        read_value = {18'd0, control_max_bursts, 7'd0, control_enable};
             ADDRESS_STATUS:      read_value = {status_mirror[209:194], 14'd0, status_mirror[1:0]};
             ADDRESS_PACKETS:     read_value = status_mirror[33:2];

@@ -61,6 +61,23 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def drop(self, pattern):
+        """Take out cells that no logic reads, such as spares and their ties"""
+        matcher = re.compile(re.escape(pattern).replace(r"\*", ".*") + "$")
+        dropped = {n for n in self.cells if matcher.match(n)}
+        for name in dropped:
+            for pin, net in self.cells[name][1].items():
+                if self.driver.get(net) == (name, pin):
+                    readers = [load for load in self.loads.get(net, []) if load[0] not in dropped]
+                    if readers:
+                        sys.exit(f"eco_patch: {name} drives {net}, which {readers[0][0]} reads")
+                    del self.driver[net]
+                    self.loads.pop(net, None)
+                elif (name, pin) in self.loads.get(net, []):
+                    self.loads[net].remove((name, pin))
+        for name in dropped:
+            del self.cells[name]
+
     @staticmethod
     def net_name(text):
         text = text.strip()
@@ -247,18 +264,26 @@ def main():
     parser.add_argument("--inserted-ports", nargs="*", default=[],
                         help="outputs that the layout drives otherwise, such as scan outputs")
     parser.add_argument("--hooks", help="Tcl file whose eco_hooks list names the hook nets")
+    parser.add_argument("--spares", default="spare_*",
+                        help="layout cells that the patch neither reads nor counts as logic")
+    parser.add_argument("--untouched", nargs="*", default=[],
+                        help="endpoints that must not change; the search stops if one does")
+    parser.add_argument("--avoid-nets", help="file of layout nets that the patch never reuses or loads")
+    parser.add_argument("--keep-apart", default="*tie.tie_*",
+                        help="cells whose nets the patch never reuses, such as the metal-programmable ties")
     args = parser.parse_args()
     hook_patterns = []
     if args.hooks:
         with open(args.hooks) as handle:
             text = handle.read()
-        for block in re.findall(r"set\s+eco_hooks\s*\{([^}]*)\}", text):
+        for block in re.findall(r"set\s+\w+_hooks\s*\{([^}]*)\}", text):
             for word in block.split():
                 hook_patterns.append(re.compile(re.escape(word).replace(r"\*", ".*") + "$"))
 
     functions = read_functions(args.liberty)
     macro_outputs = set(args.macro_outputs.split(","))
     base = Netlist(args.layout, macro_outputs)
+    base.drop(args.spares)
     patched = Netlist(args.patched, macro_outputs)
     base_value = base.signatures(functions, args.width, args.seed)
     patched_value = patched.signatures(functions, args.width, args.seed)
@@ -360,9 +385,15 @@ def main():
     # Nets that the hooks leave alone serve anywhere. The inputs of a new
     # register may also take nets behind the hooks, since the register
     # closes any loop through them.
+    apart_cell = re.compile(re.escape(args.keep_apart).replace(r"\*", ".*") + "$")
+    apart = {net for net, (cell, pin) in base.driver.items() if apart_cell.match(cell)}
+    if args.avoid_nets:
+        with open(args.avoid_nets) as handle:
+            apart |= {Netlist.net_name(line.replace("\\", "")) for line in handle if line.strip()}
+
     available = {}
     available_after = {}
-    for net in sorted((set(base.driver) | base.inputs) & set(base_value), key=lambda n: (rank(n), n)):
+    for net in sorted((set(base.driver) | base.inputs) & set(base_value) - apart, key=lambda n: (rank(n), n)):
         target = ("port", net) if net not in base.driver else base.driver[net]
         available_after.setdefault(base_value[net], target)
         if base_value[net] == base_before[net]:
@@ -387,7 +418,12 @@ def main():
             sys.exit(f"eco_patch: endpoint {point} is not in the layout")
         if patched_value[net] != base_value[base_points[point]]:
             changed.append(point)
+            if args.debug:
+                print("changed point", point, net, base_points[point])
     changed_set = set(changed)
+    for point in changed:
+        if any(re.match(p.replace(".", r"\.").replace("*", ".*") + "$", point[0]) for p in args.untouched):
+            sys.exit(f"eco_patch: {point[0]}/{point[1]} changed, which the change must leave alone")
 
     # Endpoints behind each layout net
     fanout_memo = {}
@@ -527,7 +563,7 @@ def main():
     def region_index(value):
         if value not in regions:
             index = {}
-            for net in sorted(set(base.driver) & set(base_value), key=lambda n: (rank(n), n)):
+            for net in sorted(set(base.driver) & set(base_value) - apart, key=lambda n: (rank(n), n)):
                 if base_value[net] == base_before[net]:
                     index.setdefault(base_value[net] & value, []).append(net)
             regions[value] = index
