@@ -1,8 +1,9 @@
 # ----------------------------------------------------------------------
-# views.mk  Hand-off views of the base and the late change
+# views.mk  Hand-off views of the base and both later revisions
 # ----------------------------------------------------------------------
 
 VIEWS_ECO    := build/eco
+VIEWS_METAL  := build/metal
 VIEW_SOURCES := flow/views.tcl flow/rxpe.pins flow/platform.mk $(FLOW_COMMON)
 
 # Every view of one build folder
@@ -52,7 +53,7 @@ $(1)/views/$(DESIGN)_shift.sdc: $(1)/views/$(DESIGN)_SS.spef $(VIEW_SOURCES)
 	$$(call view_session,$(1),SS,shift)
 endef
 
-$(foreach folder,$(sort $(BUILD) $(VIEWS_ECO)),$(eval $(call view_rules,$(folder))))
+$(foreach folder,$(sort $(BUILD) $(VIEWS_ECO) $(VIEWS_METAL)),$(eval $(call view_rules,$(folder))))
 
 views: $(call view_files,$(BUILD))
 	@$(call view_check,$(BUILD),$(BUILD)/views,views_check); status=$$?; \
@@ -62,6 +63,11 @@ views: $(call view_files,$(BUILD))
 views-eco: $(call view_files,$(VIEWS_ECO))
 	@$(call view_check,$(VIEWS_ECO),$(VIEWS_ECO)/views,views_check); status=$$?; \
 	  grep '^views:' $(VIEWS_ECO)/logs/views_check.log || tail -20 $(VIEWS_ECO)/logs/views_check.log; \
+	  exit $$status
+
+views-metal: $(call view_files,$(VIEWS_METAL))
+	@$(call view_check,$(VIEWS_METAL),$(VIEWS_METAL)/views,views_check); status=$$?; \
+	  grep '^views:' $(VIEWS_METAL)/logs/views_check.log || tail -20 $(VIEWS_METAL)/logs/views_check.log; \
 	  exit $$status
 
 # ----------------------------------------------------------------------
@@ -104,4 +110,4 @@ views-check-case: $(call view_files,$(BUILD))
 	@grep -E '^(views|Error).*faults' $(BUILD)/logs/views_check_case.log
 	@echo "damaged views fail as expected"
 
-.PHONY: views views-eco views-check-case
+.PHONY: views views-eco views-metal views-check-case
