@@ -201,7 +201,7 @@ $(METAL)/patch.tcl: $(METAL)/revision.tcl $(METAL)/high_nets.txt $(ECO)/arrivals
 	@echo "stage metal patch"
 	@python3 scripts/eco_patch.py --layout $(METAL)/layout.v --patched $(METAL)/synth.v --inserted-ports "scan_out*" \
 	  --arrivals $(ECO)/arrivals.txt --level-delay 30 --width 16384 --hooks flow/metal_hooks.tcl \
-	  --avoid-nets $(METAL)/high_nets.txt \
+	  --avoid-nets $(METAL)/high_nets.txt --apart-behind-hooks --cell-prefix metal_cell_ \
 	  --untouched "ring.*" --liberty $(CELL_LIBS) --tcl $@ --report $(METAL)/reports/eco_patch.txt
 
 $(METAL)/edits.tcl: $(METAL)/patch.tcl scripts/metal_map.py
@@ -231,6 +231,7 @@ $(METAL)/final.odb: $(METAL)/routed.def flow/metal_finish.tcl $(FLOW_COMMON)
 	@echo "stage metal finish"
 	@BUILD_DIR=$(METAL) METAL_BASE_DIR=$(ECO) $(call run_layout,flow/metal_finish.tcl) > $(METAL)/logs/metal_finish.log 2>&1 \
 	  || { tail -40 $(METAL)/logs/metal_finish.log; exit 1; }
+	@cp $(ECO)/scan_chains.txt $(METAL)/scan_chains.txt
 	@cat $(METAL)/metal.json
 
 $(METAL)/final.gds: $(METAL)/final.odb flow/merge_gds.py
@@ -253,7 +254,34 @@ metal-report: $(METAL)/final.gds flow/metal_slack.tcl scripts/metal_figures.py
 	  --touched $(METAL)/touched_nets.txt --before $(METAL)/reports/slack_eco.txt \
 	  --after $(METAL)/reports/slack_metal.txt | tee $(METAL)/reports/metal_figures.txt
 
-.PHONY: metal metal-synth metal-report
+# The spare mapping and the metal stages on a patch of three gates, in a
+# folder of their own: every gate on a spare within 30 um, spare inputs
+# off their ties, the touched nets routed alone; and a patch with a full
+# adder, which no island holds, must stop the mapping
+METAL_CASE := build/metal-case
+metal-spare-case: $(METAL)/patched.def
+	@rm -rf $(METAL_CASE) && mkdir -p $(METAL_CASE)/reports $(METAL_CASE)/logs
+	@python3 scripts/metal_map.py map --edits tests/metal/map_case.tcl --def $(ECO)/final.def \
+	  --tcl $(METAL_CASE)/edits.tcl --report $(METAL_CASE)/reports/spare_map.txt
+	@awk '!/^#|^used/ && $$7 > 30 {print "spare mapped " $$7 " um away: " $$0; bad = 1} END {exit bad}' \
+	  $(METAL_CASE)/reports/spare_map.txt
+	@: > $(METAL_CASE)/revision.tcl
+	@BUILD_DIR=$(METAL_CASE) METAL_BASE_DIR=$(ECO) METAL_EDITS=$(METAL_CASE)/edits.tcl \
+	  METAL_REVISION=$(METAL_CASE)/revision.tcl METAL_HIGH_NETS=$(METAL)/high_nets.txt \
+	  $(call run_layout,flow/metal.tcl) > $(METAL_CASE)/logs/metal.log 2>&1 \
+	  || { tail -20 $(METAL_CASE)/logs/metal.log; exit 1; }
+	@grep '^metal:' $(METAL_CASE)/logs/metal.log
+	@BUILD_DIR=$(METAL_CASE) METAL_DEF_IN=$(METAL_CASE)/patched.def METAL_NETS=$(METAL_CASE)/touched_nets.txt \
+	  METAL_DEF_OUT=$(METAL_CASE)/routed.def $(call run_layout,flow/metal_route.tcl) > $(METAL_CASE)/logs/metal_route.log 2>&1 \
+	  || { tail -20 $(METAL_CASE)/logs/metal_route.log; exit 1; }
+	@grep '^check' $(METAL_CASE)/logs/metal_route.log
+	@! python3 scripts/metal_map.py map --edits tests/metal/map_case_full_adder.tcl --def $(ECO)/final.def \
+	  --tcl $(METAL_CASE)/adder.tcl --report $(METAL_CASE)/reports/adder_map.txt > $(METAL_CASE)/adder.log 2>&1 \
+	  || { echo "a full adder was mapped"; exit 1; }
+	@grep -q 'no free spare FA for case_2' $(METAL_CASE)/adder.log || { cat $(METAL_CASE)/adder.log; exit 1; }
+	@echo "spare case mapped and routed; the full adder stops the mapping as expected"
+
+.PHONY: metal metal-synth metal-report metal-spare-case
 
 # ----------------------------------------------------------------------
 # Checks
@@ -284,17 +312,20 @@ check-floorplan-case:
 early: $(BUILD)/place_detail.odb
 	signoff run $(SIGNOFF_CFG) --early $(BUILD)/place_detail.def --out build/signoff-early
 
-# Full sign-off of both revisions, outside CI: the sign-off command on
+# Full sign-off of the three levels, outside CI: the sign-off command on
 # each, one after the other, then the project's own checks on each. Every
 # step runs even when one before it fails.
-SIGNOFF_ECO_CFG ?= signoff/rxpe_eco.toml
-SIGNOFF_ARGS    ?=
-signoff: $(BUILD)/final.gds $(ECO)/final.gds
+SIGNOFF_ECO_CFG   ?= signoff/rxpe_eco.toml
+SIGNOFF_METAL_CFG ?= signoff/rxpe_metal.toml
+SIGNOFF_ARGS      ?=
+signoff: $(BUILD)/final.gds $(ECO)/final.gds $(METAL)/final.gds
 	@status=0; \
 	  signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) --out build/signoff-full || status=1; \
 	  signoff run $(SIGNOFF_ECO_CFG) $(SIGNOFF_ARGS) --out build/signoff-eco || status=1; \
+	  signoff run $(SIGNOFF_METAL_CFG) $(SIGNOFF_ARGS) --out build/signoff-metal || status=1; \
 	  $(MAKE) --no-print-directory own-checks || status=1; \
 	  $(MAKE) --no-print-directory own-checks-eco || status=1; \
+	  $(MAKE) --no-print-directory own-checks-metal || status=1; \
 	  exit $$status
 
 # Netlist of the placed design against the RTL
@@ -467,7 +498,12 @@ own-checks-eco:
 	@$(MAKE) --no-print-directory own-checks OWN_BUILD=$(ECO) DESIGN_JSON=$(ECO)/design.json \
 	  OWN_CHECKS="scan-sim xcheck check-targets"
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks own-checks-eco
+# The same on the metal revision, whose scan chains are the late change's
+own-checks-metal:
+	@$(MAKE) --no-print-directory own-checks OWN_BUILD=$(METAL) DESIGN_JSON=$(METAL)/design.json \
+	  OWN_CHECKS="scan-sim xcheck check-targets"
+
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks own-checks-eco own-checks-metal
 
 # ----------------------------------------------------------------------
 # Hand-off views and reports

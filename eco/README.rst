@@ -335,9 +335,10 @@ Error response replay checked for overrun   completion 9 of this reset: status 1
 4.6 Open points
 ---------------
 
-* The wrap of an errored count to zero (finding 6) needs 2^24 bytes of
-  followers, about 262,000 cycles, which the bench's time budget does not
-  allow. It is not run, and the patched RTL leaves such a context idle.
+* The wrap of an errored count to zero (finding 6) is not run by the late
+  change's bench, and the late change leaves such a context idle. The
+  metal revision sets the errored count's bit 0 and its bench runs the
+  wrap in 271,507 cycles (section 5).
 * A ``CLEAR`` written just before a ring reset (finding 17) is not run,
   because whether it is lost is free.
 * The STATUS reads right after a ring reset or a core reset, which may
@@ -391,3 +392,42 @@ and driving the hook anew could not reach it. The base flow now keeps the
 gates that drive the hooks (floorplan stage), and the late change's patch
 follows from the hooks again; ``flow/eco.tcl`` lifts that hold with the
 hooks' own.
+
+6. Metal revision
+=================
+
+``metal/rtl.patch`` and ``metal/bench.patch`` apply on top of the late
+change's patches (``metal.mk``). The RTL patch drives the count hook's
+second input from the overrun register, so an overrun sets bit 0 of the
+errored count, and gives the ID register revision 2 (rxpe interface
+specification, section 9).
+
+The bench patch adds the wrap case. Message 700, of expected length
+0xFFFFFF, takes 4,095 packets of 4 KB at offsets 0 to 0xFFE000, which bring
+its count to 0xFFF000, and then an overrun of 4 KB at 0xFFF000, whose count
+plus length wraps to exactly 0. A packet right behind the overrun (on the
+bypass) and one after a pause (from the table) must both be dropped with
+no burst and no completion; a ``CLEAR`` must complete with status 3,
+length 0 and the handle; a new message on ID 700 must complete; and the
+register read at the end expects ID 0x5250_0002. The case runs on real
+traffic, because the sign-off's design check bars a bench that reaches
+inside the design. Each filler packet sends one beat and is padded to 64,
+so the host still writes 64 beats a packet, at a twentieth of the
+generator's time and the model's memory, and only the first beat of each
+filler carries data that the bench checks.
+
+The sign-off command takes at most twelve runs, and the late change has
+twelve. The overrun run therefore becomes ``+test=overruns`` (seed 14),
+which runs the wrap case, then a core and ring reset, then the late
+change's overrun case (4,743 records, 288,683 cycles). The model reads ID
+0x5250_0002 and sets bit 0 of an errored count; the case files of the
+other runs differ from the late change's only in the ID value. The bench's
+wait for the completions walks them only once the rest has settled, which
+took the Verilator runs from 18.9 s to 8.9 s with every cycle count
+unchanged.
+
+``make metal-bench-late`` builds the late change's RTL with the metal
+bench and runs the wrap case alone; it passes only if the case fails with
+the line of ``tests/faults/metal_wrap.expected``, which names the burst of
+the packet behind the overrun, placed as the first of a new message. The
+same target fails when the metal RTL patch is added to its list.

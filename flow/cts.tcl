@@ -540,7 +540,16 @@ report_corner_slacks
 # ----------------------------------------------------------------------
 
 repair_design
+
+# Setup after the tree on L and R cells alone. With SLVT allowed this
+# repair swapped 13,101 cells to another threshold and left 4.1% SLVT at
+# the end, against 2.9% in release 1.1; without it the final layout had
+# 0.8% SLVT, fewer cells and 10 ps more setup slack. The repair on the
+# global routes may still use SLVT.
+set_dont_use *_ASAP7_75t_SL
 repair_timing -setup -setup_margin $cts_setup_margin
+unset_dont_use *_ASAP7_75t_SL
+set_dont_use $::env(DONT_USE)
 
 # Hold waits for the global routes. On the placement estimate an SRAM
 # clock wire read twice its extracted delay, and the repair here padded

@@ -45,8 +45,34 @@ foreach net [$block getNets] {
 global_route -start_incremental
 repair_design
 if {[worst_slack_ps min fast] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 }
+
+# SRAM inputs short of the hold target, one buffer each
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && $name ni $macro_clock_pins} {
+            lappend sram_pins [get_pins "[plain_name $inst]/$name"]
+        }
+    }
+}
+set sram_buffers 0
+foreach path [find_timing_paths -to $sram_pins -path_delay min -scenes fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $sram_hold_target] {
+    set pin [get_property $path endpoint]
+    set setup [find_timing_paths -to $pin -path_delay max -scenes slow]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $sram_setup_keep} {
+        continue
+    }
+    insert_buffer -buffer_cell $sram_hold_buffer -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    incr sram_buffers
+}
+puts "route_repair: $sram_buffers SRAM inputs under $sram_hold_target ps of hold at FF took a buffer each"
 detailed_placement
 global_route -end_incremental
 

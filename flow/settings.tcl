@@ -183,19 +183,31 @@ set route_threads      8
 # Hold at FF reads up to 2 ps worse on the extracted routes than on the
 # global routes. Release 1.1 signed off at +8.6 ps at FF with a repair
 # aimed 7 ps past zero on the global routes and a floor of 4 ps on the
-# extracted routes; the spare islands moved the placement, and the same
-# margins gave +7.3 ps. The repair on the global routes now aims 10 ps
-# past zero, and the extracted routes are repaired where FF falls under
-# 8.5 ps (2,896 hold buffers on the trial layout, against 2,531 and
-# release 1.1's 3,304). The repair on the extracted routes buffers every
-# end under its margin and routes each of them again.
+# extracted routes; with the spare islands the same margins signed off
+# at +7.3 ps. The repair on the global routes now aims 10 ps past zero,
+# and on the extracted routes only the ends under 9.5 ps are repaired,
+# each to that floor: the repair's default also pads the ends that meet
+# the floor narrowly, which took 1,200 more buffers for 1.5 ps on a
+# trial layout (2,958 hold buffers against 4,181).
 set route_hold_margin  10
 set estimate_from_rules [expr {[info exists ::env(ESTIMATE_RULES)] ? $::env(ESTIMATE_RULES) : 1}]
-set eco_hold_margin    8.5
+set eco_hold_margin    9.5
+
+# The sign-off derates the SRAMs' typical-only views by 10%, which adds
+# 5 ps to their 50 ps hold time, and the flow does not: an SRAM write
+# path that the flow read at +14.5 ps signed off at +8.0 ps. After the
+# repair on the extracted routes, each SRAM input whose hold at FF is
+# under sram_hold_target gets one buffer of its own, where its setup at
+# SS keeps sram_setup_keep. (Repairing hold with 3 ps more uncertainty at
+# the SRAM clock pins padded every end again, 3,974 to 4,281 hold
+# buffers.)
+set sram_hold_target   16
+set sram_setup_keep    40
+set sram_hold_buffer   BUFx2_ASAP7_75t_R
 
 # The late change repairs hold only where its edits take FF under 4 ps:
-# at the base's 8.5 ps it buffered 42 more ends and resized 11 more cells
-# than the change itself needs, past the budget of 250.
+# at the base's floor of 8.5 ps it buffered 42 more ends and resized 11
+# more cells than the change itself needs, past the budget of 250.
 set late_hold_margin   4
 
 # Each threshold flavour has its own implant, so its own fillers

@@ -269,6 +269,10 @@ def main():
     parser.add_argument("--untouched", nargs="*", default=[],
                         help="endpoints that must not change; the search stops if one does")
     parser.add_argument("--avoid-nets", help="file of layout nets that the patch never reuses or loads")
+    parser.add_argument("--cell-prefix", default="eco_",
+                        help="names of new cells, which must not be those of layout cells")
+    parser.add_argument("--apart-behind-hooks", action="store_true",
+                        help="reuse no layout net that lies behind a hook")
     parser.add_argument("--keep-apart", default="*tie.tie_*",
                         help="cells whose nets the patch never reuses, such as the metal-programmable ties")
     args = parser.parse_args()
@@ -284,6 +288,9 @@ def main():
     macro_outputs = set(args.macro_outputs.split(","))
     base = Netlist(args.layout, macro_outputs)
     base.drop(args.spares)
+    taken = [name for name in base.cells if re.match(re.escape(args.cell_prefix) + r"\d+$", name)]
+    if taken:
+        sys.exit(f"eco_patch: layout cells such as {taken[0]} already use the prefix {args.cell_prefix}")
     patched = Netlist(args.patched, macro_outputs)
     base_value = base.signatures(functions, args.width, args.seed)
     patched_value = patched.signatures(functions, args.width, args.seed)
@@ -390,6 +397,21 @@ def main():
     if args.avoid_nets:
         with open(args.avoid_nets) as handle:
             apart |= {Netlist.net_name(line.replace("\\", "")) for line in handle if line.strip()}
+
+    # Nets behind a hook in the layout are never reused for logic ahead of
+    # it: where the hook's new value is masked in every pattern, such a net
+    # keeps its value and would close a loop through the hook
+    for hook in hooks if args.apart_behind_hooks else []:
+        stack = [hook]
+        while stack:
+            current = stack.pop()
+            for name, pin in base.loads.get(current, []):
+                if base.is_leaf(name):
+                    continue
+                for out_pin, out_net in base.cells[name][1].items():
+                    if out_pin in CELL_OUTPUTS and out_net not in apart:
+                        apart.add(out_net)
+                        stack.append(out_net)
 
     available = {}
     available_after = {}
@@ -498,7 +520,7 @@ def main():
                 result = ("new", name, pin)
             else:
                 counter[0] += 1
-                cell = f"eco_{counter[0]}"
+                cell = f"{args.cell_prefix}{counter[0]}"
                 cells[cell] = (master, name)
                 result = ("new", cell, pin)
                 realized[(net, free)] = result
@@ -525,7 +547,7 @@ def main():
             return ("new", name, pin)
         if (name, pin) not in inverters:
             counter[0] += 1
-            cell = f"eco_{counter[0]}"
+            cell = f"{args.cell_prefix}{counter[0]}"
             cells[cell] = ("INVx1_ASAP7_75t_R", name)
             connections.append((cell, "A", ("new", name, pin)))
             inverters[(name, pin)] = ("new", cell, "Y")
@@ -593,7 +615,7 @@ def main():
             key = (base_net, "mux", name, pin, inverted, other)
             if key not in gated:
                 counter[0] += 1
-                cell = f"eco_{counter[0]}"
+                cell = f"{args.cell_prefix}{counter[0]}"
                 cells[cell] = ("AO22x1_ASAP7_75t_R", name)
                 other_ref = ("port", other) if other not in base.driver else ("pin",) + base.driver[other]
                 connections.append((cell, "A1", new_signal(name, pin, inverted)))
@@ -609,7 +631,7 @@ def main():
                 key = (base_net, gate, name, pin, inverted)
                 if key not in gated:
                     counter[0] += 1
-                    cell = f"eco_{counter[0]}"
+                    cell = f"{args.cell_prefix}{counter[0]}"
                     cells[cell] = (gate, name)
                     connections.append((cell, "A", base_ref))
                     connections.append((cell, "B", new_signal(name, pin, inverted)))
@@ -778,7 +800,7 @@ def main():
             found = realize(source)
             if inverted:
                 counter[0] += 1
-                cell = f"eco_{counter[0]}"
+                cell = f"{args.cell_prefix}{counter[0]}"
                 cells[cell] = ("INVx1_ASAP7_75t_R", source)
                 connections.append((cell, "A", found))
                 found = ("new", cell, "Y")
@@ -806,6 +828,10 @@ def main():
         for cost in sorted(costs, key=lambda c: -c[0])[:25]:
             print("cost", cost)
 
+    if args.debug:
+        print("hook edits", hook_edits, "hook pin edits", hook_pin_edits)
+        for cell, pin, target in connections:
+            print("connection", cell, cells[cell][0] if cell in cells else "?", pin, target)
     # No loop of gates may form: the edited netlist is walked once
     def net_of(target):
         kind = target[0]

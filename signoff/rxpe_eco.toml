@@ -102,15 +102,13 @@ start  = "build/rxpe/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["contexts.d3_overrun*", "contexts.d3_errored*", "header_pipeline.overrun_seen*",
           "header_pipeline.l2_last_byte*",
-          "_046078_", "_046079_", "_046080_", "_064959_", "_064960_", "_064961_", "_064963_",
-          "_064964_", "_064965_", "_064966_", "_064967_", "_064968_", "_068408_", "_068409_",
-          "_048268_", "header_pipeline.l1_packet_length[0]$_DFFE_PP_"]
+          "_046726_", "_064971_", "_064972_", "_064973_", "_064974_", "_064976_", "_068389_", "_068390_",
+          "contexts.d3_length[18]$_DFF_P_", "rebuffer4697"]
 reason = """The late change's 15 new registers join existing clock leaves (design specification,
-section 9.3). The 14 base gates listed drive nothing once the change's hook nets are driven
-anew and are swept. An L1 register, which feeds the new last-byte add, and the gate _048268_
-were resized by the setup repair on the extracted routes and moved within their rows. The list
-was read from the base and late-change layouts of commit a391454 (run 010), as the frozen check
-compares them."""
+section 9.3). The 8 base gates listed drive nothing once the change's hook nets are driven anew
+and are swept. A D3 length register and a repair buffer on its path were resized by the setup
+repair on the extracted routes and moved within 6 um. The list was read from the base and
+late-change layouts of release 1.2 (run 012), as the frozen check compares them."""
 
 # ----------------------------------------------------------------------
 # Change budget

@@ -98,12 +98,13 @@ reason = "words held from request to acknowledge, and captured on the enable tha
 # ----------------------------------------------------------------------
 
 # A metal-only change: every cell, fill cell and tap where it was, and
-# wires and vias changed on M1 to M4 alone, so that the grid straps, the
-# clock trunks and the pass-through routes on M5 to M7 stay as made
+# wires and vias changed on M1 to M4 and V1 to V3 alone. The check holds
+# the layers it lists, so these are the ones above: the grid straps, the
+# clock trunks and the pass-through routes on M5 to M7 stay as made.
 [frozen]
 start  = "build/eco/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M2", "M3", "M4", "V1", "V2", "V3"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
 # ----------------------------------------------------------------------
 # Change budget
