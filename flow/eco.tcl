@@ -604,14 +604,15 @@ extract_and_time "after the edits, routed"
 snapshot placed_repair nets_repair
 global_route -start_incremental
 repair_design
-# Setup aims 10 ps past zero, about what the sign-off figure may differ
-# from the flow's. The repair first changes cells of the failing paths
+# Setup aims 13 ps past zero: the sign-off figure lies about 13 ps above
+# the flow's, and at 10 ps the change signed off 0.2 ps short of release
+# 1.1's +24.5 ps. The repair first changes cells of the failing paths
 # alone, a few at a time (-few_cells): sized all together, it changed 51
 # cells' threshold voltage, most on paths that met, and took the change
 # past its budget (254). What that leaves is sized up with every cell
 # keeping its threshold, to 1 ps past zero; with thresholds kept from
 # the start, the repair ended 179 ps short on the new add.
-set eco_setup_margin 10
+set eco_setup_margin 13
 if {[worst_slack_ps max slow] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -few_cells
 }

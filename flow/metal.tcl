@@ -121,23 +121,29 @@ proc resolve {kind args} {
 # Edits
 # ----------------------------------------------------------------------
 
-# A revision bit's net leaves one tie for the other, under its new name
+# A revision bit's net and the other tie's loadless net swap ties, and
+# the bit's net takes its new name
 set revision_moves 0
 proc metal_revision {wrapper before after net_name} {
     set pins {high H low L}
     set old_tie [find_inst "$wrapper.tie_$before"]
     set new_tie [find_inst "$wrapper.tie_$after"]
-    set net [[$old_tie findITerm [dict get $pins $before]] getNet]
-    if {$net eq "NULL"} {
-        error "metal: $wrapper.tie_$before drives no net"
+    set old_pin [$old_tie findITerm [dict get $pins $before]]
+    set new_pin [$new_tie findITerm [dict get $pins $after]]
+    set net [$old_pin getNet]
+    set spare [$new_pin getNet]
+    if {$net eq "NULL" || $spare eq "NULL"} {
+        error "metal: $wrapper has a tie without its net"
     }
-    foreach object [list $old_tie $new_tie $net] {
+    foreach object [list $old_tie $new_tie $net $spare] {
         $object setDoNotTouch 0
     }
-    [$old_tie findITerm [dict get $pins $before]] disconnect
-    [$new_tie findITerm [dict get $pins $after]] connect $net
+    $old_pin disconnect
+    $new_pin disconnect
+    $new_pin connect $net
+    $old_pin connect $spare
     $net rename [db_name $net_name]
-    foreach object [list $old_tie $new_tie $net] {
+    foreach object [list $old_tie $new_tie $net $spare] {
         $object setDoNotTouch 1
     }
     touch $net
@@ -200,8 +206,8 @@ puts "metal: $revision_moves revision bits moved, [dict size $spare_of] spares u
 # Old drivers
 # ----------------------------------------------------------------------
 
-# A net whose loads all moved keeps no wire: its driver's output is left
-# open, and the cell stays where it was
+# A net whose loads all moved keeps its driver and no wire, as the
+# unused tie of each pair does, and the cell stays where it was
 set opened {}
 foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -217,20 +223,11 @@ foreach name [dict keys $touched] {
             incr loads
         }
     }
-    if {$loads == 0} {
-        set driver_inst [expr {$driver eq "" ? "NULL" : [$driver getInst]}]
-        untouched [list $driver_inst $net] {
-            if {$driver ne ""} {
-                lappend opened "[plain_name $driver_inst]/[[$driver getMTerm] getName]"
-                $driver disconnect
-            }
-        }
-        dict unset touched $name
-        $net setDoNotTouch 0
-        odb::dbNet_destroy $net
+    if {$loads == 0 && $driver ne ""} {
+        lappend opened "[plain_name [$driver getInst]]/[[$driver getMTerm] getName]"
     }
 }
-puts "metal: [llength $opened] old drivers left with open outputs: $opened"
+puts "metal: [llength $opened] old drivers left with no load: $opened"
 
 # ----------------------------------------------------------------------
 # Checks and the nets to route

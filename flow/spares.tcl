@@ -328,10 +328,9 @@ foreach inst [$block getInsts] {
     if {$low eq "NULL"} {
         error "spares: $name has no tie_low beside it"
     }
-    # The tie in use stays where the placer put it, the other goes beside
-    # with its output open (synthesis leaves it a net with no load). The
-    # net in use is kept whole: the repair would give each load a tie of
-    # its own, which a metal change of the pair would then not reach.
+    # The tie in use stays where the placer put it, the other goes beside.
+    # Both nets are kept, the other tie's with no load, so that a metal
+    # change swaps the two nets and no cell is left without a connection.
     set used ""
     $high setDoNotTouch 0
     $low setDoNotTouch 0
@@ -342,10 +341,8 @@ foreach inst [$block getInsts] {
         }
         if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
             set used $tie
-            $net setDoNotTouch 1
-        } else {
-            odb::dbNet_destroy $net
         }
+        $net setDoNotTouch 1
     }
     if {$used eq ""} {
         error "spares: neither tie of $name drives a load"

@@ -102,13 +102,11 @@ start  = "build/rxpe/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["contexts.d3_overrun*", "contexts.d3_errored*", "header_pipeline.overrun_seen*",
           "header_pipeline.l2_last_byte*",
-          "_046726_", "_064971_", "_064972_", "_064973_", "_064974_", "_064976_", "_068389_", "_068390_",
-          "contexts.d3_length[18]$_DFF_P_", "rebuffer4697"]
+          "_046726_", "_064971_", "_064972_", "_064973_", "_064974_", "_064976_", "_068389_", "_068390_"]
 reason = """The late change's 15 new registers join existing clock leaves (design specification,
 section 9.3). The 8 base gates listed drive nothing once the change's hook nets are driven anew
-and are swept. A D3 length register and a repair buffer on its path were resized by the setup
-repair on the extracted routes and moved within 6 um. The list was read from the base and
-late-change layouts of release 1.2 (run 012), as the frozen check compares them."""
+and are swept. The list was read from the base and late-change layouts of release 1.2 (run
+012), as the frozen check compares them."""
 
 # ----------------------------------------------------------------------
 # Change budget
