@@ -309,13 +309,14 @@ puts "report_hold: [dict size $end_of] endpoints timed for hold at FF"
 # Hold buffers
 # ----------------------------------------------------------------------
 
-# The repair names its hold buffers hold<N>; HB* masters would be the
-# kit's own hold cells, which the flow's dont_use keeps out
+# The repair names its hold buffers hold<N>, and the SRAM inputs' own
+# are sram_hold<N>; HB* masters would be the kit's own hold cells, which
+# the flow's dont_use keeps out
 set hold_buffers {}
 set hold_masters {}
 foreach name [dict keys $master_of] {
     set master [dict get $master_of $name]
-    if {[regexp {^hold[0-9]+$} $name] || [string match HB* $master]} {
+    if {[regexp {^(sram_)?hold[0-9]+$} $name] || [string match HB* $master]} {
         dict set hold_buffers $name 1
         dict incr hold_masters $master
     }
@@ -973,7 +974,7 @@ puts $out "Timing at FF on the $parasitics; worst hold slack at FF [fmt $worst_h
 puts $out "Cells: [dict size $master_of] without fillers and taps"
 
 rule $out "Hold buffers"
-puts $out "Instances named hold<N> or of an HB* master: [dict size $hold_buffers]"
+puts $out "Instances named hold<N> or sram_hold<N>, or of an HB* master: [dict size $hold_buffers]"
 foreach master [lsort [dict keys $hold_masters]] {
     puts $out [format "  %-24s %6d" $master [dict get $hold_masters $master]]
 }
