@@ -354,6 +354,30 @@ $(BUILD)/floorplan.png: $(BUILD)/final.def flow/floorplan_image.py
 	  || { tail -20 $(BUILD)/logs/floorplan_image.log; exit 1; }
 	@tail -4 $(BUILD)/logs/floorplan_image.log
 
+# The spare islands and tie pairs in black on the base's floorplan, and
+# the metal change's area: the count hook, its tie pair, the cells whose
+# nets the change touched and the nearest islands
+spares-image: $(BUILD)/spares.png
+$(BUILD)/spares.png: $(BUILD)/final.def flow/floorplan_image.py
+	@mkdir -p $(BUILD)/logs
+	$(PYTHON_EXE) flow/floorplan_image.py --def $(BUILD)/final.def --out $@ \
+	  --changed '^(spare_|.*tie\.tie_)' --changed-label "spare cells and tie pairs" \
+	  > $(BUILD)/logs/spares_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/spares_image.log; exit 1; }
+	@tail -1 $(BUILD)/logs/spares_image.log
+
+METAL_AREA ?= 130 55 180 100
+metal-image: $(METAL)/metal_area.png
+$(METAL)/metal_area.png: $(METAL)/final.def flow/floorplan_image.py
+	@mkdir -p $(METAL)/logs
+	$(PYTHON_EXE) flow/floorplan_image.py --def $(METAL)/final.def --out $@ --area $(METAL_AREA) \
+	  --changed "^(spare_|contexts\.count_low_|($$(sed -n 's/.*pin {\(eco_[0-9]*\)}.*/\1/p' $(METAL)/edits.tcl | paste -sd'|'))$$)" \
+	  --changed-label "spares, the count hook and its ties, the inverter the change taps" \
+	  > $(METAL)/logs/metal_image.log 2>&1 || { tail -20 $(METAL)/logs/metal_image.log; exit 1; }
+	@tail -1 $(METAL)/logs/metal_image.log
+
+.PHONY: spares-image metal-image
+
 # Trial global route of the placement, outside CI: overflow, timing on
 # the routes, and a congestion picture
 groute: $(BUILD)/groute.json $(BUILD)/groute.png

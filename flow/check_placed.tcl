@@ -58,14 +58,28 @@ source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 
 # No port without a delay, no endpoint without a constraint, no loop
+# The spare flip-flops are unclocked by design (design specification,
+# section 13.1), and only they may be listed as unclocked
 check_setup -verbose > $build_dir/check_setup.txt
 set report [open $build_dir/check_setup.txt]
+set warnings {}
 foreach line [split [read $report] "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> warning]} {
-        lappend faults "constraints: $warning"
+        lappend warnings [list $warning {}]
+    } elseif {[regexp {^\s+(\S+)$} $line -> item] && [llength $warnings]} {
+        lset warnings end 1 [concat [lindex $warnings end 1] [list $item]]
     }
 }
 close $report
+foreach entry $warnings {
+    lassign $entry warning items
+    set others [lsearch -all -inline -not -regexp $items {^spare_\d+_SDFH\w*/CLK$}]
+    if {[string match *unclocked* $warning] && [llength $items] && ![llength $others]} {
+        puts "check_placed: [llength $items] spare flip-flops unclocked, as planned"
+        continue
+    }
+    lappend faults "constraints: $warning"
+}
 
 # ----------------------------------------------------------------------
 # Macros

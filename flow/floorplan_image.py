@@ -438,7 +438,7 @@ def draw(design, masters, scale_um):
     entries = [
         *((MACRO_LAYERS[master], f"{master} ({count})") for master, count in sorted(masters_count.items(), reverse=True)),
         ("cells", "standard cells"),
-        *((("changed", f"cells of the late change ({len(design['changed'])})"),) if design["changed"] else ()),
+        *((("changed", f"{design['changed_label']} ({len(design['changed'])})"),) if design["changed"] else ()),
         ("channel", "channel"),
         ("stage_one", f"stage-one registers ({len(design['stage_one'])})"),
         ("stage_two", f"stage-two registers ({len(design['stage_two'])})"),
@@ -526,6 +526,8 @@ def main():
     parser.add_argument("--scale", type=int, default=20)
     parser.add_argument("--changed", help="regular expression of the instances to draw in black")
     parser.add_argument("--area", nargs=4, type=float, help="window in um, x1 y1 x2 y2")
+    parser.add_argument("--changed-label", default="cells of the late change",
+                        help="legend of the instances drawn in black")
     args = parser.parse_args()
 
     # Build folder and views from the make environment unless given
@@ -541,6 +543,7 @@ def main():
 
     masters = read_lef_masters(args.lef)
     design = read_def(args.def_file, masters, re.compile(args.changed) if args.changed else None)
+    design["changed_label"] = args.changed_label
     drawing, route_counts = draw(design, masters, args.scale)
     width, height = render(drawing, args.out, args.width, args.area)
 

@@ -384,7 +384,9 @@ def check_chains(placed, masters, faults):
             net = pin_net.get((driver, "CLK" if master.startswith("ICG") else "A"))
         return None
 
-    scan_flops = {name for name, entry in components.items() if entry["master"].startswith("SDF")}
+    # Spare flip-flops join no chain (design specification, section 13.1)
+    scan_flops = {name for name, entry in components.items()
+                  if entry["master"].startswith("SDF") and not name.startswith("spare_")}
     chained = set()
     clocks = {"clk": 0, "ring_clk": 0}
     chain_count = 0
