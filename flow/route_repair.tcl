@@ -73,6 +73,23 @@ foreach path [find_timing_paths -to $sram_pins -path_delay min -scenes fast -gro
     incr sram_buffers
 }
 puts "route_repair: $sram_buffers SRAM inputs under $sram_hold_target ps of hold at FF took a buffer each"
+
+# Registers that capture an input port, short of their own hold target
+set port_buffers 0
+foreach path [find_timing_paths -from [all_inputs] -path_delay min -scenes fast -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $port_hold_target] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set setup [find_timing_paths -to $pin -path_delay max -scenes slow]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $sram_setup_keep} {
+        continue
+    }
+    insert_buffer -buffer_cell $sram_hold_buffer -load_pins $pin -buffer_name sram_hold -net_name sram_hold
+    incr port_buffers
+}
+puts "route_repair: $port_buffers port captures under $port_hold_target ps of hold at FF took a buffer each"
 detailed_placement
 global_route -end_incremental
 

@@ -203,6 +203,13 @@ set eco_hold_margin    9.5
 # buffers.)
 set sram_hold_target   16
 set sram_setup_keep    40
+
+# The sign-off reads the hold of the registers that capture input ports
+# against its own mean clock arrival, and run 012c's base signed off at
+# +8.5 ps on pass-through inputs that the flow read at 10.2 ps or more.
+# Each such register under port_hold_target at FF also gets one buffer
+# (16 on the trial layout, which then signed off at +9.5 ps).
+set port_hold_target   12
 set sram_hold_buffer   BUFx2_ASAP7_75t_R
 
 # The late change repairs hold only where its edits take FF under 4 ps:
