@@ -132,7 +132,7 @@ set pass_through_north_y 100.6
 set pass_through_south_y 35.8
 
 # ----------------------------------------------------------------------
-# Spare cells (design specification, section 12)
+# Spare cells (design specification, section 13)
 # ----------------------------------------------------------------------
 
 # One island: kind and count, low-threshold (L) cells as synthesis uses

@@ -4,7 +4,7 @@
 #
 # Runs after the first global placement and the scan stitch, and before
 # the repair and the legal placement, which place every other cell
-# around what this stage fixes (design specification, section 12).
+# around what this stage fixes (design specification, section 13).
 #
 # - A cluster of islands around the count-update stage, whose registers
 #   are found by name, and a uniform grid of islands elsewhere.
