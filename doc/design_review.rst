@@ -355,3 +355,122 @@ checked by the sign-off of the late change.
        written again.
      - ``+test=overrun``, core reset while idle; ``make own-checks-eco``
        (scan shift)
+
+4. Review of release 1.2
+========================
+
+The spare-cell plan, the revision number and the metal revision (design
+specification, section 13, and interface specification, section 9) were
+read by a reviewer who had no part in them and was given only the
+requirements and the two specifications. Of 36 cases, 24 were right as
+written. The rest are listed below with the change that answers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - High
+     - A spare gate on count bit 0 of the written word, with its wire to
+       the nearest island, adds 25 to 45 ps to the one-cycle count loop,
+       whose worst path through that bit had 37 ps of slack. No repair may
+       run in a metal change.
+     - The base carries a kept OR on that bit whose second input is tied
+       by a tie pair of its own (design specification, section 13.3). The
+       base and the late change close timing with it, and the metal change
+       moves only that input.
+     - Sign-off timing of ``rxpe_metal``; the changed endpoints before and
+       after in run 012's record
+   * - M2
+     - High
+     - A touched net is routed again whole on M1 to M4, but its wiring in
+       the late change's layout may reach M5 to M7, which the frozen check
+       holds (23% of the signal nets there have wiring on M5 or above).
+     - The change is made at the hook, so it touches only short local
+       nets, and the metal stage stops if a net it changes has wiring on
+       M5 or above.
+     - ``flow/metal.tcl``; frozen check of ``rxpe_metal``
+   * - M3
+     - Medium
+     - The cluster holds 120 gates, 12 of them XOR or XNOR, and six
+       flip-flops. The late change as made took about 200 gates and 15
+       registers, and its 12-bit add alone needs about 24 XOR cells.
+     - Each island holds two XOR and two XNOR gates, so the cluster holds
+       132 gates with 24 of them. The specification states that a change
+       of the late change's full size also takes grid islands beyond
+       45 um.
+     - Run 012's spare record
+   * - M4
+     - Medium
+     - Synthesis maps a patch onto cells that no island holds, such as
+       ``AO32`` or ``OA211``, and the mapping then stops.
+     - The mapping stops with the gate named. The first metal change needs
+       at most one inverter. Mapping a patch onto island functions alone is
+       not built, and is listed as open.
+     - ``make metal-spare-case``: a full adder stops the mapping
+   * - M5
+     - Medium
+     - A change that clocks a spare flip-flop from the nearest leaf can
+       land on a gated or SRAM clock net, and leaves the whole tree out of
+       the frozen check.
+     - The leaf must be an ungated leaf of the register tree on the
+       flip-flop's clock, and the frozen set then lists that flip-flop.
+       The release allows the tree out of the frozen set only for such a
+       change; the first metal change needs no flip-flop.
+     - Design specification, section 13.1
+   * - M6
+     - Medium
+     - The unused revision ties drive nothing, so the late change's sweep
+       of dead logic removes them, and its reuse of nets by value can hang
+       a late-change load on a revision net.
+     - The tie pairs are fixed and under dont_touch from the spare stage
+       on. The late change's ECO keeps their dont_touch, sweeps no cell
+       under dont_touch, and reuses no net of these ties.
+     - Frozen check of ``rxpe_eco``; the ID read in the metal bench
+   * - M7
+     - Medium
+     - The patch search sees the ID change as logic to mend and could
+       reuse any constant net for it.
+     - The revision moves are made in a copy of the layout's netlist first,
+       and the patch search starts from that copy.
+     - Run 012's patch report: no change in the ring
+   * - M8
+     - Low
+     - The fix term could reach a context through a write that is not an
+       overrun's, such as the init sweep after a core reset.
+     - The init sweep writes zeros through its own select, and the overrun
+       register is reset; the specification states both.
+     - ``+test=core_reset`` and ``+test=resets`` on the metal revision
+   * - M9
+     - Low
+     - One tie cell ties all 49 inputs of an island under dont_touch.
+     - Each island row has a tie cell of its own, 13 pins at most.
+     - Sign-off electrical check
+   * - M10
+     - Low
+     - Interface section 9.1 set aside all of the last sentence of section
+       8.2, which also holds the clause on overlapping packets.
+     - Only the clause on a count that wraps to 0 is set aside.
+     - Interface specification, section 9.1
+   * - M11
+     - Low
+     - After a ring reset ``STATUS`` bit 17 reads 0 until the next refresh,
+       so it does not tell the revisions apart then.
+     - Interface section 9.2: software reads the revision from ID, which is
+       valid from the first ring cycle after either reset.
+     - The metal bench's ID read
+   * - M12
+     - Low
+     - Late-revision cases that read ID fail on the metal RTL, and a case
+       that ends with an ID read does not show by itself that the count fix
+       is seen.
+     - Each revision's bench expects its own ID. The wrap case fails on the
+       late revision at the packet after the wrap, and the ID read is
+       checked on its own.
+     - The metal bench on the late revision's RTL (``make
+       metal-bench-late``)

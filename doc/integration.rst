@@ -7,12 +7,13 @@ rxpe integration notes
 ==========================================
 
 The rxpe block is delivered as a hardened macro with a set of hand-off
-views for each revision. Both revisions of release 1.1 are signed off
-(run 010). The late change adds an overrun check as an ECO on the base
-layout, and keeps its outline, pins, clock tree and power grid, so the
-chip takes either revision in the same place. Ports, registers and behaviour are specified
-in the rxpe interface specification, and the design in the rxpe design
-specification.
+views for each revision. Release 1.2 has three revisions: the base, the
+late change, which adds an overrun check as an ECO on the base layout,
+and the metal revision, which changes only M1 to M4 of the late change
+(section 11). Both later revisions keep the base's outline, pins, clock
+tree and power grid, so the chip takes any revision in the same place.
+Ports, registers and behaviour are specified in the rxpe interface
+specification, and the design in the rxpe design specification.
 
 1. Instances
 ============
@@ -442,3 +443,38 @@ the late revision, against 501.3 ps and 257.4 ps in the base (518.2 ps
 and 272.0 ps in release 1.0). The longest scan chain of the late revision
 holds 942 flip-flops. The static IR drop
 at the supply pins was 2.66% on VDD and 2.54% on VSS, as in the base.
+
+11. Metal revision
+==================
+
+The metal revision is the late change with one more fix, made in the
+metal layers alone: an overrun whose count plus length wraps to exactly 0
+now leaves its context errored, as every overrun does (rxpe interface
+specification, section 9). Its ID register reads ``0x5250_0002``, where the
+base and the late change read ``0x5250_0001``. Everything else, ``STATUS``
+bit 17 included, is as in the late change.
+
+The change keeps every cell of the late change where it is, with the
+same master, and changes wires and vias on M1 to M4 alone: the count
+hook's second input leaves its tie for the overrun, and revision bits 0
+and 1 move to their other ties. The outline, pins, clock tree, power grid
+and M5 to M7 are those of the late change, so the chip takes the metal
+revision in the same place, and only the masks of M1 to M4 and V1 to V3
+differ. Its views are built by ``make views-metal`` and checked as in
+section 2.3.
+
+11.1 Spares for the next metal change
+-------------------------------------
+
+The base holds 25 islands of spare cells (rxpe design specification,
+section 13.1). Six stand within about 12 um of the count-update stage,
+beside the context banks, and hold 132 gates and six flip-flops, and the
+rest stand on a 30 um grid over the logic band. Each island holds two
+inverters, a buffer, two each of NAND2, NOR2, AND2, OR2, XOR2 and XNOR2,
+one each of NAND3, NOR3, AO21, OA21, AOI21, OAI21 and AO22, and a scan
+flip-flop, all tied low and unclocked. The first metal change used none
+of them. A further change is made as section 13.4 of the design
+specification describes; a change that needs a function that no island
+holds, or a constant 1, must be written in the island's functions, and a
+change that clocks a spare flip-flop takes it from an ungated leaf of the
+register tree and leaves the clock tree out of its frozen set.

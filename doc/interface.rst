@@ -482,7 +482,7 @@ The registers are 32 bits wide and live in the ring domain.
 =======  ==============  ====  ============  ===========================================
 Address  Name            Type  Reset         Fields
 =======  ==============  ====  ============  ===========================================
-0x00     ID              RO    0x5250_0001   Block and revision
+0x00     ID              RO    0x5250_0001   [31:16] block, [15:0] revision
 0x01     CTRL            RW    0x0000_2001   [0] ENABLE, [13:8] MAX_BURSTS
 0x02     FLUSH           WO    0             Any write clears the translation cache
 0x03     STATUS          RO    0             [0] READY, [1] FLUSHING, [31:16] reserved
@@ -597,3 +597,32 @@ returns the core's flag as it stood at most 12 ``ring_clk`` cycles before
 the read (section 6.3), so a read made later than that after the status 1
 completion returns 1. After a ring reset the bit reads 0 until the core
 next refreshes the ring's copy.
+
+9. Metal revision
+=================
+
+The metal revision is a change of the late revision made in the metal
+layers alone. Everything not named in this section is as in the late
+revision, ``STATUS`` bit 17 included.
+
+9.1 Errored count
+-----------------
+
+An overrun always leaves its context errored, whatever its count. The
+errored context holds expected length 0 and the count plus the overrun's
+packet length, modulo 2^24, ORed with 1. An overrun whose count plus length
+wraps to exactly 0 therefore leaves count 1, and the next packet of that
+message is dropped as a packet of an errored context (section 8.2), where
+the late revision took it as the first packet of a new message. The
+clause of section 8.2 on a count that wraps to exactly 0 does not apply to
+this revision.
+
+9.2 ID register
+---------------
+
+The ID register reads ``0x5250_0002``. Its low 16 bits are the revision:
+1 in the base and the late revision, 2 in the metal revision. Software
+tells the revisions apart by ID, which is valid from the first ring cycle
+after either reset. ``STATUS`` bit 17, like bit 16, reads 0 after a ring
+reset until the core next refreshes the ring's copy (section 6.3).
+

@@ -50,9 +50,10 @@ and a boundary across the 512-bit datapath would need budgets on more than
 
 The one sizing parameter is ``MISS_DEPTH`` (section 5.1).
 
-The RTL is frozen at commit e796955, which holds the power changes of
-release 1.1 (section 1.4) on top of commit 01df9d1, the changes of the
-second design review. The outline is that of the freeze at 01df9d1: at the
+The RTL is frozen at commit e8e3d39, which adds the revision tie pairs
+and the count hook of release 1.2 (section 13.2) to commit e796955, the
+power changes of release 1.1 (section 1.4) on top of commit 01df9d1, the
+changes of the second design review. The outline is that of the freeze at 01df9d1: at the
 52% starting utilization it gives a core of 225.72 x 140.4 um inside a die
 of 230.04 x 144.72 um (33,291 um2), as laid out in run 006, and release
 1.1 keeps it.
@@ -63,7 +64,9 @@ of 230.04 x 144.72 um (33,291 um2), as laid out in run 006, and release
 The plan counted about 50,000 placed cells: 15,000 scan flip-flops and
 35,000 other cells (section 11.1). The table below gives the counts of the
 base revision's final build in release 1.1 (run 010g) and in release 1.0
-(run 007), fill and tap cells aside, by instance name and master.
+(run 007), fill and tap cells aside, by instance name and master. Release
+1.2 (run 012) has 54,592 cells, of which 675 are spares, counted apart
+from the plan (section 13.1), and 2,967 are hold buffers.
 
 ===================================  ========  ========  ==========================================
 Stage and kind                       1.1       1.0       Cause of the difference to the plan
@@ -1184,11 +1187,180 @@ cell count, about 12,500 of 50,000 (estimate).
 12. Sign-off names
 ==================
 
-The sign-off configuration is ``signoff/rxpe.toml``, and the late change
-has ``signoff/rxpe_eco.toml`` with the same limits. The modes are ``func``
-and ``shift``, and the clocks are named ``clk`` and ``ring_clk`` in both.
+The sign-off configuration is ``signoff/rxpe.toml``. The late change has
+``signoff/rxpe_eco.toml`` (level ``rxpe_eco``) and its metal-only change
+``signoff/rxpe_metal.toml`` (level ``rxpe_metal``), both with the same
+limits. The modes are ``func`` and ``shift``, and the clocks are named
+``clk`` and ``ring_clk`` in all three.
 The workload run prints ``FIGURE hit_beats_per_cycle`` over at least 4,000
 cycles of all-hit traffic with every output ready, and every run with hits
 prints ``FIGURE hit_latency_cycles`` as its largest hit latency. The goals
 hold the first at 0.999 or more and the largest of the second, over all
 runs, at 10 or fewer.
+
+13. Spare cells and metal changes
+=================================
+
+From release 1.2 the base carries spare cells, a revision number that the
+metal layers alone can change, and one hook on the count loop. Once the
+base layers are made, a change of function is made from spares and wires:
+spare inputs leave their ties for the nets of the change, spare outputs
+take over the loads that the change moves, and only the wiring on M1 to
+M4 is made again. The late change itself stays a functional ECO with new
+cells (section 9), and the first metal-only change is made on its routed
+layout (section 13.4).
+
+13.1 Spare cells
+----------------
+
+Spares stand in islands of 23 cells and four tie cells. The island holds
+the gates that synthesis uses most in the count-update stage and in the
+late change, in the low threshold flavour that synthesis picks first, so
+that a change mapped onto spares runs at the speed of the logic it joins.
+The kit has no 2-to-1 multiplexer cell, so a multiplexer is made as
+``AO22`` with an inverter, as synthesis makes it.
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``INVx2``                   2      Inversion, multiplexer select
+``BUFx2``                   1      Repeating a moved load
+``NAND2x1``, ``NOR2x1``     2, 2   Gates of two inputs
+``AND2x2``, ``OR2x2``       2, 2   Gates of two inputs
+``NAND3x1``, ``NOR3x1``     1, 1   Gates of three inputs, wider decodes
+``AO21x1``, ``OA21x2``      1, 1   Set and clear terms
+``AOI21x1``, ``OAI21x1``    1, 1   Set and clear terms, inverted
+``AO22x1``                  1      Multiplexer
+``XOR2x2``, ``XNOR2x2``     2, 2   Compares, parity, add bits
+``SDFHx1``                  1      Scan flip-flop
+``TIELOx1``                 4      One for each row, tying its inputs low
+==========================  =====  ==========================================
+
+An island is four abutted rows, 2.95 um2 in all. Every input, the
+flip-flop's clock, data, scan input and scan enable included, is tied low
+by its row's tie cell (13 pins at most), and every output is left open, so
+a spare never switches. The spare flip-flops are not clocked. Clocked, each
+would be a sink of the tree, draw clock power at every edge and be a leaf
+that hold and skew must allow for. A change that needs a flip-flop
+connects its clock pin to the nearest leaf net of the register tree that
+is not gated and is on its clock, and is timed there. That change moves a
+sink of the tree, so its frozen set leaves the clock tree out and lists
+the flip-flop. Spares join no scan chain, and a spare flip-flop that a
+change uses keeps its scan input and enable tied.
+
+The islands are placed by data flow. The count-update stage (section 2.5),
+whose 24 count registers are found by name after the first global
+placement, gets a cluster of six islands on a 10 um circle around their
+centre: 132 gates, 24 of them XOR or XNOR, and six flip-flops, each within
+about 12 um of that centre. This holds a change of the size planned for
+the late change, about 100 gates and three flip-flops (section 9.4). The
+late change as made (section 9.4) is twice that, with 15 registers, and
+such a change would also take the nearest grid islands, 45 um and more
+from the centre. Beyond the cluster, islands stand on a uniform 30 um grid
+over the core, leaving out the points over the macros and their halos and
+those within 30 um of the cluster. A change elsewhere finds an island
+within about 21 um of most points of the logic band.
+
+Spares are placed by the layout stage ``flow/spares.tcl``, after the scan
+chains are stitched and before the repair and the legal placement, which
+then place every other cell around them. Each spare and each tie net is
+fixed and under dont_touch, so the repair, the clock tree, the hold fix
+and the late change's ECO neither take, move, resize nor remove one. The
+late change's ECO also leaves them outside its sweep of dead logic. The
+spares are counted apart from the planned 50,000 cells (section 1.3), and
+the records list them on their own line. Their count, area and leakage at
+TT with every input low are given in run 012's record
+(``scripts/spare_report.py``).
+
+13.2 Revision number and count hook
+-----------------------------------
+
+The ID register reads ``{16'h5250, revision}``. Each of the 16 revision
+bits comes from a ``metal_tie`` wrapper, which holds a high and a low tie
+cell and takes the bit from the one of its value, as the SRAM and clock
+gate wrappers hold their cells. The count hook is a ``metal_or`` wrapper,
+an OR gate on count bit 0 of the written word whose second input comes
+from a ``metal_tie`` of its own, tied low. Synthesis keeps the 34 tie
+cells, the hook gate and the tie nets in use under dont_touch, and stops
+if it does not find them. The spare stage places each pair's two ties side
+by side, the one in use where the first placement put it and the other
+beside it driving a net with no load, fixes them, and puts the hook gate
+under dont_touch. The late change's ECO reuses no net of these ties.
+
+The base and the late change read ``0x5250_0001``. The metal revision
+reads ``0x5250_0002``, so it moves bits 0 and 1 to their other ties.
+
+13.3 Metal revision
+-------------------
+
+The late change leaves a count that wraps to exactly 0 at an overrun as
+count 0 with length 0, which reads as an idle context (interface
+specification, section 8.2). In the metal revision the count written at
+an overrun has bit 0 set. An errored context then always holds a count
+that is not zero, and its exact value is the count plus the overrun's
+packet length, modulo 2^24, ORed with 1. An overrun keeps the count
+compare's select off the written word (section 9.1), so only bit 0 of the
+count changes.
+
+Bit 0 of the written word is on the one-cycle count loop: through the
+bypass it is the carry input of the next packet's count add (section 2.5).
+A spare gate on that bit would add a gate and the wire to the nearest
+island to the loop, whose worst path through the bit had 37 ps of setup
+slack at SS in release 1.1's late change. The count hook puts that gate
+in the base instead, where the base's timing closure absorbs it: the OR
+sits on the data input of the written word's select, ahead of the clear
+mask, and its second input is the hook's tie. The metal revision moves
+that input from the tie to the overrun in true polarity, so the loop
+keeps the gates and wires it was closed with. The overrun register has
+only an inverted output, so the input takes an inverter of it that the
+late change already holds and whose net is wired on M1 to M4 alone, or
+else a spare inverter on the register's output. That output's net is then
+routed again, and on one trial layout this took 18 ps from the late
+change's worst path, which runs through it; the metal revision still met
+setup by 6.4 ps at sign-off there. The term reaches the context only through a write: the
+init sweep writes zeros through its own select, and the overrun register
+is reset.
+
+13.4 Metal change method
+------------------------
+
+The change starts from the late change's final routed layout. Its RTL and
+bench patches apply on top of the late change's (``eco/metal``), and the
+patched RTL is synthesized with the base script, so that the sign-off's
+equivalence and RTL checks prove the layout against it.
+
+``scripts/metal_map.py`` first compares the tie in use of each revision
+bit in the layout and in the patched netlist, and writes the moves and a
+copy of the layout's netlist with the bits moved. ``scripts/eco_patch.py``
+then finds the rest of the change against that copy, as for the late
+change (section 9.3), and ``scripts/metal_map.py`` maps each new gate onto
+the nearest free spare of the same function, any drive strength, and
+writes the mapping. A gate with no spare of its function, a new register
+or a constant stops the stage. The stage ``flow/metal.tcl`` makes the
+edits: each revision net and the other tie's loadless net swap ties, the
+spare's inputs leave their tie nets for the change's nets, and a net whose
+loads all moved keeps its driver and no wire, so that every cell keeps a
+connection. It then checks that no cell was added, removed, moved, flipped
+or resized, and stops if a net it changes has wiring above M4, since the
+change routes a net again whole. The patch search reuses no such net and
+no net behind the hook. No repair runs.
+
+Only the touched nets are routed again, on M1 to M4. The router would also
+move neighbouring wires, the clock trunks among them, so the touched nets
+are routed in a scratch session in which every other net is held as fixed
+wiring, and their new wiring is spliced into the layout. M5 to M7, which
+hold the grid straps, the clock trunks and the pass-through routes, stay as
+made. The frozen check holds the base layers, ports, pins, pin order,
+outline and clock tree against the late change's layout, and allows
+changes on M1 to M4 and the vias V1 to V3 alone.
+
+13.5 Test plan
+--------------
+
+The metal revision's bench adds the case that the late change's bench
+does not run: an overrun whose count wraps to exactly 0, then a packet of
+the same message (dropped, with no completion), a ``CLEAR`` of it (status
+3), a new message on that ID, and a read of the ID register. The same case
+on the late revision's RTL fails at the packet after the wrap, which shows
+that the test sees the fix. The late revision's runs all pass on the metal
+revision's RTL, with the ID that each revision reads.

@@ -36,3 +36,13 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 010g,a391454,route_repair,39.1,0.0,8.0,39.1,0,0,56910,n/a,n/a,n/a,flow report,"clean clone: hook drivers kept, port buffers kept, register tree delayed one buffer at its root, clock moves within 30 ps of the mean; 3,304 hold buffers, 326 ties; ECO +216 cells, 28 resized, 2 moved"
 011b,7af8796,signoff,41.3,0.0,8.6,n/a,0,0,56910,9438.7,n/a,2.9,sign-off report,"base, release run (--release) on the clean clone 011a, whose final DEFs equal 010g's; SIGNOFF PASS, 30 passed; own checks passed"
 011c,7af8796,signoff,24.5,0.0,8.7,n/a,0,0,57112,9466,n/a,3.1,sign-off report,"late change, release run (--release) on the same build, run alone after a side-by-side start ran out of memory; SIGNOFF PASS, 30 passed; own checks passed; 216 added, 28 resized, 2 moved"
+012a,working tree (a38106d),route_repair,51.8,0.0,7.5,51.8,0,0,57998,n/a,n/a,n/a,flow report,"first build with spares, tie pairs and the count hook, release 1.1's hold margins (7/4 ps); base signed off at +7.3 ps hold at FF (slack only); 2,531 hold buffers"
+012b1,working tree,route_repair,39.6,0.0,11.0,39.6,0,0,58912,n/a,n/a,4.2,flow report,"trial: hold margins 12/11 ps; signed off at +42.0/+10.9 ps (slack only); 4,472 hold buffers"
+012b2,working tree,route_repair,39.7,0.0,9.2,39.7,0,0,58435,n/a,n/a,4.1,flow report,"trial: margins 10/8.5 ps, SRAM clock pins at 11 ps hold uncertainty in both repairs; signed off at +45.8/+8.8 ps; 3,995 hold buffers"
+012b3,working tree,route_repair,48.0,0.0,9.1,48.0,0,0,55888,n/a,n/a,0.8,flow report,"trial: as 012b2 with the setup repair after the tree on L and R cells; signed off at +49.4/+9.6 ps; 4,281 hold buffers"
+012b4,working tree,route_repair,47.1,0.0,5.5,47.1,0,0,n/a,n/a,n/a,0.8,flow report,"trial: margins 7/4 ps, L and R after the tree; 2,630 hold buffers, hold at FF too low"
+012b5,working tree (70be635),route_repair,47.8,0.0,9.5,47.8,0,0,n/a,n/a,n/a,0.8,flow report,"trial: margins 10 ps and 9.5 ps on the extracted routes for the missed ends only; 2,958 hold buffers"
+012b6,working tree (6ddfdb6),route_repair,46.4,0.0,11.0,46.4,0,0,n/a,n/a,n/a,0.8,flow report,"trial after run 012c: 16 port captures under 12 ps take a buffer; signed off at +48.8/+9.5 ps (slack only)"
+012c,d80788e,signoff,48.5,0.0,8.5,n/a,0,0,54570,9395.2,n/a,0.8,sign-off report,"base, --record: SIGNOFF PASS, 29 passed; hold at FF 0.06 ps short of release 1.1; 2,967 hold buffers, 675 spares; own checks passed"
+012d,d80788e,signoff,27.4,0.0,9.2,n/a,0,0,54768,9422.1,n/a,1.0,sign-off report,"late change, --record, on the build of 012c: SIGNOFF PASS, 29 passed; 206 added, 15 resized, 0 moved, 8 removed; own checks passed"
+012e,d80788e,signoff,26.9,0.0,9.1,n/a,0,0,54768,9422.1,n/a,1.0,sign-off report,"metal revision, --record, on the late change of 012d: SIGNOFF PASS, 29 passed; 0 added, removed, resized or moved; 4 nets routed again (6 by the check's count); M1 to M4 and V1 to V3 only; own checks passed"
