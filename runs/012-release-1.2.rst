@@ -50,9 +50,8 @@ Metal revision (012e)      SIGNOFF PASS, 29 checks passed; not applicable:
 
 The own checks passed on all three: the scan shift through the 17 chains
 (1,187 shift cycles in the base and 1,199 in the later revisions), the
-four-state reset check on
-the RTL and the netlist, and the targets check; the base's failing cases
-failed as expected. ``make views-metal`` built the metal revision's views
+four-state reset check on the RTL and the netlist, and the targets check;
+the base's failing cases failed as expected. ``make views-metal`` built the metal revision's views
 and their check passed. CI (``.ci/run``, empty HOME) passed on a clean
 clone of dde4de5 in 14.6 minutes, with the metal revision's bench,
 coverage and mutants and ``make metal-bench-late``.
@@ -67,13 +66,13 @@ um, and 19 on the 30 um grid; 21 grid points over the macros or within
 30 um of the cluster were left out. ``scripts/spare_report.py`` gives the
 figures below from the stage's report and the typical-corner Liberty.
 
-====================  =======  =======  ==========
-Region                Islands  Cells    Farthest
-====================  =======  =======  ==========
+====================  =======  =======  ========================
+Region                Islands  Cells    Farthest from the centre
+====================  =======  =======  ========================
 Cluster               6        162      10.2 um
 Grid                  19       513      139.6 um
 Total                 25       675
-====================  =======  =======  ==========
+====================  =======  =======  ========================
 
 The 675 cells are 550 gates, 25 scan flip-flops and 100 tie cells, 73.63
 um2 in all (0.8% of the cell area). Their leakage at TT with every input
@@ -95,8 +94,8 @@ layout.
 The first build of the three levels with release 1.1's settings (run
 012a) signed off the base at +7.3 ps of hold at FF, against release 1.1's
 +8.6 ps, and the builds with release 1.1's threshold settings left 4.1 to
-4.2% SLVT cells, against 2.9%. The cause of each was
-found and fixed at the stage that made it.
+4.2% SLVT cells, against 2.9%. The cause of each was found and fixed at
+the stage that made it.
 
 * SLVT. The setup repair after the clock tree swapped 13,101 cells to
   another threshold on the new placement, against 7,932 in release 1.1,
@@ -111,16 +110,18 @@ found and fixed at the stage that made it.
   above it. The repair on the extracted routes now takes only the ends
   under its floor (9.5 ps): on the trial layout it routed 2 nets again,
   where padding every end had added about 1,200 buffers (2,958 hold
-  buffers against 4,181). The worst remaining end at sign-off was an SRAM write path:
-  the sign-off command derates the macros' typical-only views by 10%, 5
-  ps on their 50 ps hold time, which the flow does not. Each SRAM input
-  under 16 ps at FF in the flow now gets one buffer (24 in run 012c).
+  buffers against 4,181). The worst remaining end at sign-off was then an
+  SRAM write path: the sign-off command derates the macros' typical-only
+  views by 10%, 5 ps on their 50 ps hold time, which the flow does not.
+  Each SRAM input under 16 ps at FF in the flow now gets one buffer (24
+  in run 012c).
 * The late change signed off at +24.3 ps of setup with its repair aimed
   at 10 ps, 0.2 ps short of release 1.1; it now aims at 13 ps.
 
-The table below sets runs 012c and 012d's sign-off figures beside release 1.1's
-(run 010g's record, as run 011 confirmed them). Hold buffers are counted
-by ``make hold-report`` on the base, by the class of their worst endpoint.
+The table below sets the sign-off figures of runs 012c and 012d beside
+release 1.1's (run 010g's record, as run 011 confirmed them). Hold
+buffers are counted by ``make hold-report`` on the base, by the class of
+their worst endpoint.
 
 ===============================  ==============  ==============  ==============  ==============
 Figure                           1.1 base        1.2 base        1.1 late        1.2 late
@@ -149,8 +150,8 @@ Cells moved (at most 400)        n/a             n/a             2              
 
 Every figure met release 1.1's but the base's hold at FF, 0.06 ps short
 on pass-through inputs, which section 6 lists with its fix. The hold
-buffers fell by 10%; the SRAM write data took 267 more, 24 of them the
-buffers of section 3's second point.
+buffers fell by 10%, though those on SRAM write data rose by 267, with
+the 24 SRAM inputs' own buffers of section 3 among the SRAM classes.
 
 4. Metal change
 ===============
@@ -167,8 +168,9 @@ figures below.
 Figure                                 Run 012e
 =====================================  ==========================================
 Cells added, removed, resized, moved   0, 0, 0, 0
-Nets routed again                      4: the hook's input, the tapped inverter's
-                                       net and the two revision bits' nets
+Nets routed again                      4: the hook's old tie net, the tapped
+                                       inverter's net, which now also reaches the
+                                       hook, and the two revision bits' nets
 Layers changed                         M1, M2, M3 and M4; V1, V2 and V3
                                        (M4 and V3 on one net)
 Spares used                            none
@@ -183,8 +185,8 @@ The whole sign-off of the metal revision (run 012e) passed. Its frozen
 check found the base layers (every cell, fill cell and tap in place),
 ports, pins, pin order, outline and clock tree unchanged, and no change
 on V4 to M9. Its figures: cells added, removed, resized and moved 0
-(goals at most 0), 6 nets routed again by the check's count (the four
-routed nets and the two loadless tie nets that swapped ties), setup
+(goals at most 0), 6 nets rerouted by the check's count against the 4
+that the stage routed (the check's list of them was not read), setup
 +26.9 ps at SS, hold +29.5 ps at SS and +9.1 ps at FF, 0 routing
 markers, DRC and LVS clean, IR drop 2.66% and 2.40%, 172.3 mW, coverage
 100% of lines and branches, and mutants 26 of 30 and 19 of 20.
