@@ -46,3 +46,7 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 012c,d80788e,signoff,48.5,0.0,8.5,n/a,0,0,54570,9395.2,n/a,0.8,sign-off report,"base, --record: SIGNOFF PASS, 29 passed; hold at FF 0.06 ps short of release 1.1; 2,967 hold buffers, 675 spares; own checks passed"
 012d,d80788e,signoff,27.4,0.0,9.2,n/a,0,0,54768,9422.1,n/a,1.0,sign-off report,"late change, --record, on the build of 012c: SIGNOFF PASS, 29 passed; 206 added, 15 resized, 0 moved, 8 removed; own checks passed"
 012e,d80788e,signoff,26.9,0.0,9.1,n/a,0,0,54768,9422.1,n/a,1.0,sign-off report,"metal revision, --record, on the late change of 012d: SIGNOFF PASS, 29 passed; 0 added, removed, resized or moved; 4 nets routed again (6 by the check's count); M1 to M4 and V1 to V3 only; own checks passed"
+013a,7d05be5,route_repair,46.4,0.0,11.0,46.4,0,0,54586,n/a,n/a,0.8,flow report,"clean clone, make at 8 threads, three levels to GDS; 16 port captures under 12 ps take a buffer; 2,983 hold buffers; late change 206 added, 15 resized, 1 moved"
+013b,7d05be5,signoff,48.8,0.0,9.5,n/a,0,0,54586,9396.4,n/a,0.8,sign-off report,"base, --record on the build of 013a with the configuration of 7f0cbee: SIGNOFF PASS, 29 passed"
+013c,7d05be5,signoff,25.3,0.0,9.0,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"late change, --record on the same build: SIGNOFF PASS, 29 passed; frozen 7 of 7 with the packet-length registers listed; 206 added, 15 resized, 1 moved, 8 removed"
+013d,7d05be5,signoff,24.9,0.0,9.2,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"metal revision, --record on the same build: SIGNOFF PASS, 29 passed; 0 added, removed, resized or moved; 4 nets routed again (6 by the check's count); M1 to M4 and V1 to V3 only"
