@@ -65,8 +65,8 @@ The plan counted about 50,000 placed cells: 15,000 scan flip-flops and
 35,000 other cells (section 11.1). The table below gives the counts of the
 base revision's final build in release 1.1 (run 010g) and in release 1.0
 (run 007), fill and tap cells aside, by instance name and master. Release
-1.2 (run 012) has 54,592 cells, of which 675 are spares, counted apart
-from the plan (section 13.1), and 2,967 are hold buffers.
+1.2 (run 013a) has 54,608 cells, of which 675 are spares, counted apart
+from the plan (section 13.1), and 2,983 are hold buffers.
 
 ===================================  ========  ========  ==========================================
 Stage and kind                       1.1       1.0       Cause of the difference to the plan

@@ -241,3 +241,7 @@ pair and the inverter whose net the change taps.
   to be read. The records must be made again on that build.
 * The late change's frozen exceptions name gates of this build; a new
   base needs them read again.
+
+Run 013 (record "Run 013: record and release runs, release 1.2") made
+the records again on a clean build of 7d05be5, with the late change's
+frozen exceptions read again, and made the release runs.

@@ -1,0 +1,169 @@
+.. ----------------------------------------------------------------------
+.. 013-release-1.2-runs.rst  Record and release runs of release 1.2
+.. ----------------------------------------------------------------------
+
+==============================================
+Run 013: record and release runs, release 1.2
+==============================================
+
+1. Runs
+=======
+
+Run 012 signed off the three levels of release 1.2 on the working build
+of d80788e, whose base held +8.54 ps at FF, 0.06 ps short of release
+1.1. Commit 6ddfdb6 buffers each register that captures an input port
+under 12 ps at FF. The runs below made the records again on a clean
+build with that change, and then the release runs.
+
+=====  ==============  =======================================================
+Run    Commit          What ran
+=====  ==============  =======================================================
+013a   7d05be5         A clean clone built the three levels to GDS at 8
+                       threads with ``make``. The late change moved one cell
+                       that the frozen exceptions did not list (section 3);
+                       commit 7f0cbee lists it, and changes nothing that
+                       the build reads
+013b   7d05be5 build,  ``signoff run signoff/rxpe.toml --record`` on the base
+       7f0cbee config
+013c   same            ``signoff run signoff/rxpe_eco.toml --record`` on the
+                       late change
+013d   same            ``signoff run signoff/rxpe_metal.toml --record`` on the
+                       metal revision
+013e   2af7d20         A clean clone of the commit that holds the records ran
+                       ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: it
+                       built the three levels from its committed files, ran
+                       the whole sign-off of each with ``--release`` one
+                       after the other, and then the own checks of each
+=====  ==============  =======================================================
+
+Commits 7d05be5 to 2af7d20 change only records, documents and
+the late change's frozen exception list, none of which a build stage
+reads.
+
+2. Verdicts
+===========
+
+Runs 013b to 013d gave SIGNOFF PASS (sections 4 and 5). Run 013e's
+verdicts are not yet recorded: the run is under way.
+
+3. Late change's frozen set
+===========================
+
+On the clean build of 7d05be5 the late change's frozen check failed on
+one cell: the register ``header_pipeline.l1_packet_length[2]``, which feeds
+the overrun check's add, moved from (124.74, 61.56) to (127.116, 65.88)
+um. The change's setup repair upsized it (one of the 15 resized cells),
+and the legalization lets new and resized cells move. The exceptions now
+name the packet-length registers with that reason, and the check passed
+(7 of 7 items) in run 013c. The ECO stage's count (``cells_moved`` 1 of
+at most 400) had counted it already.
+
+4. Base and late change against release 1.1
+===========================================
+
+Figures of the whole sign-off runs 013b and 013c beside release 1.1's
+(run 010g, confirmed by run 011) and run 012's record runs on d80788e.
+Placed cells and the SLVT share are from ``make check-targets``, hold
+buffers from ``make hold-report`` on the base, each on run 013a's build.
+
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                           1.1 base    012c base   013b base   1.1 late    012d late   013c late
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+Setup at SS                      +41.3 ps    +48.5 ps    +48.8 ps    +24.5 ps    +27.4 ps    +25.3 ps
+Hold at SS                       +25.0 ps    +29.4 ps    +29.7 ps    +25.0 ps    +30.0 ps    +28.9 ps
+Hold at FF                       +8.6 ps     +8.54 ps    +9.5 ps     +8.7 ps     +9.2 ps     +9.0 ps
+Port registers from the mean     40.0 ps     30.6 ps     30.6 ps     40.2 ps     30.7 ps     30.7 ps
+at SS (limit 45.45 ps)
+IR drop, VDD and VSS             2.66, 2.54% 2.66, 2.40% 2.66, 2.40% 2.66, 2.54% 2.66, 2.40% 2.66, 2.40%
+SLVT share                       2.9%        0.8%        0.8%        3.1%        1.0%        1.0%
+Power, workload at TT            172.4 mW    172.2 mW    172.2 mW    172.4 mW    172.3 mW    172.3 mW
+Placed cells                     56,910      54,570      54,586      57,112      54,768      54,784
+Cell area (um2)                  9,438.7     9,395.2     9,396.4     9,466       9,422.1     9,423.2
+Hold buffers                     3,304       2,967       2,983       n/a         n/a         n/a
+ECO cells added and resized      n/a         n/a         n/a         216 and 28  206 and 15  206 and 15
+Cells moved (at most 400)        n/a         n/a         n/a         2           0           1
+===============================  ==========  ==========  ==========  ==========  ==========  ==========
+
+Every figure of both revisions meets or betters release 1.1's. The base's
+hold at FF is +9.5 ps (release 1.1: +8.6 ps), set by the pass-through
+input ``pt_in[177]``, and the late change's +9.0 ps (+8.7 ps) by the same
+input. The late change's worst setup path runs from the overrun register
+to the writer's queue count, +25.3 ps against +24.5 ps.
+
+Hold buffers by the class of their worst endpoint (``make hold-report``):
+
+====================  ========  ==========  ==========
+Class                 1.1 base  012c base   013a base
+====================  ========  ==========  ==========
+Pass-through inputs   627       859         870
+Ingress inputs        1,330     660         663
+Between registers     877       660         660
+Scan links            330       334         334
+SRAM write data       102       369         369
+Others                38        85          87
+Total                 3,304     2,967       2,983
+====================  ========  ==========  ==========
+
+The 16 port buffers of commit 6ddfdb6 are the whole difference between
+runs 012c and 013a: 11 on pass-through inputs, 3 on ingress inputs and 2
+among the others. The total is 9.7% under release 1.1's.
+
+5. Metal change
+===============
+
+The metal change of run 013a took the late change's final layout of the
+same build, and found the same patch as run 012: the count hook's second
+input leaves its tie for the net of the inverter ``eco_164`` of the
+overrun register, which the late change holds wired on M1 to M4, and
+revision bits 0 and 1 move to their other ties. ``make metal-report``
+gave the figures below on run 013a's build.
+
+=====================================  ==========================================
+Figure                                 Run 013a
+=====================================  ==========================================
+Cells added, removed, resized, moved   0, 0, 0, 0
+Nets routed again                      4: the hook's old tie net, the tapped
+                                       inverter's net, and the two revision
+                                       bits' nets
+Nets whose wiring changed              6
+Layers changed                         M1 (6 nets), M2 (6), M3 (4), M4 (1);
+                                       V1 (6), V2 (4), V3 (1)
+Spares used                            none
+Spares left within 30 um of the        138: AND2 12, AO21 6, AO22 6, AOI21 6,
+count-update stage                     BUF 6, INV 12, NAND2 12, NAND3 6, NOR2 12,
+                                       NOR3 6, OA21 6, OAI21 6, OR2 12, SDFH 6,
+                                       XNOR2 12, XOR2 12
+Worst setup at SS, 241 endpoints       +16.84 ps before, +16.83 ps after
+behind the touched nets (flow)
+Worst hold at FF, same endpoints       +23.78 ps before and after
+=====================================  ==========================================
+
+The whole sign-off of the metal revision (run 013d) passed: frozen found
+base layers, ports, pins, pin order, outline and clock tree unchanged and
+no change on V4 to M9; cells added, removed, resized and moved 0 (goals
+at most 0); 6 nets rerouted by the check's count; setup +24.9 ps at SS
+(+25.3 ps in the late change, on the same path from the overrun
+register), hold +28.9 ps at SS and +9.2 ps at FF; IR drop 2.66% and
+2.40%; 172.3 mW; coverage 100% of 925 lines and 382 branches; mutants 26
+of 30 and 19 of 20.
+
+6. Not run or open
+==================
+
+* The first metal change used no spare gate: its patch reused an
+  inverter of the overrun register that the late change holds. The spare
+  mapping and the routing of spare connections ran on a three-gate test
+  patch (``make metal-spare-case``) in run 012, and were not run again
+  here. Mapping a patch onto the islands' functions alone is not built,
+  and a patch that taps a net wired above M4 stops the stage.
+* Holding every other net as fixed wiring drops the clock nets' wider
+  spacing rule; obstructions restore it only near the changed nets' pins.
+* Unchanged from release 1.1: four mutant survivors in each revision (26
+  of 30, each equivalent at every port), the late change's patch proved
+  only by the sign-off equivalence check, the drc check's sampled windows
+  (72 of 360), ``scan_out`` outside the four-state reset check, both
+  resets held together at power-on, and the late-change and metal benches'
+  limits (README, section 5).
+* ``make views-metal`` was not run on run 013a's build; the views of run
+  012 were built on the layout of d80788e, whose base lacks the 16 port
+  buffers.
