@@ -29,18 +29,26 @@ Run    Commit          What ran
                        late change
 013d   same            ``signoff run signoff/rxpe_metal.toml --record`` on the
                        metal revision
-013e   3e985c3         A clean clone of the commit that holds the records ran
+013e   653e1b6         A clean clone of the commit that holds the records ran
                        ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: it
                        built the three levels from its committed files, ran
                        the whole sign-off of each with ``--release`` one
                        after the other, and then the own checks of each
 =====  ==============  =======================================================
 
-Commits 7d05be5 to 3e985c3 change only records, documents and
+Commits 7d05be5 to 653e1b6 change only records, documents and
 the late change's frozen exception list, none of which a build stage
-reads. A release run on a clean clone of 2af7d20 was started and cut
-off by a machine stop before its first sign-off ended; it left no
-record, and run 013e ran again on 3e985c3.
+reads. Two release runs came before run 013e and are not the release's:
+
+* On a clean clone of 2af7d20 the run was cut off by a machine stop
+  during the base's sign-off and left no report.
+* On a clean clone of 3e985c3 the base's sign-off with ``--release``
+  gave SIGNOFF PASS with 29 checks, its figures equal to run 013b's, but
+  the clone's folder had no locked limits beside it, so the lock check
+  was not applicable and compared nothing. The run was stopped during
+  the late change's sign-off, and run 013e ran on a clone whose folder
+  has them. The three final DEFs of the 3e985c3 build and of run 013e's
+  build are byte-equal (md5sum).
 
 2. Verdicts
 ===========
@@ -166,8 +174,8 @@ of 30 and 19 of 20.
   (72 of 360), ``scan_out`` outside the four-state reset check, both
   resets held together at power-on, and the late-change and metal benches'
   limits (README, section 5).
-* ``make views-metal THREADS=4`` ran on run 013e's build (a clean clone
-  of 3e985c3) while its sign-off ran, and its check passed: netlist 2,863
+* ``make views-metal THREADS=4`` ran on run 013e's build while its
+  sign-off ran, and its check passed: netlist 2,863
   ports and 56,973 nets, LEF 230.04 x 144.72 um with 2,863 pins in the
   pin order, Liberty SS, TT and FF with arcs on 2,753 ports (110 without: the
   five constant outputs and the 105 unread inputs that the structure check
