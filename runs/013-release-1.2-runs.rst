@@ -33,12 +33,17 @@ Run    Commit          What ran
                        ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: it
                        built the three levels from its committed files, ran
                        the whole sign-off of each with ``--release`` one
-                       after the other, and then the own checks of each
+                       after the other (013e the base, 013f the late change,
+                       013g the metal revision), and then the own checks of
+                       each
+013f   same            The late change's release sign-off in that run
+013g   same            The metal revision's release sign-off in that run
 =====  ==============  =======================================================
 
 Commits 7d05be5 to 653e1b6 change only records, documents and
 the late change's frozen exception list, none of which a build stage
-reads. Two release runs came before run 013e and are not the release's:
+reads. Two release runs came before runs 013e to 013g and are not the
+release's:
 
 * On a clean clone of 2af7d20 the run was cut off by a machine stop
   during the base's sign-off and left no report.
@@ -53,8 +58,89 @@ reads. Two release runs came before run 013e and are not the release's:
 2. Verdicts
 ===========
 
-Runs 013b to 013d gave SIGNOFF PASS (sections 4 and 5). Run 013e's
-verdicts are not yet recorded: the run is under way.
+Runs 013b to 013d gave SIGNOFF PASS with ``--record`` (sections 4 and
+5). The release run (013e to 013g) on the clean clone of 653e1b6 built the
+three levels in about 8 minutes; their final DEFs are byte-equal to
+those of the 3e985c3 build (section 1). The whole sign-off of each level
+with ``--release`` gave SIGNOFF PASS with 30 checks, every figure equal
+to the record of runs 013b to 013d (the record check passed 17, 18 and
+17 items), in 42, 43 and 37 minutes one after the other. The own checks
+then passed on each level: scan shift through the 17 chains (1,187
+shifts in the base, 1,199 in the later revisions), the four-state reset
+check of the RTL and the netlist (382 and 373 clk cycles), and the
+targets check; the base's failing cases (a cut chain, a missing reset,
+an SLVT-heavy layout) failed as expected. No step of the run failed.
+
+Lines from the base's release report::
+
+    signoff 1.6d: rxpe (block, asap7)
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  mutants      2 of 2 items passed, 674 s
+    PASS  exceptions   3 of 3 items passed, 2376 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 130 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_hit_beats_per_cycle=1 bench_hit_latency_cycles=5
+      synth_cells=43762 die_area_um2=33291 core_area_um2=31691
+      cell_area_um2=9396.4 wire_length_um=6.1311e+05 power_mw=172.23
+      period_ns=0.909 setup_slack_ns=0.048792 hold_slack_ns=0.009495
+      timed_endpoints=81029 exceptions=11 excepted_endpoints=31454
+      max_delays_ns=5.909
+    SIGNOFF PASS rxpe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Lines from the late change's release report::
+
+    signoff 1.6d: rxpe_eco (block, asap7)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 334 s
+    PASS  frozen       7 of 7 items passed, 415 s
+    PASS  exceptions   3 of 3 items passed, 2588 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_hit_beats_per_cycle=1 bench_hit_latency_cycles=5
+      synth_cells=43643 die_area_um2=33291 core_area_um2=31691
+      cell_area_um2=9423.2 wire_length_um=6.182e+05 power_mw=172.28
+      period_ns=0.909 setup_slack_ns=0.025302 hold_slack_ns=0.009024
+      timed_endpoints=81104 exceptions=11 excepted_endpoints=31484
+      max_delays_ns=5.909 eco_cells=221
+    SIGNOFF PASS rxpe_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lines from the metal revision's release report::
+
+    signoff 1.6d: rxpe_metal (block, asap7)
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  coverage     3 of 3 items passed, 95 s
+    PASS  equiv        6 of 6 items passed, 232 s
+    PASS  frozen       16 of 16 items passed, 316 s
+    PASS  mutants      2 of 2 items passed, 318 s
+    PASS  exceptions   3 of 3 items passed, 2212 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_hit_beats_per_cycle=1 bench_hit_latency_cycles=5
+      synth_cells=43045 die_area_um2=33291 core_area_um2=31691
+      cell_area_um2=9423.2 wire_length_um=6.1821e+05 power_mw=172.28
+      period_ns=0.909 setup_slack_ns=0.024852 hold_slack_ns=0.009189
+      timed_endpoints=81104 exceptions=11 excepted_endpoints=31484
+      max_delays_ns=5.909
+    SIGNOFF PASS rxpe_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lines from the own checks::
+
+    SCAN PASS 17 chains, 1187 shifts at 10 ns          (base)
+    SCAN FAIL 1 of 17 chains / cut scan chain fails as expected
+    XCHECK PASS 382 clk and 69 ring_clk cycles         (base, RTL and netlist)
+    XCHECK FAIL 2 outputs unknown after reset / missing reset fails as expected
+    check_targets: PASS (0 faults) / slvt_heavy fails as expected
+    SCAN PASS 17 chains, 1199 shifts at 10 ns          (late change, metal revision)
+    XCHECK PASS 373 clk and 67 ring_clk cycles         (late change, metal revision)
+    check_targets: PASS (0 faults)                     (late change, metal revision)
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of e175a69
+(exit 0, 20.5 minutes, beside the late change's sign-off): the three
+levels' benches, coverage and mutants at the limits' bars, the metal
+bench's wrap case failing on the late RTL as expected, the placed and
+floorplan checks and their failing case, the early sign-off and the
+equivalence of the placed netlist.
 
 3. Late change's frozen set
 ===========================
@@ -84,7 +170,7 @@ Hold at SS                       +25.0 ps    +29.4 ps    +29.7 ps    +25.0 ps   
 Hold at FF                       +8.6 ps     +8.54 ps    +9.5 ps     +8.7 ps     +9.2 ps     +9.0 ps
 Port registers from the mean     40.0 ps     30.6 ps     30.6 ps     40.2 ps     30.7 ps     30.7 ps
 at SS (limit 45.45 ps)
-IR drop, VDD and VSS             2.66, 2.54% 2.66, 2.40% 2.66, 2.40% 2.66, 2.54% 2.66, 2.40% 2.66, 2.40%
+IR drop, VDD/VSS                 2.66/2.54%  2.66/2.40%  2.66/2.40%  2.66/2.54%  2.66/2.40%  2.66/2.40%
 SLVT share                       2.9%        0.8%        0.8%        3.1%        1.0%        1.0%
 Power, workload at TT            172.4 mW    172.2 mW    172.2 mW    172.4 mW    172.3 mW    172.3 mW
 Placed cells                     56,910      54,570      54,586      57,112      54,768      54,784

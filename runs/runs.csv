@@ -50,3 +50,6 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 013b,7d05be5,signoff,48.8,0.0,9.5,n/a,0,0,54586,9396.4,n/a,0.8,sign-off report,"base, --record on the build of 013a with the configuration of 7f0cbee: SIGNOFF PASS, 29 passed"
 013c,7d05be5,signoff,25.3,0.0,9.0,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"late change, --record on the same build: SIGNOFF PASS, 29 passed; frozen 7 of 7 with the packet-length registers listed; 206 added, 15 resized, 1 moved, 8 removed"
 013d,7d05be5,signoff,24.9,0.0,9.2,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"metal revision, --record on the same build: SIGNOFF PASS, 29 passed; 0 added, removed, resized or moved; 4 nets routed again (6 by the check's count); M1 to M4 and V1 to V3 only"
+013e,653e1b6,signoff,48.8,0.0,9.5,n/a,0,0,54586,9396.4,n/a,0.8,sign-off report,"base, release run (--release) on a clean clone of 653e1b6 beside the locked limits, final DEFs equal to the 3e985c3 build's; SIGNOFF PASS, 30 passed; own checks passed"
+013f,653e1b6,signoff,25.3,0.0,9.0,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"late change, release run (--release) on the same build after the base; SIGNOFF PASS, 30 passed; own checks passed; 221 eco cells, 1 moved"
+013g,653e1b6,signoff,24.9,0.0,9.2,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"metal revision, release run (--release) on the same build after the late change; SIGNOFF PASS, 30 passed; own checks passed; no cell changed; make views-metal passed on the same build"
