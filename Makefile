@@ -507,8 +507,29 @@ check-targets-case:
 	done < tests/cases/targets/slvt_heavy.expected
 	@echo "slvt_heavy fails as expected"
 
+# Spares of every revision stand where the base placed them, on their
+# ties, unless the metal change's mapping used them (rxpe design
+# specification, section 13.1)
+check-spares: $(BUILD)/final.def $(ECO)/final.def $(METAL)/final.def
+	python3 scripts/check_spares.py $(BUILD)/final.def $(ECO)/final.def $(METAL)/final.def \
+	  --base $(BUILD)/final.def --used $(METAL)/reports/spare_map.txt --lef $(CELL_LEFS)
+
+# The late change's layout with a spare moved, a spare input on a signal
+# net and a spare output on a tie net
+check-spares-case: $(BUILD)/final.def $(ECO)/final.def
+	@mkdir -p $(BUILD)/own
+	@python3 tests/spares/damage_def.py $(ECO)/final.def $(BUILD)/own/spares_damaged.def
+	@python3 scripts/check_spares.py $(BUILD)/own/spares_damaged.def --base $(BUILD)/final.def \
+	    --lef $(CELL_LEFS) > $(BUILD)/own/spares_damaged.log; \
+	  test $$? -eq 1 || { echo "damaged spares passed the check"; exit 1; }
+	@while read -r line; do \
+	  grep -qF -- "$$line" $(BUILD)/own/spares_damaged.log || { echo "damaged spares: missing '$$line'"; exit 1; }; \
+	done < tests/spares/damaged.expected
+	@echo "damaged spares fail as expected"
+
 # Every own check and its failing case, each run even after a failure
-OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case
+OWN_CHECKS := scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case \
+              check-spares check-spares-case
 own-checks:
 	@failed=""; \
 	  for check in $(OWN_CHECKS); do \
@@ -527,7 +548,7 @@ own-checks-metal:
 	@$(MAKE) --no-print-directory own-checks OWN_BUILD=$(METAL) DESIGN_JSON=$(METAL)/design.json \
 	  OWN_CHECKS="scan-sim xcheck check-targets"
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case own-checks own-checks-eco own-checks-metal
+.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-targets check-targets-case check-spares check-spares-case own-checks own-checks-eco own-checks-metal
 
 # ----------------------------------------------------------------------
 # Hand-off views and reports

@@ -1266,7 +1266,11 @@ chains are stitched and before the repair and the legal placement, which
 then place every other cell around them. Each spare and each tie net is
 fixed and under dont_touch, so the repair, the clock tree, the hold fix
 and the late change's ECO neither take, move, resize nor remove one. The
-late change's ECO also leaves them outside its sweep of dead logic. The
+late change's ECO also leaves them outside its sweep of dead logic.
+``make check-spares`` reads the three levels' final layouts and fails if
+a spare or island tie stands elsewhere than in the base, or if a spare
+that the metal change's mapping did not use has an input off its
+island's tie or an output on a net. The
 spares are counted apart from the planned 50,000 cells (section 1.3), and
 the records list them on their own line. Their count, area and leakage at
 TT with every input low are given in run 012's record

@@ -260,6 +260,16 @@ of 30 and 19 of 20.
   (72 of 360), ``scan_out`` outside the four-state reset check, both
   resets held together at power-on, and the late-change and metal benches'
   limits (README, section 5).
+* The spare check (``make check-spares``, ``scripts/check_spares.py``)
+  was written after the release run and ran on run 013e's build: in each
+  of the three final layouts the 575 spares and 100 island ties stand as
+  the base placed them (master, place, orientation, FIXED), and all 575
+  spares have every input on their island's tie and every output on no
+  net; the metal change's mapping used none. Its failing case (``make
+  check-spares-case``: the late change's layout with a spare moved one
+  site, a spare input on a signal net and a spare output on a tie net)
+  failed with those three faults. ``make own-checks`` now runs both, so
+  a later ``make signoff`` does; the release run of 653e1b6 did not.
 * ``make views-metal THREADS=4`` ran on run 013e's build while its
   sign-off ran, and its check passed: netlist 2,863
   ports and 56,973 nets, LEF 230.04 x 144.72 um with 2,863 pins in the
