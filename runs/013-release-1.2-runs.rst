@@ -140,7 +140,8 @@ CI (``.ci/run`` with an empty HOME) passed on a clean clone of e175a69
 levels' benches, coverage and mutants at the limits' bars, the metal
 bench's wrap case failing on the late RTL as expected, the placed and
 floorplan checks and their failing case, the early sign-off and the
-equivalence of the placed netlist.
+equivalence of the placed netlist. CI passed again on clean clones of
+d83b25c (17.3 minutes) and bad0670 (16.6 minutes), with exit status 0.
 
 3. Late change's frozen set
 ===========================
