@@ -25,7 +25,7 @@ TOP_BURSTS      = 32
 # Output queues behind the admission credits
 WRITE_QUEUE      = 16
 ADDRESS_BUFFER   = 2
-COMPLETION_QUEUE = 16
+COMPLETION_QUEUE = 24
 
 # Cycles from the handshake that frees a queue entry to ing_tready high
 COMPLETION_CREDIT_CYCLES = 2

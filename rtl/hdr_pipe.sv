@@ -295,8 +295,10 @@ module hdr_pipe #(
     logic [9:0] clear_id;
     logic       grant_clear;
 
-    // A request that arrives while one is in progress is dropped
-    assign clear_accept = clear_pulse & ~clear_draining & ~clear_waiting;
+    // A request that arrives before the one in progress has taken L1
+    // replaces it, so that a clear left over from a core reset never
+    // blocks the next one
+    assign clear_accept = clear_pulse;
 
     always_ff @(posedge clk) begin
         if (reset) begin
@@ -304,6 +306,7 @@ module hdr_pipe #(
             clear_waiting  <= 1'b0;
         end else if (clear_accept) begin
             clear_draining <= 1'b1;
+            clear_waiting  <= 1'b0;
         end else if (clear_draining & drain_ended) begin
             clear_draining <= 1'b0;
             clear_waiting  <= 1'b1;
@@ -438,11 +441,13 @@ module hdr_pipe #(
     assign fill_ok   = response_valid & response_known & ~flush_pending & ~sweep_active;
     assign clear_ok  = clear_waiting & replay_room & ~sweep_active;
 
-    // Fills, replays and clears leave every other cycle to a waiting header
+    // Fills, replays and clears leave every other cycle to a waiting header.
+    // A clear goes ahead of fills and replays, which a stream of misses
+    // can keep up for as long as it lasts.
     assign header_first = header_ok & last_background;
-    assign grant_fill   = fill_ok & ~header_first;
-    assign grant_replay = replay_ok & ~fill_ok & ~header_first;
-    assign grant_clear  = clear_ok & ~replay_ok & ~fill_ok & ~header_first;
+    assign grant_clear  = clear_ok & ~header_first;
+    assign grant_fill   = fill_ok & ~clear_ok & ~header_first;
+    assign grant_replay = replay_ok & ~clear_ok & ~fill_ok & ~header_first;
     assign grant_header = header_ok & ~grant_fill & ~grant_replay & ~grant_clear;
 
     assign header_admit    = grant_header;

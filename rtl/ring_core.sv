@@ -9,7 +9,8 @@ module ring_core (
     // Configuration from the ring
     input  logic         config_request,
     output logic         config_acknowledge,
-    input  logic [21:0]  config_data,
+    input  logic [22:0]  config_data,
+    output logic         reset_notice,
 
     output logic         cfg_valid,
     output logic         cfg_enable,
@@ -43,6 +44,7 @@ module ring_core (
     localparam int STATUS_GUARD_CYCLES = 24;
 
     logic       config_capture;
+    logic       config_current;
     logic [3:0] flush_arrived;
     logic [4:0] flush_count;
     logic       status_load;
@@ -68,11 +70,23 @@ module ring_core (
         end
     end
 
+    // Reset notice to the ring end. Until the ring end answers it, FLUSH
+    // and CLEAR writes that it held through the reset are not carried out.
+    assign config_current = ~reset_notice | config_data[22];
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            reset_notice <= 1'b1;
+        end else if (config_capture & config_data[22]) begin
+            reset_notice <= 1'b0;
+        end
+    end
+
     // Flush requests
     always_ff @(posedge clk) begin
         if (reset) begin
             flush_arrived <= 4'd0;
-        end else if (config_capture) begin
+        end else if (config_capture & config_current) begin
             flush_arrived <= config_data[10:7];
         end else begin
             flush_arrived <= 4'd0;
@@ -95,7 +109,7 @@ module ring_core (
             clear_pulse   <= 1'b0;
             clear_message <= 10'd0;
         end else begin
-            clear_pulse <= config_capture & config_data[11];
+            clear_pulse <= config_capture & config_current & config_data[11];
             if (config_capture) begin
                 clear_message <= config_data[21:12];
             end

@@ -42,7 +42,8 @@ module ring_node #(
 
     logic         config_request;
     logic         config_acknowledge;
-    logic [21:0]  config_data;
+    logic [22:0]  config_data;
+    logic         reset_notice;
 
     logic         status_request;
     logic         status_acknowledge;
@@ -72,6 +73,7 @@ module ring_node #(
         .config_request     (config_request),
         .config_acknowledge (config_acknowledge),
         .config_data        (config_data),
+        .core_notice        (reset_notice),
         .status_request     (status_request),
         .status_acknowledge (status_acknowledge),
         .status_data        (status_data)
@@ -84,6 +86,7 @@ module ring_node #(
         .config_request     (config_request),
         .config_acknowledge (config_acknowledge),
         .config_data        (config_data),
+        .reset_notice       (reset_notice),
         .cfg_valid          (cfg_valid),
         .cfg_enable         (cfg_enable),
         .cfg_max_bursts     (cfg_max_bursts),

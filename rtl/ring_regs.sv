@@ -17,7 +17,8 @@ module ring_regs #(
     // Configuration to the core
     output logic         config_request,
     input  logic         config_acknowledge,
-    output logic [21:0]  config_data,
+    output logic [22:0]  config_data,
+    input  logic         core_notice,
 
     // Status from the core
     input  logic         status_request,
@@ -56,6 +57,9 @@ module ring_regs #(
     logic        clear_pending;
     logic [9:0]  clear_message;
     logic        config_load;
+    logic        notice_sync;
+    logic        notice_seen;
+    logic        notice_start;
 
     logic [209:0] status_mirror;
     logic         status_capture;
@@ -138,11 +142,31 @@ module ring_regs #(
 
     assign mapped_max_bursts = (control_max_bursts == 6'd0 || control_max_bursts > 6'd32) ? 6'd32 : control_max_bursts;
 
+    // Core reset notice. Writes not yet sent when the notice arrives are
+    // dropped, and transfers loaded from then on are marked as current.
+    synchronizer #(
+        .WIDTH (1)
+    ) notice_synchronizer (
+        .clk      (clk),
+        .async_in (core_notice),
+        .sync_out (notice_sync)
+    );
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            notice_seen <= 1'b1;
+        end else begin
+            notice_seen <= notice_sync;
+        end
+    end
+
+    assign notice_start = notice_sync & ~notice_seen;
+
     // FLUSH writes not yet sent, saturating
     always_ff @(posedge clk) begin
         if (reset) begin
             flush_pending <= 4'd0;
-        end else if (config_load) begin
+        end else if (config_load | notice_start) begin
             flush_pending <= {3'd0, flush_write};
         end else if (flush_write & (flush_pending != 4'd15)) begin
             flush_pending <= flush_pending + 4'd1;
@@ -155,7 +179,7 @@ module ring_regs #(
             clear_pending <= 1'b0;
             clear_message <= 10'd0;
         end else begin
-            if (config_load) begin
+            if (config_load | notice_start) begin
                 clear_pending <= clear_write;
             end else if (clear_write) begin
                 clear_pending <= 1'b1;
@@ -178,7 +202,7 @@ module ring_regs #(
     // Held while the request is up, so it has no reset
     always_ff @(posedge clk) begin
         if (config_load) begin
-            config_data <= {clear_message, clear_pending, flush_pending, mapped_max_bursts, control_enable};
+            config_data <= {notice_seen, clear_message, clear_pending, flush_pending, mapped_max_bursts, control_enable};
         end
     end
 

@@ -560,7 +560,7 @@ module rxpe #(
 
     // Completion waits for every burst decided up to and including its own
     cpl_queue #(
-        .DEPTH (16)
+        .DEPTH (24)
     ) completions (
         .clk              (clk),
         .scan_en          (scan_en),

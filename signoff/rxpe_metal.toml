@@ -89,6 +89,11 @@ from   = ["ring.ring_half.config_send.request",
 reason = "four-phase request and acknowledge between the ring and core halves, each into a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["ring.core_half.reset_notice"]
+reason = "level held from a core reset until the ring half answers it, into a two-flop synchronizer of the ring clock"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["ring.ring_half.config_data", "ring.core_half.status_data"]
 reason = "words held from request to acknowledge, and captured on the enable that follows the synchronized request"

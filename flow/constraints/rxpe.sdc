@@ -179,7 +179,7 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 # synchronized request. Each is bounded to one core period and has no
 # hold check. The bound names the launching registers, so that a path
 # between the clocks from anywhere else is not covered by it.
-set core_crossing_starts [get_cells {ring.core_half.status_send.request* ring.core_half.config_receive.acknowledge* ring.core_half.status_data*}]
+set core_crossing_starts [get_cells {ring.core_half.status_send.request* ring.core_half.config_receive.acknowledge* ring.core_half.status_data* ring.core_half.reset_notice*}]
 set ring_crossing_starts [get_cells {ring.ring_half.config_send.request* ring.ring_half.status_receive.acknowledge* ring.ring_half.config_data*}]
 set_max_delay 909 -ignore_clock_latency -from $core_crossing_starts -to [get_clocks ring_clk]
 set_max_delay 909 -ignore_clock_latency -from $ring_crossing_starts -to [get_clocks clk]
