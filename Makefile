@@ -132,12 +132,16 @@ $(ECO)/synth.v: $(ECO)/design.json $(SDC) $(SYNTH_SCRIPT) flow/eco_hooks.tcl flo
 $(BUILD)/arrivals.txt: $(BUILD)/final.odb flow/report_arrivals.tcl
 	$(call layout_stage,report_arrivals)
 
-$(ECO)/edits.tcl: $(ECO)/synth.v $(BUILD)/final.odb $(BUILD)/arrivals.txt scripts/eco_patch.py flow/eco_hooks.tcl
+# A layout net is reused only if it arrives in time for the new gates
+# behind it, each taken at 20 ps at SS, so that the errored flag's logic
+# reuses late nets and the change stays within its budget. The metal
+# revision's count hook is never loaded.
+$(ECO)/edits.tcl: $(ECO)/synth.v $(BUILD)/final.odb $(BUILD)/arrivals.txt scripts/eco_patch.py flow/eco_hooks.tcl flow/metal_hooks.tcl
 	@mkdir -p $(ECO)/reports
 	@echo "stage eco edits"
 	@python3 scripts/eco_patch.py --layout $(BUILD)/final.v --patched $(ECO)/synth.v --inserted-ports "scan_out*" \
-	  --arrivals $(BUILD)/arrivals.txt --level-delay 30 --width 16384 --strict "contexts.d3_overrun*" --strict-depth 6 \
-	  --liberty $(CELL_LIBS) --hooks flow/eco_hooks.tcl \
+	  --arrivals $(BUILD)/arrivals.txt --level-delay 20 --width 16384 --strict "contexts.d3_overrun*" --strict-depth 6 \
+	  --liberty $(CELL_LIBS) --hooks flow/eco_hooks.tcl --avoid-nets flow/metal_hooks.tcl \
 	  --tcl $@ --report $(ECO)/reports/eco_patch.txt
 
 eco: $(ECO)/final.gds

@@ -268,7 +268,8 @@ def main():
                         help="layout cells that the patch neither reads nor counts as logic")
     parser.add_argument("--untouched", nargs="*", default=[],
                         help="endpoints that must not change; the search stops if one does")
-    parser.add_argument("--avoid-nets", help="file of layout nets that the patch never reuses or loads")
+    parser.add_argument("--avoid-nets", nargs="+",
+                        help="files of layout nets that the patch never reuses or loads, one a line, or Tcl hook lists")
     parser.add_argument("--cell-prefix", default="eco_",
                         help="names of new cells, which must not be those of layout cells")
     parser.add_argument("--apart-behind-hooks", action="store_true",
@@ -394,9 +395,14 @@ def main():
     # closes any loop through them.
     apart_cell = re.compile(re.escape(args.keep_apart).replace(r"\*", ".*") + "$")
     apart = {net for net, (cell, pin) in base.driver.items() if apart_cell.match(cell)}
-    if args.avoid_nets:
-        with open(args.avoid_nets) as handle:
-            apart |= {Netlist.net_name(line.replace("\\", "")) for line in handle if line.strip()}
+    for avoid in args.avoid_nets or []:
+        with open(avoid) as handle:
+            text = handle.read()
+        if avoid.endswith(".tcl"):
+            words = [w for block in re.findall(r"set\s+\w+_hooks\s*\{([^}]*)\}", text) for w in block.split()]
+        else:
+            words = [line.replace("\\", "") for line in text.splitlines() if line.strip()]
+        apart |= {Netlist.net_name(word) for word in words}
 
     # Nets behind a hook in the layout are never reused for logic ahead of
     # it: where the hook's new value is masked in every pattern, such a net
@@ -494,6 +500,18 @@ def main():
         # A layout net deep in other logic would make the new path slow:
         # it serves only if it lies no deeper than the patched net
         target = pool.get(value)
+
+        # A hook carries its new value only through its own edit: a hook
+        # driven anew leaves its old driver on the net of that name
+        if target is not None and target[0] != "port":
+            layout_net = base.cells[target[0]][1][target[1]]
+            if layout_net in hooks:
+                blocked = free is True and strict[0] and depth < strict[0] and layout_net != net
+                if layout_net in hook_refs and not blocked \
+                        and base_value2.get(layout_net) == patched_value2.get(net):
+                    realized[(net, free)] = hook_refs[layout_net]
+                    return hook_refs[layout_net]
+                target = None
         if target is not None and free is True and strict[0] and target[0] != "port" \
                 and not base.is_leaf(target[0]) and depth < strict[0]:
             target = None
@@ -693,14 +711,6 @@ def main():
     for name in new_registers:
         master, pins = patched.cells[name]
         cells[name] = (master, name)
-    for name in new_registers:
-        before = counter[0]
-        strict[0] = args.strict_depth if any(re.match(p.replace("*", ".*") + "$", name) for p in args.strict) else 0
-        for pin, net in sorted(patched.cells[name][1].items()):
-            if pin not in CELL_OUTPUTS and pin != "CLK":
-                connections.append((name, pin, realize(net, True, 1)))
-        if args.debug:
-            print("register cone", name, counter[0] - before)
     # The nets that the walk mends may also take layout nets behind the
     # hooks, as long as these lie outside the logic that the mended nets
     # feed, so that no loop forms
@@ -822,6 +832,18 @@ def main():
             drive_anew(net)
     if args.debug:
         print("hooks", counter[0] - hook_start, "pins moved", len(hook_pin_edits))
+
+    # The new registers' logic comes after the hooks, so that a hook that
+    # it reads is taken from the hook's new driver
+    for name in new_registers:
+        before = counter[0]
+        strict[0] = args.strict_depth if any(re.match(p.replace("*", ".*") + "$", name) for p in args.strict) else 0
+        for pin, net in sorted(patched.cells[name][1].items()):
+            if pin not in CELL_OUTPUTS and pin != "CLK":
+                connections.append((name, pin, realize(net, True, 1)))
+        if args.debug:
+            print("register cone", name, counter[0] - before)
+    strict[0] = 0
     net_edits = [(net, costed(p, net, "net")) for net, p in sorted(replaced.items())]
     pin_edits = [(point, costed(p, b, point)) for point, p, b in rewired]
     if args.debug:
