@@ -66,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=directed +seed=2",
+      "+test=message_rate +seed=15",
       "+test=misses +seed=3",
       "+test=backpressure +seed=4",
       "+test=lengths +seed=5",

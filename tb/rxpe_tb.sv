@@ -2563,6 +2563,84 @@ module rxpe_tb;
       flushing_checks();
   endtask
 
+  // ====================================================================
+  // Message rate
+  // ====================================================================
+
+  localparam logic [7:0] OP_PACE   = 8'h5A;
+  localparam logic [7:0] OP_QUIET  = 8'h21;
+
+  // ------------------------------------------------------------------
+  // Settling on long completion lists
+  // ------------------------------------------------------------------
+
+  // The completions are walked only once the ports have settled, because
+  // a walk in every cycle of the wait costs seconds on a list of
+  // thousands. Every completion numbered up to count must then have come.
+  function automatic int completions_left(int count);
+    int missing;
+    missing = 0;
+    for (int n = 0; n < count && n < cpls.size(); n++)
+      if (!cpls[n].optional && !cpls[n].matched)
+        missing++;
+    return missing;
+  endfunction
+
+  task automatic quiet_settle(int count, int idle);
+    bit done;
+    done = 0;
+    progress = cyc;
+    while (!done && cyc - progress < SETTLE_LIMIT) begin
+      @(posedge clk);
+      if (settled())
+        done = completions_left(count) == 0;
+    end
+    if (!done)
+      fail($sformatf("hang: %0d of %0d placed packets answered, %0d completions missing, ingress queue %0d (current %0d, beat %0d), %0d translation requests open, %0d AW and %0d W beats unpaired, %0d bursts outstanding",
+                     definite_responded, definite_pushed, completions_left(count), ingress_queue.size(),
+                     ingress_current, ingress_beat, miss_outstanding(), aw_queue.size(), w_data_queue.size(),
+                     outstanding));
+    wait_core(idle);
+  endtask
+
+  // ------------------------------------------------------------------
+  // One-packet messages at one per cycle
+  // ------------------------------------------------------------------
+
+  // Rate of first-beat handshakes over the last count packets pushed
+  task automatic check_pace(int count, int permille, int late);
+    int     first;
+    int     last;
+    int     waited;
+    longint span;
+    last = last_pushed;
+    first = last - count + 1;
+    waited = 0;
+    while (!packets[last].started && waited < 4 * count + WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!packets[last].started) begin
+      fail($sformatf("%0d one-packet messages not all admitted after %0d cycles (3.3)", count, waited));
+      return;
+    end
+    span = packets[last].first_handshake - packets[first].first_handshake + 1;
+    $display("message rate: %0d one-packet messages in %0d cycles, %0.4f a cycle, write responses %0d cycles after the earliest",
+             count, span, real'(count) / real'(span), late);
+    if (longint'(count) * 1000 < longint'(permille) * span)
+      fail($sformatf("%0d one-packet messages took %0d cycles, %0.4f a cycle, at least 0.%03d needed with write responses %0d cycles after the earliest (3.3)",
+                     count, span, real'(count) / real'(span), permille, late));
+  endtask
+
+  task automatic port_record(logic [319:0] word, output bit handled);
+    handled = 1;
+    case (word[319:312])
+      OP_PACE:   check_pace(int'(word[15:0]), int'(word[31:16]), int'(word[47:32]));
+      OP_QUIET:  quiet_settle(int'(word[47:16]), int'(word[15:0]));
+      default:   handled = 0;
+    endcase
+  endtask
+
   task automatic credit_record(logic [319:0] word, output bit handled);
     handled = 1;
     case (word[319:312])
@@ -2570,7 +2648,7 @@ module rxpe_tb;
       OP_CREDIT: check_credit(int'(word[15:0]), word[16], int'(word[20:17]));
       OP_WINDOW: check_window(int'(word[7:0]));
       OP_FPOLL:  poll_flushing(int'(word[15:0]));
-      default:   handled = 0;
+      default:   port_record(word, handled);
     endcase
   endtask
 

@@ -2233,6 +2233,60 @@ def selfcheck(case, trials):
 
 
 # ----------------------------------------------------------------------
+# Message rate
+# ----------------------------------------------------------------------
+
+OP_PACE   = 0x5A
+OP_QUIET  = 0x21
+
+
+def settle(case, idle=40):
+    """As Case.sync, with the completions checked once the ports are quiet rather than in every cycle."""
+    if not case.auto or case.racing or case.clear_racing:
+        raise CaseError("sync while misses are held or a ring write is racing")
+    case.events.append(("sync",))
+    case._respond(list(case.model.requests))
+    case._settle_fills()
+    case.emit(OP_QUIET, [(idle, 16), (case.completions, 32)])
+    case.new_phase()
+
+
+def prime(case, key, msg=1010):
+    """One miss on key so that later packets hit."""
+    case.pkt(msg, case.region(key, 64), 64, key[0], 64)
+    settle(case)
+
+
+def pace(case, count, permille, late):
+    """The last count packets, one-beat hits, taken at permille per thousand cycles or faster."""
+    case.emit(OP_PACE, [(count, 16), (permille, 16), (late, 16)])
+
+
+# ----------------------------------------------------------------------
+# message_rate: one-packet messages with the earliest and later responses
+# ----------------------------------------------------------------------
+
+def case_message_rate():
+    case = Case("message_rate", 25)
+    case.mode(ring=20)
+    for late in range(8):
+        key = case.new_key()
+        prime(case, key)
+        case.mode(b=(late, late), ring=20)
+        for block in range(6):
+            case.stream(1000, key, 1, 1, case.rng.randrange(1 << 32))
+        pace(case, 6000, 999, late)
+        settle(case)
+    case.mode(ring=20)
+    case.counters()
+    case.end()
+    return case
+
+
+PORT_BUILDERS = [case_message_rate]
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -2247,7 +2301,7 @@ def main():
                         help="also replay each case under N random response schedules")
     args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    for builder in BUILDERS:
+    for builder in BUILDERS + PORT_BUILDERS:
         case = builder()
         path, count = case.save()
         note = ""
