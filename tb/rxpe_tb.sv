@@ -2564,11 +2564,113 @@ module rxpe_tb;
   endtask
 
   // ====================================================================
-  // Message rate
+  // Message rate and writes around a core reset
   // ====================================================================
 
+  localparam logic [7:0] OP_WRESET = 8'h3B;
+  localparam logic [7:0] OP_WSWEEP = 8'h3C;
+  localparam logic [7:0] OP_WCHECK = 8'h3D;
   localparam logic [7:0] OP_PACE   = 8'h5A;
   localparam logic [7:0] OP_QUIET  = 8'h21;
+
+  localparam int TIMING_BEFORE = 0;
+  localparam int TIMING_AFTER  = 1;
+  localparam int TIMING_RISE   = 2;
+
+  localparam int WRITE_LOST    = 0;
+  localparam int WRITE_EITHER  = 1;
+  localparam int WRITE_CARRIED = 2;
+
+  // Ring cycles after the one in which rst_n falls that may still lose a
+  // write. A STATUS read can show the core as it stood 12 ring cycles (66
+  // cycles) earlier, and the first status load after a reset waits 24
+  // cycles, so FLUSHING is judged from 100 cycles after rst_n rises.
+  localparam int WINDOW_RING_CYCLES = 3;
+  localparam int STATUS_GUARD       = 100;
+
+  // Executed FLUSH and CLEAR frames
+  int          writes_seen;
+  realtime     write_time;
+  longint      write_cycle;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+
+  // Reset fall and status 3 completions of each reset epoch
+  realtime     fall_time;
+  int          cleared_count [int];
+  longint      cleared_cycle [int];
+
+  // Writes of the round around the reset
+  int          round_writes;
+  logic [7:0]  round_address [2];
+  logic [9:0]  round_message [2];
+  realtime     round_time [2];
+  int          round_class [2];
+  int          round_epoch;
+  int          sweep_message;
+  longint      sweep_cycle;
+
+  initial begin
+    writes_seen = 0;
+    write_time = 0.0;
+    write_cycle = 0;
+    write_address = '0;
+    write_data = '0;
+    fall_time = 0.0;
+    round_writes = 0;
+    round_epoch = -1;
+    sweep_message = -1;
+    sweep_cycle = 0;
+  end
+
+  function automatic string class_name(int value);
+    case (value)
+      WRITE_LOST:   return "must be lost";
+      WRITE_EITHER: return "may be lost";
+      default:      return "must be carried out";
+    endcase
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Monitors
+  // ------------------------------------------------------------------
+
+  // A write frame with Done clear and no hops left is executed by the node
+  // at the edge that samples it
+  always @(posedge ring_clk) begin : write_watch
+    if (ring_rst_n && ring_in_valid === 1 && ring_in_data[47] && !ring_in_data[46] &&
+        ring_in_data[45:40] == 6'd0 && (ring_in_data[39:32] == REG_FLUSH || ring_in_data[39:32] == REG_CLEAR)) begin
+      write_time = $realtime;
+      write_cycle = cyc;
+      write_address = ring_in_data[39:32];
+      write_data = ring_in_data[31:0];
+      writes_seen++;
+    end
+  end
+
+  always @(negedge rst_n)
+    fall_time = $realtime;
+
+  always @(posedge clk) begin : cleared_watch
+    int key;
+    if (rst_n && cpl_valid === 1 && cpl_ready === 1 && cpl_data[11:10] == 2'd3) begin
+      key = epoch * 1024 + int'(cpl_data[9:0]);
+      cleared_count[key] = cleared_count.exists(key) ? cleared_count[key] + 1 : 1;
+      cleared_cycle[key] = cyc;
+      for (int n = 0; n < round_writes; n++)
+        if (epoch == round_epoch && round_address[n] == REG_CLEAR && round_message[n] == cpl_data[9:0]) begin
+          if (round_class[n] == WRITE_LOST)
+            fail($sformatf("CLEAR of msg %0d, executed %0.3f ns before rst_n fell, was carried out after the core reset (6.3)",
+                           cpl_data[9:0], fall_time - round_time[n]));
+          else
+            $display("%0d: CLEAR of msg %0d carried out after the reset", cyc, cpl_data[9:0]);
+        end
+    end
+  end
+
+  function automatic int cleared(int msg);
+    return cleared_count.exists(epoch * 1024 + msg) ? cleared_count[epoch * 1024 + msg] : 0;
+  endfunction
 
   // ------------------------------------------------------------------
   // Settling on long completion lists
@@ -2632,10 +2734,280 @@ module rxpe_tb;
                      count, span, real'(count) / real'(span), permille, late));
   endtask
 
+  // ------------------------------------------------------------------
+  // FLUSH and CLEAR around a core reset
+  // ------------------------------------------------------------------
+
+  // Frame for the node, taken at the next ring edge that has no other
+  // request and executed at the one after
+  task automatic offer_write(logic [7:0] address, logic [31:0] data);
+    ring_request_frame = {1'b1, 1'b0, 6'd0, address, data};
+    ring_request_expect = '0;
+    ring_request_mask = '0;
+    ring_request_add = 0;
+    ring_request_sent = 0;
+    ring_request_done = 0;
+    ring_request = 1;
+  endtask
+
+  task automatic finish_write();
+    int waited;
+    waited = 0;
+    while (!ring_request_done && waited < 2000) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    ring_request = 0;
+    if (!ring_request_done)
+      fail($sformatf("ring write %h got no answer", ring_request_frame));
+  endtask
+
+  task automatic await_write(int seen);
+    wait (writes_seen != seen || ring_request_done);
+    if (writes_seen == seen)
+      fail($sformatf("ring write %h left the node without being executed", ring_request_frame));
+  endtask
+
+  // Class of a write from the ring edge that executed it and the time
+  // rst_n fell. The edge one ring cycle before the fall and those up to
+  // four after it may lose the write, whether an edge is taken to open or
+  // to close its ring cycle. An edge on a boundary gets the freer class.
+  function automatic int write_class(realtime executed, realtime fell);
+    longint lead;
+    lead = longint'((fell - executed) * 1000.0);
+    if (lead > 5000)
+      return WRITE_LOST;
+    if (lead >= -5000 * (WINDOW_RING_CYCLES + 1))
+      return WRITE_EITHER;
+    return WRITE_CARRIED;
+  endfunction
+
+  task automatic note_write(logic [7:0] address);
+    round_address[round_writes] = address;
+    round_message[round_writes] = write_data[9:0];
+    round_time[round_writes] = write_time;
+    round_class[round_writes] = WRITE_EITHER;
+    round_writes++;
+  endtask
+
+  // A core reset timed against one or two writes: the write offset core
+  // cycles before rst_n falls, offset core cycles after it, or at the
+  // first ring edge after rst_n rises from a reset of offset ring cycles.
+  // The round starts pause ring cycles after the record, which moves the
+  // write against the configuration transfers of the ring node.
+  task automatic reset_around_write(logic [319:0] word);
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [7:0]  second;
+    int          timing;
+    int          offset;
+    int          length;
+    int          seen;
+    longint      fall_mark;
+
+    address = word[7:0];
+    data = word[39:8];
+    timing = int'(word[41:40]);
+    offset = int'(word[57:42]);
+    length = int'(word[73:58]);
+    second = word[81:74];
+    repeat (int'(word[121:114])) @(posedge ring_clk);
+    maybe_window = 1;
+    maybe_epoch = epoch;
+    round_writes = 0;
+    round_epoch = epoch + 1;
+    sweep_message = -1;
+    seen = writes_seen;
+    fall_mark = core_fall;
+
+    if (timing == TIMING_BEFORE) begin
+      offer_write(address, data);
+      await_write(seen);
+      note_write(address);
+      repeat (offset) @(posedge clk);
+      reset_delay = 0;
+      reset_length = length;
+      reset_armed = 1;
+      finish_write();
+    end else begin
+      reset_delay = 0;
+      reset_length = (timing == TIMING_RISE) ? 1000000 : length;
+      reset_armed = 1;
+      while (core_fall == fall_mark)
+        @(posedge clk);
+      if (timing == TIMING_AFTER)
+        repeat (offset) @(posedge clk);
+      else
+        repeat (offset) @(posedge ring_clk);
+      offer_write(address, data);
+
+      // The reset ends between the edge that takes the frame and the one
+      // that executes it
+      if (timing == TIMING_RISE) begin
+        wait (ring_request_sent);
+        reset_length = 1;
+      end
+      await_write(seen);
+      note_write(address);
+      finish_write();
+      if (second != 0) begin
+        seen = writes_seen;
+        offer_write(second, word[113:82]);
+        await_write(seen);
+        note_write(second);
+        finish_write();
+      end
+    end
+
+    while (core_fall == fall_mark)
+      @(posedge clk);
+    for (int n = 0; n < round_writes; n++) begin
+      round_class[n] = write_class(round_time[n], fall_time);
+      $display("%0d: %s executed %0.3f ns %s rst_n fell, %s", cyc,
+               round_address[n] == REG_CLEAR ? $sformatf("CLEAR of msg %0d", round_message[n]) : "FLUSH",
+               (fall_time > round_time[n]) ? fall_time - round_time[n] : round_time[n] - fall_time,
+               (fall_time > round_time[n]) ? "before" : "after", class_name(round_class[n]));
+    end
+  endtask
+
+  // STATUS read with no expectation, its value in ring_read_value
+  task automatic read_status();
+    ring_access({1'b0, 1'b0, 6'd0, REG_STATUS, 32'h0}, 32'h0, 32'h0, 0);
+  endtask
+
+  // During the init sweep: a CLEAR of another message lead cycles after
+  // rst_n rose, then STATUS reads up to reads_end cycles after it
+  task automatic sweep_writes(logic [319:0] word);
+    bit      clear;
+    int      msg;
+    int      lead;
+    bit      reads;
+    int      reads_end;
+    int      seen;
+    int      checked;
+    int      reads_made;
+    int      flushing_seen;
+    realtime flush_time;
+    bit      flush_lost;
+    bit      flush_carried;
+
+    clear = word[0];
+    msg = int'(word[10:1]);
+    lead = int'(word[26:11]);
+    reads = word[27];
+    reads_end = int'(word[43:28]);
+    if (core_rise < 0 || core_rise <= core_fall) begin
+      fail("init sweep record outside the end of a core reset");
+      return;
+    end
+    while (cyc < core_rise + lead)
+      @(posedge clk);
+
+    if (clear) begin
+      seen = writes_seen;
+      offer_write(REG_CLEAR, 32'(msg));
+      await_write(seen);
+      finish_write();
+      sweep_message = msg;
+      sweep_cycle = write_cycle;
+      if (write_cycle < core_rise + 25 || write_cycle > core_rise + 220)
+        fail($sformatf("CLEAR of msg %0d executed %0d cycles after rst_n rose, outside the init sweep", msg,
+                       write_cycle - core_rise));
+    end
+
+    flush_lost = 0;
+    flush_carried = 0;
+    for (int n = 0; n < round_writes; n++)
+      if (round_address[n] == REG_FLUSH) begin
+        flush_time = round_time[n];
+        flush_lost = round_class[n] == WRITE_LOST;
+        flush_carried = round_class[n] == WRITE_CARRIED;
+      end
+    checked = 0;
+    reads_made = 0;
+    flushing_seen = 0;
+    while (reads && cyc < core_rise + reads_end) begin
+      read_status();
+      reads_made++;
+      flushing_seen += ring_read_value[1];
+
+      // The read is executed one or two ring edges before it returns
+      if (flush_lost && cyc >= core_rise + STATUS_GUARD && ring_read_value[1])
+        fail($sformatf("STATUS.FLUSHING read 1 %0d cycles after rst_n rose, in the init sweep after a FLUSH executed %0.3f ns before rst_n fell (6.3)",
+                       cyc - core_rise, fall_time - flush_time));
+      if (flush_carried && $realtime - 10.0 >= flush_time + 120.0) begin
+        checked++;
+        if (!ring_read_value[1])
+          fail($sformatf("STATUS.FLUSHING read 0 %0d cycles after rst_n rose, in the init sweep, after a FLUSH executed %0.3f ns after rst_n fell (4.4, 6.3)",
+                         cyc - core_rise, flush_time - fall_time));
+      end
+    end
+    if (flush_carried && checked == 0)
+      fail("no STATUS read in the init sweep 24 ring cycles after the FLUSH");
+    if (reads)
+      $display("%0d: STATUS read %0d times in the init sweep, FLUSHING 1 in %0d", cyc, reads_made, flushing_seen);
+  endtask
+
+  // Outcome of the round: the CLEAR of the init sweep completes, a CLEAR
+  // that must be carried out completes, and after a lost FLUSH ingress
+  // opens with the init sweep
+  task automatic check_reset_writes(logic [319:0] word);
+    int     limit;
+    int     opened;
+    longint first;
+    bit     pending;
+
+    limit = int'(word[15:0]);
+    opened = int'(word[31:16]);
+    do begin
+      @(posedge clk);
+      pending = sweep_message >= 0 && cleared(sweep_message) == 0;
+      for (int n = 0; n < round_writes; n++)
+        if (round_address[n] == REG_CLEAR && round_class[n] == WRITE_CARRIED && cleared(round_message[n]) == 0)
+          pending = 1;
+    end while (pending && cyc < core_rise + limit);
+
+    if (sweep_message >= 0 && cleared(sweep_message) == 0)
+      fail($sformatf("CLEAR of msg %0d, executed %0d cycles after rst_n rose in the init sweep, has no completion %0d cycles after the reset (4.7, 6.3)",
+                     sweep_message, sweep_cycle - core_rise, limit));
+    for (int n = 0; n < round_writes; n++)
+      if (round_address[n] == REG_CLEAR && round_class[n] == WRITE_CARRIED && cleared(round_message[n]) == 0)
+        fail($sformatf("CLEAR of msg %0d, executed %0.3f ns after rst_n fell, has no completion %0d cycles after the reset (4.7, 6.3)",
+                       round_message[n], round_time[n] - fall_time, limit));
+
+    // First packet taken after the reset, by opened cycles after it when
+    // the round's FLUSH was lost
+    first = first_taken();
+    for (int n = 0; n < round_writes; n++)
+      if (round_address[n] == REG_FLUSH && round_class[n] == WRITE_LOST && opened > 0) begin
+        while (first < 0 && cyc <= core_rise + opened) begin
+          @(posedge clk);
+          first = first_taken();
+        end
+        if (first < 0 || first > core_rise + opened)
+          fail($sformatf("ingress still closed %0d cycles after rst_n rose, after a FLUSH executed %0.3f ns before rst_n fell (1.1, 6.3)",
+                         opened, fall_time - round_time[n]));
+      end
+    if (first >= 0)
+      $display("%0d: first packet taken %0d cycles after rst_n rose", cyc, first - core_rise);
+  endtask
+
+  function automatic longint first_taken();
+    longint first;
+    first = -1;
+    foreach (packets[n])
+      if (packets[n].epoch == epoch && packets[n].started && (first < 0 || packets[n].first_handshake < first))
+        first = packets[n].first_handshake;
+    return first;
+  endfunction
+
   task automatic port_record(logic [319:0] word, output bit handled);
     handled = 1;
     case (word[319:312])
       OP_PACE:   check_pace(int'(word[15:0]), int'(word[31:16]), int'(word[47:32]));
+      OP_WRESET: reset_around_write(word);
+      OP_WSWEEP: sweep_writes(word);
+      OP_WCHECK: check_reset_writes(word);
       OP_QUIET:  quiet_settle(int'(word[47:16]), int'(word[15:0]));
       default:   handled = 0;
     endcase

@@ -2233,11 +2233,28 @@ def selfcheck(case, trials):
 
 
 # ----------------------------------------------------------------------
-# Message rate
+# Message rate and writes around a core reset
 # ----------------------------------------------------------------------
 
+from rxpe_ref import CPL_CLEARED, Completion  # noqa: E402
+
+OP_WRESET = 0x3B
+OP_WSWEEP = 0x3C
+OP_WCHECK = 0x3D
 OP_PACE   = 0x5A
 OP_QUIET  = 0x21
+
+TIMING_BEFORE = 0
+TIMING_AFTER  = 1
+TIMING_RISE   = 2
+
+# Cycles after rst_n rises: the init sweep's CLEAR, the last STATUS read in
+# the sweep, the wait for the round's completions and the latest first
+# packet after a lost FLUSH (the sweep, the synchronizer and half a sweep)
+SWEEP_CLEAR_LEAD = 40
+SWEEP_READS_END  = 245
+ROUND_LIMIT      = 1500
+OPENED_LIMIT     = 3 + 256 + 128
 
 
 def settle(case, idle=40):
@@ -2262,6 +2279,69 @@ def pace(case, count, permille, late):
     case.emit(OP_PACE, [(count, 16), (permille, 16), (late, 16)])
 
 
+def maybe_cleared(case, msg):
+    """A status 3 completion of an idle context that the timing may or may not produce."""
+    case.completions += 1
+    case.items.append(CompletionRecord(Completion(msg, 0, 0, 0, CPL_CLEARED), case.epoch_completions,
+                                       False, True, case.model.bursts, []))
+
+
+def around_reset(case, writes, timing, offset, length=6, pause=0):
+    """FLUSH or CLEAR writes (address, data) timed against a core reset of length core cycles.
+
+    The first write is executed offset core cycles before rst_n falls
+    (TIMING_BEFORE) or offset core cycles after it (TIMING_AFTER), or
+    rst_n is held low for offset ring cycles and rises just before the
+    ring edge that executes the first write (TIMING_RISE). A second write
+    follows as soon as the ring takes it. The round starts pause ring
+    cycles after the record. A CLEAR may complete on either side of the
+    reset, and the bench judges from the timing whether it must.
+    """
+    if case.racing or case.clear_racing or not case.auto:
+        raise CaseError("core reset while a ring write races or misses are held")
+    if not 1 <= len(writes) <= 2 or (len(writes) == 2 and timing != TIMING_RISE):
+        raise CaseError("two writes around a reset need TIMING_RISE")
+    (address, data), *rest = writes
+    second, second_data = rest[0] if rest else (0, 0)
+    case.events.append(("core_reset_begin",))
+    case.maybe = True
+    case.emit(OP_WRESET, [(address, 8), (data, 32), (timing, 2), (offset, 16), (length, 16), (second, 8),
+                          (second_data, 32), (pause, 8)])
+    cleared = [data & 0x3FF for address, data in writes if address == REG_CLEAR]
+    for msg in cleared:
+        maybe_cleared(case, msg)
+    case.core_wait()
+    for msg in cleared:
+        maybe_cleared(case, msg)
+
+
+def during_sweep(case, clear=None, reads=False):
+    """In the init sweep: a CLEAR of clear, and STATUS reads judged against the round's FLUSH."""
+    if clear is not None:
+        case.events.append(("clear", clear))
+        done = case.model.clear(clear)
+        if done is not None:
+            case._cleared(done, ordered=False)
+    case.emit(OP_WSWEEP, [(int(clear is not None), 1), ((clear or 0) & 0x3FF, 10), (SWEEP_CLEAR_LEAD, 16),
+                          (int(reads), 1), (SWEEP_READS_END, 16)])
+
+
+def reset_round(case, key, msg, writes, timing, offset, length=6, pause=0, sweep_clear=True):
+    """One core reset against writes, then packets waiting from the first cycle after it.
+
+    The first packet reopens msg, the window CLEAR's message, and must
+    complete. A CLEAR of msg + 1 is written in the init sweep unless a
+    CLEAR of the round must still be carried out.
+    """
+    around_reset(case, writes, timing, offset, length, pause)
+    single(case, msg, key)
+    send_message(case, msg + 2, key, 128, sizes=[64, 64])
+    flush = any(address == REG_FLUSH for address, data in writes)
+    during_sweep(case, clear=msg + 1 if sweep_clear else None, reads=flush)
+    case.emit(OP_WCHECK, [(ROUND_LIMIT, 16), (OPENED_LIMIT, 16)])
+    settle(case)
+
+
 # ----------------------------------------------------------------------
 # message_rate: one-packet messages with the earliest and later responses
 # ----------------------------------------------------------------------
@@ -2283,7 +2363,44 @@ def case_message_rate():
     return case
 
 
-PORT_BUILDERS = [case_message_rate]
+# ----------------------------------------------------------------------
+# reset_window: FLUSH and CLEAR executed around a core reset
+# ----------------------------------------------------------------------
+
+def case_reset_window():
+    case = Case("reset_window", 26)
+    case.mode(ring=30)
+    key = case.new_key()
+    msg = [100]
+
+    def run(writes, timing, offset, pause=0, sweep_clear=True):
+        first = msg[0]
+        writes = [(address, first if address == REG_CLEAR else 0) for address in writes]
+        reset_round(case, key, first, writes, timing, offset, pause=pause, sweep_clear=sweep_clear)
+        msg[0] += 3
+
+    # Writes 0 to 15 core cycles before rst_n falls, each at five points
+    # of the ring node's configuration transfer
+    for address in (REG_CLEAR, REG_FLUSH):
+        for offset in range(16):
+            for pause in range(5):
+                run([address], TIMING_BEFORE, offset, pause)
+
+    # Writes in the ring cycles just after rst_n falls
+    for address in (REG_CLEAR, REG_FLUSH):
+        for offset in range(6):
+            run([address], TIMING_AFTER, offset)
+
+    # A reset of 10 ring cycles, writes from the first ring edge after it.
+    # A CLEAR that must be carried out is the only one written until it
+    # completes.
+    for writes in ([REG_CLEAR], [REG_FLUSH], [REG_CLEAR, REG_FLUSH], [REG_FLUSH, REG_CLEAR]):
+        run(writes, TIMING_RISE, 10, sweep_clear=REG_CLEAR not in writes)
+    case.end()
+    return case
+
+
+PORT_BUILDERS = [case_message_rate, case_reset_window]
 
 
 # ----------------------------------------------------------------------
