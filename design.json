@@ -68,6 +68,7 @@
       "+test=directed +seed=2",
       "+test=message_rate +seed=15",
       "+test=reset_window +seed=16",
+      "+test=clear_traffic +seed=17",
       "+test=misses +seed=3",
       "+test=backpressure +seed=4",
       "+test=lengths +seed=5",

@@ -2564,13 +2564,15 @@ module rxpe_tb;
   endtask
 
   // ====================================================================
-  // Message rate and writes around a core reset
+  // Message rate, writes around a core reset, clear amid misses
   // ====================================================================
 
   localparam logic [7:0] OP_WRESET = 8'h3B;
   localparam logic [7:0] OP_WSWEEP = 8'h3C;
   localparam logic [7:0] OP_WCHECK = 8'h3D;
+  localparam logic [7:0] OP_CBOUND = 8'h3E;
   localparam logic [7:0] OP_PACE   = 8'h5A;
+  localparam logic [7:0] OP_MTRAIN = 8'h62;
   localparam logic [7:0] OP_QUIET  = 8'h21;
 
   localparam int TIMING_BEFORE = 0;
@@ -2610,6 +2612,12 @@ module rxpe_tb;
   int          sweep_message;
   longint      sweep_cycle;
 
+  // Completion numbers of the miss trains, in the order of their records,
+  // and the end of those pushed so far
+  int          train_numbers[$];
+  int          train_first;
+  int          train_end;
+
   initial begin
     writes_seen = 0;
     write_time = 0.0;
@@ -2621,6 +2629,8 @@ module rxpe_tb;
     round_epoch = -1;
     sweep_message = -1;
     sweep_cycle = 0;
+    train_first = 0;
+    train_end = 0;
   end
 
   function automatic string class_name(int value);
@@ -2678,12 +2688,16 @@ module rxpe_tb;
 
   // The completions are walked only once the ports have settled, because
   // a walk in every cycle of the wait costs seconds on a list of
-  // thousands. Every completion numbered up to count must then have come.
+  // thousands. Every completion numbered up to count and every train
+  // completion pushed so far must then have come.
   function automatic int completions_left(int count);
     int missing;
     missing = 0;
     for (int n = 0; n < count && n < cpls.size(); n++)
       if (!cpls[n].optional && !cpls[n].matched)
+        missing++;
+    for (int n = train_first; n < train_end; n++)
+      if (!cpls[n].matched)
         missing++;
     return missing;
   endfunction
@@ -3001,6 +3015,141 @@ module rxpe_tb;
     return first;
   endfunction
 
+  // ------------------------------------------------------------------
+  // CLEAR amid misses
+  // ------------------------------------------------------------------
+
+  // Completions of the trains, unordered, after every completion of the
+  // case file
+  initial begin : train_completions
+    logic [319:0] word;
+    cpl_entry_t   entry;
+    int           epochs;
+    int           count;
+
+    #0.02;
+    epochs = 0;
+    for (int position = 1; position < script_count; position++) begin
+      word = script[position];
+      if (word[319:312] == OP_CWAIT)
+        epochs++;
+      if (word[319:312] == OP_MTRAIN) begin
+        train_numbers.push_back(cpls.size() + 1);
+        count = int'(word[15:0]);
+        for (int n = 0; n < count; n++) begin
+          entry.data = '0;
+          entry.data[9:0] = 10'(int'(word[57:48]) + n % int'(word[67:58]));
+          entry.data[35:12] = 24'd64;
+          entry.data[51:36] = word[83:68] + 16'(n);
+          entry.data[83:52] = word[47:16] + 32'(n);
+          entry.index = 0;
+          entry.ordered = 0;
+          entry.optional = 0;
+          entry.bursts = 0;
+          entry.alt_first = 0;
+          entry.alt_count = 0;
+          entry.epoch = epochs;
+          entry.position = position;
+          entry.matched = 0;
+          cpls.push_back(entry);
+          cpl_members[cpls.size()] = 1;
+          cpl_members_done[cpls.size()] = 0;
+        end
+      end
+    end
+  end
+
+  // One-beat one-packet messages at offset 0, each on a key of its own
+  // and 0 or 1 idle cycles after the one before
+  task automatic push_train(logic [319:0] word);
+    packet_t     p;
+    int          count;
+    int          number;
+    logic [15:0] handle;
+    logic [18:0] key;
+    logic [31:0] gap;
+
+    count = int'(word[15:0]);
+    number = train_numbers.pop_front();
+    if (train_end == 0)
+      train_first = number - 1;
+    train_end = number - 1 + count;
+    for (int n = 0; n < count; n++) begin
+      handle = word[83:68] + 16'(n);
+      key = {handle, word[86:84]};
+      page_table[{key, 8'd0}] = word[113:87] + 27'(n);
+      page_error[{key, 8'd0}] = 0;
+      page_count[key] = 1;
+      page_uses[key] = 0;
+      p.tuser = '0;
+      p.tuser[9:0] = 10'(int'(word[57:48]) + n % int'(word[67:58]));
+      p.tuser[41:10] = word[47:16] + 32'(n);
+      p.tuser[65:42] = {word[86:84], 21'd0};
+      p.tuser[89:66] = 24'd64;
+      p.tuser[105:90] = handle;
+      p.tuser[118:106] = 13'd64;
+      p.beats = 1;
+      p.seed = word[145:114] + 32'(n);
+      gap = payload_word(word[145:114], n);
+      p.gap = int'(gap[0]);
+      p.fate = FATE_PLACED;
+      p.phys = word[113:87] + 27'(n);
+      p.group = 0;
+      p.cpl = number + n;
+      p.checksum = 0;
+      p.has_checksum = 0;
+      push_packet(p);
+    end
+  endtask
+
+  // Status 3 completion of a CLEAR within bound cycles of its execution,
+  // with the train's packets still taken for after cycles past it
+  task automatic check_clear_bound(logic [319:0] word);
+    int     msg;
+    int     bound;
+    int     after;
+    int     count;
+    int     last;
+    int     waited;
+    longint executed;
+    longint delay;
+
+    msg = int'(word[9:0]);
+    bound = int'(word[25:10]);
+    after = int'(word[41:26]);
+    count = int'(word[57:42]);
+    if (!(writes_seen > 0 && write_address == REG_CLEAR && write_data[9:0] == msg)) begin
+      fail($sformatf("CLEAR of msg %0d was not the last ring write executed", msg));
+      return;
+    end
+    executed = write_cycle;
+    while (cleared(msg) == 0 && cyc <= executed + bound)
+      @(posedge clk);
+    if (cleared(msg) == 0) begin
+      fail($sformatf("CLEAR of msg %0d has no status 3 completion %0d cycles after it was executed, while misses are taken (4.7)",
+                     msg, bound));
+      return;
+    end
+    delay = cleared_cycle[epoch * 1024 + msg] - executed;
+    $display("clear amid misses: status 3 completion of msg %0d %0d cycles after the CLEAR executed", msg, delay);
+    if (delay > bound)
+      fail($sformatf("status 3 completion of msg %0d came %0d cycles after its CLEAR was executed, while misses are taken, limit %0d (4.7)",
+                     msg, delay, bound));
+
+    last = last_pushed;
+    waited = 0;
+    while (!packets[last].started && waited < 8 * count + WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!packets[last].started || packets[last].first_handshake < executed + after)
+      fail($sformatf("misses stopped %0d cycles after the CLEAR executed, the check needs %0d",
+                     packets[last].started ? packets[last].first_handshake - executed : -1, after));
+    else
+      $display("clear amid misses: last miss taken %0d cycles after the CLEAR of msg %0d executed",
+               packets[last].first_handshake - executed, msg);
+  endtask
+
   task automatic port_record(logic [319:0] word, output bit handled);
     handled = 1;
     case (word[319:312])
@@ -3008,6 +3157,8 @@ module rxpe_tb;
       OP_WRESET: reset_around_write(word);
       OP_WSWEEP: sweep_writes(word);
       OP_WCHECK: check_reset_writes(word);
+      OP_MTRAIN: push_train(word);
+      OP_CBOUND: check_clear_bound(word);
       OP_QUIET:  quiet_settle(int'(word[47:16]), int'(word[15:0]));
       default:   handled = 0;
     endcase

@@ -2233,7 +2233,7 @@ def selfcheck(case, trials):
 
 
 # ----------------------------------------------------------------------
-# Message rate and writes around a core reset
+# Message rate, writes around a core reset, clear amid misses
 # ----------------------------------------------------------------------
 
 from rxpe_ref import CPL_CLEARED, Completion  # noqa: E402
@@ -2241,7 +2241,9 @@ from rxpe_ref import CPL_CLEARED, Completion  # noqa: E402
 OP_WRESET = 0x3B
 OP_WSWEEP = 0x3C
 OP_WCHECK = 0x3D
+OP_CBOUND = 0x3E
 OP_PACE   = 0x5A
+OP_MTRAIN = 0x62
 OP_QUIET  = 0x21
 
 TIMING_BEFORE = 0
@@ -2342,6 +2344,39 @@ def reset_round(case, key, msg, writes, timing, offset, length=6, pause=0, sweep
     settle(case)
 
 
+def miss_train(case, count, msg=1, span=900):
+    """count one-beat one-packet messages at offset 0, each on a new page-0 key, decided in the model too.
+
+    Message IDs run from msg over span IDs. The model answers each packet
+    at once. Every key is used once, so the order of the fills, which the
+    responder's delays set, changes nothing that the bench checks.
+    """
+    handle = case.next_handle
+    case.next_handle += count
+    if handle + count > 1 << 16 or count >= 1 << 16:
+        raise CaseError("miss train runs out of handles")
+    reqid = case.fresh_id() & 0xFFFF0000
+    phys = case.rng.randrange(1, (1 << 27) - count)
+    seed = case.rng.randrange(1 << 32)
+    for number in range(count):
+        case.used_ids.add(reqid + number)
+        key = (handle + number, 0)
+        case.pages[key] = [phys + number]
+        header = Header((msg + number % span) % 1024, reqid + number, 0, 64, key[0], 64)
+        case.events.append(("pkt", header, 1, (seed + number) & M32, False))
+        packet = case.model.packet(header, 1, (seed + number) & M32)
+        if packet.kind != "miss":
+            raise CaseError(f"train packet on {key} is a {packet.kind}")
+        fill = case.model.respond(packet.request, phys + number)
+        if fill.placed != [packet] or packet.completion is None:
+            raise CaseError(f"train packet on {key} does not complete its message")
+    case.phase_missed = True
+    case.pushed += count
+    case.epoch_completions += count
+    case.emit(OP_MTRAIN, [(count, 16), (reqid, 32), (msg, 10), (span, 10), (handle, 16), (0, 3), (phys, 27),
+                          (seed, 32)])
+
+
 # ----------------------------------------------------------------------
 # message_rate: one-packet messages with the earliest and later responses
 # ----------------------------------------------------------------------
@@ -2400,7 +2435,28 @@ def case_reset_window():
     return case
 
 
-PORT_BUILDERS = [case_message_rate, case_reset_window]
+# ----------------------------------------------------------------------
+# clear_traffic: CLEAR written while every packet misses
+# ----------------------------------------------------------------------
+
+def case_clear_traffic():
+    case = Case("clear_traffic", 27)
+    case.mode(ring=30)
+    for number, (delays, count) in enumerate((((1, 7), 1400), ((11, 11), 1400), ((21, 21), 1000),
+                                              ((31, 31), 800))):
+        case.mode(miss=delays, ring=30)
+        miss_train(case, count)
+        case.clear(1000 + number, race=True, lead=600)
+        case.flush_wait()
+        case.emit(OP_CBOUND, [(1000 + number, 10), (300, 16), (2000, 16), (count, 16)])
+        settle(case)
+    case.mode(ring=30)
+    case.counters()
+    case.end()
+    return case
+
+
+PORT_BUILDERS = [case_message_rate, case_reset_window, case_clear_traffic]
 
 
 # ----------------------------------------------------------------------
