@@ -2442,8 +2442,8 @@ def case_reset_window():
 def case_clear_traffic():
     case = Case("clear_traffic", 27)
     case.mode(ring=30)
-    for number, (delays, count) in enumerate((((1, 7), 1400), ((11, 11), 1400), ((21, 21), 1000),
-                                              ((31, 31), 800))):
+    for number, (delays, count) in enumerate((((1, 7), 1400), ((11, 11), 1400), ((21, 21), 1400),
+                                              ((31, 31), 1200))):
         case.mode(miss=delays, ring=30)
         miss_train(case, count)
         case.clear(1000 + number, race=True, lead=600)
@@ -2472,9 +2472,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the rxpe testbench cases.")
     parser.add_argument("--check", type=int, default=0, metavar="N",
                         help="also replay each case under N random response schedules")
+    parser.add_argument("names", nargs="*", metavar="NAME", help="write only these cases")
     args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
     for builder in BUILDERS + PORT_BUILDERS:
+        if args.names and builder.__name__.removeprefix("case_") not in args.names:
+            continue
         case = builder()
         path, count = case.save()
         note = ""
