@@ -15,6 +15,7 @@ include tools/tools.mk
 include eco/eco.mk
 include eco/metal.mk
 include eco/metal_bench.mk
+include tests/depth.mk
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 
