@@ -2233,6 +2233,233 @@ def selfcheck(case, trials):
 
 
 # ----------------------------------------------------------------------
+# Message rate, writes around a core reset, clear amid misses
+# ----------------------------------------------------------------------
+
+from rxpe_ref import CPL_CLEARED, Completion  # noqa: E402
+
+OP_WRESET = 0x3B
+OP_WSWEEP = 0x3C
+OP_WCHECK = 0x3D
+OP_CBOUND = 0x3E
+OP_PACE   = 0x5A
+OP_MTRAIN = 0x62
+OP_QUIET  = 0x21
+
+TIMING_BEFORE = 0
+TIMING_AFTER  = 1
+TIMING_RISE   = 2
+
+# Cycles after rst_n rises: the init sweep's CLEAR, the last STATUS read in
+# the sweep, the wait for the round's completions and the latest first
+# packet after a lost FLUSH (the sweep, the synchronizer and half a sweep)
+SWEEP_CLEAR_LEAD = 40
+SWEEP_READS_END  = 245
+ROUND_LIMIT      = 1500
+OPENED_LIMIT     = 3 + 256 + 128
+
+
+def settle(case, idle=40):
+    """As Case.sync, with the completions checked once the ports are quiet rather than in every cycle."""
+    if not case.auto or case.racing or case.clear_racing:
+        raise CaseError("sync while misses are held or a ring write is racing")
+    case.events.append(("sync",))
+    case._respond(list(case.model.requests))
+    case._settle_fills()
+    case.emit(OP_QUIET, [(idle, 16), (case.completions, 32)])
+    case.new_phase()
+
+
+def prime(case, key, msg=1010):
+    """One miss on key so that later packets hit."""
+    case.pkt(msg, case.region(key, 64), 64, key[0], 64)
+    settle(case)
+
+
+def pace(case, count, permille, late):
+    """The last count packets, one-beat hits, taken at permille per thousand cycles or faster."""
+    case.emit(OP_PACE, [(count, 16), (permille, 16), (late, 16)])
+
+
+def maybe_cleared(case, msg):
+    """A status 3 completion of an idle context that the timing may or may not produce."""
+    case.completions += 1
+    case.items.append(CompletionRecord(Completion(msg, 0, 0, 0, CPL_CLEARED), case.epoch_completions,
+                                       False, True, case.model.bursts, []))
+
+
+def around_reset(case, writes, timing, offset, length=6, pause=0):
+    """FLUSH or CLEAR writes (address, data) timed against a core reset of length core cycles.
+
+    The first write is executed offset core cycles before rst_n falls
+    (TIMING_BEFORE) or offset core cycles after it (TIMING_AFTER), or
+    rst_n is held low for offset ring cycles and rises just before the
+    ring edge that executes the first write (TIMING_RISE). A second write
+    follows as soon as the ring takes it. The round starts pause ring
+    cycles after the record. A CLEAR may complete on either side of the
+    reset, and the bench judges from the timing whether it must.
+    """
+    if case.racing or case.clear_racing or not case.auto:
+        raise CaseError("core reset while a ring write races or misses are held")
+    if not 1 <= len(writes) <= 2 or (len(writes) == 2 and timing != TIMING_RISE):
+        raise CaseError("two writes around a reset need TIMING_RISE")
+    (address, data), *rest = writes
+    second, second_data = rest[0] if rest else (0, 0)
+    case.events.append(("core_reset_begin",))
+    case.maybe = True
+    case.emit(OP_WRESET, [(address, 8), (data, 32), (timing, 2), (offset, 16), (length, 16), (second, 8),
+                          (second_data, 32), (pause, 8)])
+    cleared = [data & 0x3FF for address, data in writes if address == REG_CLEAR]
+    for msg in cleared:
+        maybe_cleared(case, msg)
+    case.core_wait()
+    for msg in cleared:
+        maybe_cleared(case, msg)
+
+
+def during_sweep(case, clear=None, reads=False):
+    """In the init sweep: a CLEAR of clear, and STATUS reads judged against the round's FLUSH."""
+    if clear is not None:
+        case.events.append(("clear", clear))
+        done = case.model.clear(clear)
+        if done is not None:
+            case._cleared(done, ordered=False)
+    case.emit(OP_WSWEEP, [(int(clear is not None), 1), ((clear or 0) & 0x3FF, 10), (SWEEP_CLEAR_LEAD, 16),
+                          (int(reads), 1), (SWEEP_READS_END, 16)])
+
+
+def reset_round(case, key, msg, writes, timing, offset, length=6, pause=0, sweep_clear=True):
+    """One core reset against writes, then packets waiting from the first cycle after it.
+
+    The first packet reopens msg, the window CLEAR's message, and must
+    complete. A CLEAR of msg + 1 is written in the init sweep unless a
+    CLEAR of the round must still be carried out.
+    """
+    around_reset(case, writes, timing, offset, length, pause)
+    single(case, msg, key)
+    send_message(case, msg + 2, key, 128, sizes=[64, 64])
+    flush = any(address == REG_FLUSH for address, data in writes)
+    during_sweep(case, clear=msg + 1 if sweep_clear else None, reads=flush)
+    case.emit(OP_WCHECK, [(ROUND_LIMIT, 16), (OPENED_LIMIT, 16)])
+    settle(case)
+
+
+def miss_train(case, count, msg=1, span=900):
+    """count one-beat one-packet messages at offset 0, each on a new page-0 key, decided in the model too.
+
+    Message IDs run from msg over span IDs. The model answers each packet
+    at once. Every key is used once, so the order of the fills, which the
+    responder's delays set, changes nothing that the bench checks.
+    """
+    handle = case.next_handle
+    case.next_handle += count
+    if handle + count > 1 << 16 or count >= 1 << 16:
+        raise CaseError("miss train runs out of handles")
+    reqid = case.fresh_id() & 0xFFFF0000
+    phys = case.rng.randrange(1, (1 << 27) - count)
+    seed = case.rng.randrange(1 << 32)
+    for number in range(count):
+        case.used_ids.add(reqid + number)
+        key = (handle + number, 0)
+        case.pages[key] = [phys + number]
+        header = Header((msg + number % span) % 1024, reqid + number, 0, 64, key[0], 64)
+        case.events.append(("pkt", header, 1, (seed + number) & M32, False))
+        packet = case.model.packet(header, 1, (seed + number) & M32)
+        if packet.kind != "miss":
+            raise CaseError(f"train packet on {key} is a {packet.kind}")
+        fill = case.model.respond(packet.request, phys + number)
+        if fill.placed != [packet] or packet.completion is None:
+            raise CaseError(f"train packet on {key} does not complete its message")
+    case.phase_missed = True
+    case.pushed += count
+    case.epoch_completions += count
+    case.emit(OP_MTRAIN, [(count, 16), (reqid, 32), (msg, 10), (span, 10), (handle, 16), (0, 3), (phys, 27),
+                          (seed, 32)])
+
+
+# ----------------------------------------------------------------------
+# message_rate: one-packet messages with the earliest and later responses
+# ----------------------------------------------------------------------
+
+def case_message_rate():
+    case = Case("message_rate", 25)
+    case.mode(ring=20)
+    for late in range(8):
+        key = case.new_key()
+        prime(case, key)
+        case.mode(b=(late, late), ring=20)
+        for block in range(6):
+            case.stream(1000, key, 1, 1, case.rng.randrange(1 << 32))
+        pace(case, 6000, 999, late)
+        settle(case)
+    case.mode(ring=20)
+    case.counters()
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# reset_window: FLUSH and CLEAR executed around a core reset
+# ----------------------------------------------------------------------
+
+def case_reset_window():
+    case = Case("reset_window", 26)
+    case.mode(ring=30)
+    key = case.new_key()
+    msg = [100]
+
+    def run(writes, timing, offset, pause=0, sweep_clear=True):
+        first = msg[0]
+        writes = [(address, first if address == REG_CLEAR else 0) for address in writes]
+        reset_round(case, key, first, writes, timing, offset, pause=pause, sweep_clear=sweep_clear)
+        msg[0] += 3
+
+    # Writes 0 to 15 core cycles before rst_n falls, each at five points
+    # of the ring node's configuration transfer
+    for address in (REG_CLEAR, REG_FLUSH):
+        for offset in range(16):
+            for pause in range(5):
+                run([address], TIMING_BEFORE, offset, pause)
+
+    # Writes in the ring cycles just after rst_n falls
+    for address in (REG_CLEAR, REG_FLUSH):
+        for offset in range(6):
+            run([address], TIMING_AFTER, offset)
+
+    # A reset of 10 ring cycles, writes from the first ring edge after it.
+    # A CLEAR that must be carried out is the only one written until it
+    # completes.
+    for writes in ([REG_CLEAR], [REG_FLUSH], [REG_CLEAR, REG_FLUSH], [REG_FLUSH, REG_CLEAR]):
+        run(writes, TIMING_RISE, 10, sweep_clear=REG_CLEAR not in writes)
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
+# clear_traffic: CLEAR written while every packet misses
+# ----------------------------------------------------------------------
+
+def case_clear_traffic():
+    case = Case("clear_traffic", 27)
+    case.mode(ring=30)
+    for number, (delays, count) in enumerate((((1, 7), 1400), ((11, 11), 1400), ((21, 21), 1400),
+                                              ((31, 31), 1200))):
+        case.mode(miss=delays, ring=30)
+        miss_train(case, count)
+        case.clear(1000 + number, race=True, lead=600)
+        case.flush_wait()
+        case.emit(OP_CBOUND, [(1000 + number, 10), (300, 16), (2000, 16), (count, 16)])
+        settle(case)
+    case.mode(ring=30)
+    case.counters()
+    case.end()
+    return case
+
+
+PORT_BUILDERS = [case_message_rate, case_reset_window, case_clear_traffic]
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -2245,9 +2472,12 @@ def main():
     parser = argparse.ArgumentParser(description="Write the rxpe testbench cases.")
     parser.add_argument("--check", type=int, default=0, metavar="N",
                         help="also replay each case under N random response schedules")
+    parser.add_argument("names", nargs="*", metavar="NAME", help="write only these cases")
     args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    for builder in BUILDERS:
+    for builder in BUILDERS + PORT_BUILDERS:
+        if args.names and builder.__name__.removeprefix("case_") not in args.names:
+            continue
         case = builder()
         path, count = case.save()
         note = ""
