@@ -66,17 +66,13 @@
     "plusargs": [
       "+test=workload",
       "+test=directed +seed=2",
-      "+test=message_rate +seed=15",
-      "+test=reset_window +seed=16",
-      "+test=clear_traffic +seed=17",
+      "+test=port_rules +seed=15",
       "+test=misses +seed=3",
       "+test=backpressure +seed=4",
       "+test=lengths +seed=5",
       "+test=collisions +seed=6",
       "+test=ordering +seed=7",
-      "+test=core_reset +seed=8",
-      "+test=ring_reset +seed=9",
-      "+test=config +seed=10",
+      "+test=resets +seed=8",
       "+test=cache +seed=11",
       "+test=review +seed=13"
     ]

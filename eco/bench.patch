@@ -1,14 +1,10 @@
 diff --git a/design.json b/design.json
-index 315a510..504ed39 100644
+index a2ff520..9b932ed 100644
 --- a/design.json
 +++ b/design.json
-@@ -70,10 +70,10 @@
-       "+test=collisions +seed=6",
+@@ -74,7 +74,8 @@
        "+test=ordering +seed=7",
-       "+test=core_reset +seed=8",
--      "+test=ring_reset +seed=9",
--      "+test=config +seed=10",
-+      "+test=resets +seed=9",
+       "+test=resets +seed=8",
        "+test=cache +seed=11",
 -      "+test=review +seed=13"
 +      "+test=review +seed=13",
@@ -17,7 +13,7 @@ index 315a510..504ed39 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/model/rxpe_ref.py b/model/rxpe_ref.py
-index dde54d3..508cadc 100644
+index dc82595..a0aae20 100644
 --- a/model/rxpe_ref.py
 +++ b/model/rxpe_ref.py
 @@ -57,10 +57,18 @@ CTRL_MASK  = 0x00003F01
@@ -250,7 +246,7 @@ index dde54d3..508cadc 100644
  if __name__ == "__main__":
      _selftest()
 diff --git a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
-index fae95e2..d8745c4 100644
+index 1127f74..d131b9f 100644
 --- a/tb/rxpe_tb.sv
 +++ b/tb/rxpe_tb.sv
 @@ -56,6 +56,10 @@ module rxpe_tb;
@@ -419,7 +415,7 @@ index fae95e2..d8745c4 100644
          repeat (6) @(posedge ring_clk);
      end
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 1b60371..c8cf7fc 100644
+index 1cd6bb0..4d7a6ba 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
@@ -774,50 +770,10 @@ index 1b60371..c8cf7fc 100644
                      offset = case.region(where, size)
                  sent.append(case.pkt(msg, offset, length, where[0], size, gap=gap))
              if lost is not None:
-@@ -2117,6 +2204,364 @@ def flush_window(case, starts, msg, least=1):
+@@ -2117,6 +2204,324 @@ def flush_window(case, starts, msg, least=1):
      case.emit(OP_WINDOW, [(least, 8)])
  
  
-+# ----------------------------------------------------------------------
-+# resets: ring_reset and config in one run
-+# ----------------------------------------------------------------------
-+
-+def joined(name, first, second):
-+    """The second case after the first, from a core reset and a ring reset.
-+
-+    The bench takes at most twelve runs, so two short cases share one.
-+    Completion numbers and order groups of the second case move past the
-+    first's, and the two must share no key.
-+    """
-+    if set(first.pages) & set(second.pages):
-+        raise CaseError(f"{first.name} and {second.name} share a key")
-+    if any(isinstance(item, int) and item >> (WORD_BITS - 8) == OP_OLD for item in second.items):
-+        raise CaseError(f"{second.name} counts flushes from the start of the run")
-+    first.name = name
-+    first.items.pop()
-+    first.core_reset(10, 8)
-+    first.core_wait()
-+    first.ring_reset(10, 8, address=REG_ID)
-+    first.ring_wait()
-+    first.idle(400)
-+    for item in second.items:
-+        if isinstance(item, PacketRecord):
-+            if item.completion:
-+                item.completion += first.completions
-+            if item.group >= 2:
-+                item.group += first.next_group - 2
-+        first.items.append(item)
-+    first.events += second.events
-+    first.pages.update(second.pages)
-+    first.overruns_sent += second.overruns_sent
-+    first.overruns_wanted += second.overruns_wanted
-+    return first
-+
-+
-+def case_resets():
-+    return joined("resets", case_ring_reset(), case_config())
-+
-+
 +# ----------------------------------------------------------------------
 +# overrun: the late change's overrun check and errored contexts
 +# ----------------------------------------------------------------------
@@ -1139,7 +1095,7 @@ index 1b60371..c8cf7fc 100644
  # ----------------------------------------------------------------------
  # Model against itself
  # ----------------------------------------------------------------------
-@@ -2133,7 +2578,7 @@ def replay(case, rng):
+@@ -2133,7 +2538,7 @@ def replay(case, rng):
  
      def answer(request):
          fill = model.respond(request, phys_of.pop(id(request)))
@@ -1148,12 +1104,21 @@ index 1b60371..c8cf7fc 100644
              if packet.completion:
                  completions.append(packet.completion)
          if fill.cleared:
-@@ -2238,7 +2683,7 @@ def selfcheck(case, trials):
+@@ -2492,6 +2897,8 @@ def joined(name, first, *rest):
+         first.pages.update(second.pages)
+         first.completions += second.completions
+         first.next_group += second.next_group - 2
++        first.overruns_sent += second.overruns_sent
++        first.overruns_wanted += second.overruns_wanted
+     first.name = name
+     return first
+ 
+@@ -2513,7 +2920,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
  
  BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
              case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
 -            case_cache, case_review]
-+            case_cache, case_review, case_overrun, case_resets]
++            case_cache, case_review, case_overrun]
  
  
  def main():

@@ -2460,6 +2460,54 @@ PORT_BUILDERS = [case_message_rate, case_reset_window, case_clear_traffic]
 
 
 # ----------------------------------------------------------------------
+# Joined runs
+# ----------------------------------------------------------------------
+
+def joined(name, first, *rest):
+    """Each case after the one before, from a core reset and a ring reset.
+
+    The bench takes at most twelve runs, so short cases share one.
+    Completion numbers and order groups of each later case move past those
+    before it, and no two may share a key.
+    """
+    for second in rest:
+        if set(first.pages) & set(second.pages):
+            raise CaseError(f"{first.name} and {second.name} share a key")
+        if any(isinstance(item, int) and item >> (WORD_BITS - 8) == OP_OLD for item in second.items):
+            raise CaseError(f"{second.name} counts flushes from the start of the run")
+        first.items.pop()
+        first.core_reset(10, 8)
+        first.core_wait()
+        first.ring_reset(10, 8, address=REG_ID)
+        first.ring_wait()
+        first.idle(400)
+        for item in second.items:
+            if isinstance(item, PacketRecord):
+                if item.completion:
+                    item.completion += first.completions
+                if item.group >= 2:
+                    item.group += first.next_group - 2
+            first.items.append(item)
+        first.events += second.events
+        first.pages.update(second.pages)
+        first.completions += second.completions
+        first.next_group += second.next_group - 2
+    first.name = name
+    return first
+
+
+def case_resets():
+    return joined("resets", case_core_reset(), case_ring_reset(), case_config())
+
+
+def case_port_rules():
+    return joined("port_rules", case_message_rate(), case_reset_window(), case_clear_traffic())
+
+
+JOINED_BUILDERS = [case_resets, case_port_rules]
+
+
+# ----------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------
 
@@ -2475,7 +2523,7 @@ def main():
     parser.add_argument("names", nargs="*", metavar="NAME", help="write only these cases")
     args = parser.parse_args()
     CASES.mkdir(parents=True, exist_ok=True)
-    for builder in BUILDERS + PORT_BUILDERS:
+    for builder in BUILDERS + PORT_BUILDERS + JOINED_BUILDERS:
         if args.names and builder.__name__.removeprefix("case_") not in args.names:
             continue
         case = builder()

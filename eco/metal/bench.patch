@@ -1,8 +1,9 @@
-diff -ru a/design.json b/design.json
+diff --git a/design.json b/design.json
+index 9b932ed..a524dd3 100644
 --- a/design.json
 +++ b/design.json
-@@ -74,7 +74,7 @@
-       "+test=resets +seed=9",
+@@ -75,7 +75,7 @@
+       "+test=resets +seed=8",
        "+test=cache +seed=11",
        "+test=review +seed=13",
 -      "+test=overrun +seed=14"
@@ -10,10 +11,11 @@ diff -ru a/design.json b/design.json
      ]
    },
    "spec": "doc/specification.rst",
-diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
+diff --git a/model/rxpe_ref.py b/model/rxpe_ref.py
+index a0aae20..6abdecd 100644
 --- a/model/rxpe_ref.py
 +++ b/model/rxpe_ref.py
-@@ -51,7 +51,7 @@
+@@ -51,7 +51,7 @@ REG_ERRORS_A    = 0x08
  REG_ERRORS_B    = 0x09
  REG_CLEAR       = 0x0A
  
@@ -22,7 +24,7 @@ diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
  CTRL_RESET = 0x00002001
  CTRL_MASK  = 0x00003F01
  
-@@ -415,7 +415,8 @@
+@@ -415,7 +415,8 @@ class Rxpe:
  
          Neither is placed nor counted, and its slots go to the discard
          path. An overrun completes the message with status 1, and the
@@ -32,7 +34,7 @@ diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
          """
          header = packet.header
          context = self.contexts[header.msg]
-@@ -430,9 +431,8 @@
+@@ -430,9 +431,8 @@ class Rxpe:
          packet.burst = self.bursts
          packet.completion = Completion(header.msg, length, handle, header.reqid, CPL_OVERRUN)
          self._wrap("completions")
@@ -44,7 +46,7 @@ diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
          self.overrun_seen = True
          return True
  
-@@ -697,7 +697,7 @@
+@@ -697,7 +697,7 @@ def _selftest_overrun():
      first = model.packet(Header(7, 0x700, 64, 128, 0x50, 128), 2)
      assert first.kind == "overrun" and first.phys is None
      assert first.completion == Completion(7, 128, 0x50, 0x700, CPL_OVERRUN)
@@ -53,7 +55,7 @@ diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
      assert model.read(REG_STATUS) == STATUS_READY | STATUS_CHECKS | STATUS_OVERRUN
      assert model.counters["packets"] == 1 and model.counters["completions"] == 2
  
-@@ -719,6 +719,17 @@
+@@ -719,6 +719,17 @@ def _selftest_overrun():
      exact = model.packet(Header(9, 0x900, 0, 64, 0x50, 64), 1)
      assert exact.kind == "hit" and exact.completion.status == 0
  
@@ -71,10 +73,11 @@ diff -ru a/model/rxpe_ref.py b/model/rxpe_ref.py
      model.reset_core()
      assert model.read(REG_STATUS) == STATUS_READY | STATUS_CHECKS
  
-diff -ru a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
+diff --git a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
+index d131b9f..ac5446c 100644
 --- a/tb/rxpe_tb.sv
 +++ b/tb/rxpe_tb.sv
-@@ -1819,9 +1819,18 @@
+@@ -1819,9 +1819,18 @@ module rxpe_tb;
      return missing;
    endfunction
  
@@ -94,13 +97,15 @@ diff -ru a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
        @(posedge clk);
      if (cyc - progress >= SETTLE_LIMIT)
        fail($sformatf("hang at record %0d: %0d of %0d placed packets answered, %0d completions missing, ingress queue %0d (current %0d, beat %0d), %0d translation requests open, %0d AW and %0d W beats unpaired, %0d bursts outstanding",
-diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
+diff --git a/tests/gen_cases.py b/tests/gen_cases.py
+index 4d7a6ba..2899691 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -2563,6 +2563,57 @@
+@@ -2522,6 +2522,57 @@ def case_overrun():
+     return case
  
  
- # ----------------------------------------------------------------------
++# ----------------------------------------------------------------------
 +# wrap: an overrun whose count plus length wraps to exactly 0
 +# ----------------------------------------------------------------------
 +
@@ -151,16 +156,15 @@ diff -ru a/tests/gen_cases.py b/tests/gen_cases.py
 +    return joined("overruns", case_wrap(), case_overrun())
 +
 +
-+# ----------------------------------------------------------------------
+ # ----------------------------------------------------------------------
  # Model against itself
  # ----------------------------------------------------------------------
- 
-@@ -2683,7 +2734,7 @@
+@@ -2920,7 +2971,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
  
  BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
              case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
--            case_cache, case_review, case_overrun, case_resets]
-+            case_cache, case_review, case_overrun, case_resets, case_wrap, case_overruns]
+-            case_cache, case_review, case_overrun]
++            case_cache, case_review, case_overrun, case_wrap, case_overruns]
  
  
  def main():
