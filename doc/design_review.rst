@@ -18,7 +18,8 @@ reviewed in the same way and adds its rows here.
 ===============
 
 The findings are listed below, each with the testbench run (named by its
-plusargs), model or check that covers it.
+plusargs), model or check that covers it. Where a run joins several
+cases, the case is named too.
 
 .. list-table::
    :header-rows: 1
@@ -107,8 +108,8 @@ plusargs), model or check that covers it.
      - ``rst_n`` also resets the partners on the ingress, host write,
        completion and miss interfaces, as AXI requires (rxpe design
        specification, section 7.3).
-     - ``+test=core_reset``, with the partners reset too and a transfer in
-       the first cycle after the reset
+     - The ``core_reset`` case of ``+test=resets``, with the partners
+       reset too and a transfer in the first cycle after the reset
    * - R9
      - High
      - A flush passes a key's set while its miss is outstanding. The fill
@@ -126,8 +127,8 @@ plusargs), model or check that covers it.
        the parity of earlier writes.
      - A four-phase handshake, idle at both ends after either reset, and a
        whole configuration transfer whenever either domain leaves reset.
-     - ``+test=ring_reset`` and ``+test=config``, each after
-       one and after two writes
+     - The ``ring_reset`` and ``config`` cases of ``+test=resets``, each
+       after one and after two writes
    * - R11
      - Medium
      - With four of ``MISS_DEPTH`` entries reserved for the headers from I0

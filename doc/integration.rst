@@ -315,7 +315,8 @@ still holds its power-on state. ``rst_n`` must also reset the partners on
 the ingress, host write, completion and miss interfaces, because AXI
 allows no transfer to be left half done across a reset. What a reset of
 one domain alone does is stated in the rxpe interface specification,
-sections 1.1 and 1.2. The pass-through bus has no reset.
+sections 1.1 and 1.2, and what it does to ``FLUSH`` and ``CLEAR`` writes in
+section 6.3. The pass-through bus has no reset.
 
 6. Register ring
 ================

@@ -194,7 +194,15 @@ translation stays in it, so while held packets fill it, later packets wait
 at ingress until a translation response arrives.
 
 With every lookup a hit and every output ready, one header and one beat are
-taken in every cycle.
+taken in every cycle. This holds also when every packet completes a message,
+provided ``CTRL.MAX_BURSTS`` is at its reset value and each write response
+comes at most 7 cycles after the earliest cycle that AXI allows, the cycle
+after both the address handshake and the last W beat of its burst. With
+the earliest responses a packet holds its completion queue entry for 17
+cycles from the handshake of its first beat until ``ing_tready`` can take
+the first beat that reuses it, and the queue's 24 entries cover that with
+7 to spare. With each response d cycles after the earliest and d above 7,
+such packets are taken at 24 in every 17 + d cycles.
 
 3.4 Queue credits
 -----------------
@@ -213,7 +221,7 @@ Write request queue    16       At the decision of each packet or replay     Whe
                                                                              packet, when the entries ahead of it have
                                                                              moved on and the release of its slots has
                                                                              started
-Completion queue       16       At the decision that produces a completion,  At the handshake of the completion on
+Completion queue       24       At the decision that produces a completion,  At the handshake of the completion on
                                 of a message or of a ``CLEAR``               ``cpl_valid`` and ``cpl_ready``
 =====================  =======  ===========================================  ==========================================
 
@@ -222,7 +230,7 @@ The address output register holds two bursts, the older of them on
 bursts have moved in and still wait for their write response. With
 ``hw_awready`` low and the W channel flowing, 18 placed packets can therefore
 be decided before the write request queue is full. The completion queue
-includes the completion output register, so 16 completions can be produced
+includes the completion output register, so 24 completions can be produced
 while ``cpl_ready`` is low.
 
 A packet is decided in the fourth cycle after the cycle in which its first
@@ -420,11 +428,15 @@ the message ID in its data bits 9:0. The clear is carried out as follows.
    rule of section 5, so when it is sent, every burst of the packets decided
    before the clear has its write response.
 
-A packet of the message decided after the clear opens the context again as
-the first packet of a new message. Only one clear is carried out at a time.
-Software writes ``CLEAR`` again only after the completion of the previous
-one has arrived. Whether a ``CLEAR`` written earlier is carried out is
-free, and when it is, it produces its own completion.
+Once the packets admitted before it are decided, the clear takes the next
+slot of the header stages ahead of fills and replays, so it is carried out
+while traffic goes on. A packet of the message decided after the clear
+opens the context again as the first packet of a new message. Only one
+clear is carried out at a time. Software writes ``CLEAR`` again only after
+the completion of the previous one has arrived. Whether a ``CLEAR`` written
+earlier is carried out is free, and when it is, it produces its own
+completion. A ``CLEAR`` that reaches the core while an earlier one has not
+yet started replaces it.
 
 5. Completions
 ==============
@@ -507,11 +519,31 @@ The reserved STATUS bits read 0.
 ------------
 
 A write of CTRL, FLUSH or CLEAR reaches the core within 12 ``ring_clk``
-cycles of the frame's execution. A FLUSH or CLEAR write is lost when a
-reset of either domain comes before it has reached the core. A core reset clears the cache anyway,
-and after a ring reset the write must be repeated. The status and counter registers are copies that the
-core refreshes continuously, so a read returns values that the core held at
-most 12 ``ring_clk`` cycles before the read, and never waits for the core.
+cycles of the frame's execution. A FLUSH or CLEAR write is lost when a ring
+reset comes before it has reached the core, and must then be repeated. A
+core reset clears the cache and the contexts anyway, and its effect on
+FLUSH and CLEAR writes depends on the ``ring_clk`` cycle in which the frame
+is executed, as listed below.
+
+=======================================  ===========================================
+Frame executed                           Effect after the core reset
+=======================================  ===========================================
+Before the cycle in which ``rst_n``      None: no sweep, no ``STATUS.FLUSHING`` and
+falls                                    no completion
+In that cycle or one of the next three   Either carried out, a CLEAR with its status
+                                         3 completion, or none
+Later, during the reset or after it      Carried out once the reset has ended
+=======================================  ===========================================
+
+A CLEAR of the middle row never blocks a later one, since a later CLEAR
+replaces it if it has not yet started (section 4.7). The table holds when
+a core reset starts at least 12 ``ring_clk`` cycles after the previous one
+ended. A write executed between two core resets that are closer than that
+can be carried out after the second.
+
+The status and counter registers are copies that the core refreshes
+continuously, so a read returns values that the core held at most 12
+``ring_clk`` cycles before the read, and never waits for the core.
 
 7. Scan
 =======

@@ -111,9 +111,9 @@ A clock gate at each of the 40      Each pin draws 2.69 pJ at every edge,       
 SRAM clock pins, opened by that     2.96 mW at 1.1 GHz, accessed or not; the    ``sram_1p256x64``
 pin's enable                        context banks are written in 15 to 17%
                                     of the cycles and read in under 0.5%
-A clock gate for each of the 15     2,040 registers loaded on a push and        ``cpl_queue``
-completion record slots, opened by  clocked at every edge: 100% of their
-the push that writes it             edges idle, 2.7 mW
+A clock gate for each completion   2,040 registers loaded on a push and        ``cpl_queue``
+record slot, opened by the push    clocked at every edge: 100% of their
+that writes it                      edges idle, 2.7 mW
 A clock gate for each skid          The spare loads only when the output        ``skid_buffer``
 buffer's spare register, opened by  stalls: the write engine's 576-bit spare
 its load and in reset               never changed in the workload (0.77 mW)
@@ -536,15 +536,20 @@ does. After ``FLUSHING`` falls, no write with a removed mapping remains.
 
 A ``CLEAR`` request starts a drain as it arrives from the ring node.
 Admission is not stopped. When the drain ends, a clear operation takes the
-L1 slot after fills and replays, with the credits of a replay. It reads
+next L1 slot that a waiting header leaves, ahead of fills and replays, with
+the credits of a replay. A stream of misses brings a fill and a replay for
+nearly every header, so a clear that waited for them could wait as long as
+the stream lasts. It reads
 the context at L1 like a replay and, at D3, writes the idle word and pushes
 a completion with status 3 and request ID 0. The completion compare sees
 the clear as a completing packet, so the bypasses of section 2.5 carry the
-idle word to the packets that follow. One clear is carried out at a time,
-and a request that arrives while one is in progress is dropped. A start of
-either kind during a drain extends the drain in progress. In the ring node,
-a ``CLEAR`` write that has not yet been sent to the core is replaced by a
-later one.
+idle word to the packets that follow. One clear is carried out at a time.
+A request that arrives before the one in progress has taken L1 replaces it,
+and one that arrives later starts a clear of its own. Software waits for
+each clear's completion, so a request is replaced only when it was left
+over from a core reset (section 8). A start of either kind during a drain
+extends the drain in progress. In the ring node, a ``CLEAR`` write that has
+not yet been sent to the core is replaced by a later one.
 
 5.6 Protocol models
 -------------------
@@ -592,8 +597,10 @@ C4    A on K misses. B on K reads the cache just before    The holding store is 
 
 The models also fixed the choices below, which the RTL follows. The L1
 slot goes first to a header that has already waited one cycle, then to a
-fill, then to a replay, then to a new header. Ready entries replay oldest
-first. A holding entry is freed when its replay enters L1. No header is
+fill, then to a replay, then to a new header. The RTL puts a clear whose
+drain has ended after the waiting header and ahead of the fill (section
+5.5). Neither model has the clear in the L1 slot, so this place is not
+checked by them. Ready entries replay oldest first. A holding entry is freed when its replay enters L1. No header is
 looked up during the flush sweep.
 
 6. Host write and completions
@@ -698,8 +705,9 @@ packets already admitted complete normally.
 8. Clock domain crossings
 =========================
 
-Two four-phase request and acknowledge handshakes and the two reset
-synchronizers are the only crossings. They are listed below.
+Two four-phase request and acknowledge handshakes, the core's reset notice
+and the two reset synchronizers are the only crossings. They are listed
+below.
 
 =======================  =================  =================================================
 Crossing                 Direction          Method
@@ -709,6 +717,8 @@ Configuration            ``ring_clk`` to    Four-phase handshake. CTRL fields, a
                                             ID, held stable while the request is high
 Status and counters      ``clk`` to         Four-phase handshake. STATUS and the six
                          ``ring_clk``       counters, held stable while the request is high
+Reset notice             ``clk`` to         Two-flop synchronizer of a level that a core
+                         ``ring_clk``       reset raises and the ring half answers
 ``rst_n``                Input to ``clk``   Two-flop synchronizer
 ``ring_rst_n``           Input to           Two-flop synchronizer
                          ``ring_clk``
@@ -731,10 +741,25 @@ on the parity of earlier transfers.
 
 Two reset hazards are covered. A core reset can drop the status request
 before the ring end has seen it fall, so the core holds off its first
-status load for 24 core cycles, which outlast three ring cycles. The first
-configuration transfer after a core reset may repeat one taken before it,
-so its flush count and its clear request are ignored, and the reset has
-cleared the cache and the contexts anyway.
+status load for 24 core cycles, which outlast three ring cycles. The ring
+half holds ``FLUSH`` and ``CLEAR`` writes until a transfer carries them,
+through a core reset too, so that a write executed before the reset could
+be carried out after it. The reset notice separates them. A core reset
+sets it, and the ring half, on seeing it rise, drops the writes that it
+holds and marks every transfer that it loads from the next cycle on. After
+the reset, the core takes the CTRL fields of every transfer but carries
+out the flush count and clear request of a marked transfer only. The first
+marked transfer clears the notice, and the ring half stops marking once it
+sees the notice fall.
+
+The notice is set up to three core cycles after ``rst_n`` falls and rises
+at the ring half two or three ``ring_clk`` cycles later, so a write executed
+in the ``ring_clk`` cycle in which ``rst_n`` falls or in the next three can
+fall on either side of it (rxpe interface specification, section 6.3). A
+write executed later is held for a marked transfer. The ring half sees the
+notice fall about 10 ``ring_clk`` cycles after the reset ends, and a second
+core reset before that raises no new edge there, so the writes it holds
+then are carried out after the second reset.
 
 The ring reads only its mirrors, so a ring read never waits on the core.
 The reserved bits of the status word pass through this handshake in kept
