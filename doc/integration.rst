@@ -457,8 +457,8 @@ bit 17 included, is as in the late change.
 
 The change keeps every cell of the late change where it is, with the
 same master, and changes wires and vias on M1 to M4 alone: the count
-hook's second input leaves its tie for the overrun, and revision bits 0
-and 1 move to their other ties. The outline, pins, clock tree, power grid
+hook's second input leaves its tie for the overrun through a spare
+inverter, and revision bits 0 and 1 move to their other ties. The outline, pins, clock tree, power grid
 and M5 to M7 are those of the late change, so the chip takes the metal
 revision in the same place, and only the masks of M1 to M4 and V1 to V3
 differ. Its views are built by ``make views-metal`` and checked as in
@@ -473,8 +473,8 @@ beside the context banks, and hold 132 gates and six flip-flops, and the
 rest stand on a 30 um grid over the logic band. Each island holds two
 inverters, a buffer, two each of NAND2, NOR2, AND2, OR2, XOR2 and XNOR2,
 one each of NAND3, NOR3, AO21, OA21, AOI21, OAI21 and AO22, and a scan
-flip-flop, all tied low and unclocked. The first metal change used none
-of them. A further change is made as section 13.4 of the design
+flip-flop, all tied low and unclocked. The metal revision uses one
+inverter of island 02, beside the count-update stage. A further change is made as section 13.4 of the design
 specification describes; a change that needs a function that no island
 holds, or a constant 1, must be written in the island's functions, and a
 change that clocks a spare flip-flop takes it from an ungated leaf of the

@@ -160,9 +160,11 @@ Run                    Reason and change
                        form one 1,400-byte message
 ``collisions``         As ``misses``
 ``ordering``           As ``misses``
-``core_reset``         As ``misses``
-``ring_reset``,        As ``misses``. The two run as ``resets``, after a core and a ring
-``config``             reset, because the bench takes at most twelve runs
+``resets``             Its three cases (``core_reset``, ``ring_reset`` and ``config``) as
+                       ``misses``
+``port_rules``         Unchanged by the patch; the ``message_rate`` packets, which the base
+                       bench sends at consecutive offsets, lie at offset 0 like every
+                       stream message here
 ``cache``              Its keys on pages 1 to 7 are the subject of the run. Their messages
                        are sent open, so 54 of its 348 completions remain
 ``review``             As ``misses`` while the page-0 sets last. The side traffic of the
@@ -248,8 +250,8 @@ drain extension that the model proposes.
 4.4 Runs and results
 --------------------
 
-``design.json`` of the copy has twelve runs: the ten base runs that keep
-their names, ``resets`` and ``overrun``. The results below are from the
+``design.json`` of the copy has twelve runs: the eleven runs of the base
+and ``overrun``. The results below are from the
 sign-off command's lock, design, bench, coverage and mutants checks, as
 ``make ci-eco-function`` runs them, on ``rtl.patch`` as it stands in the
 repository and on the bench files of the repository with ``bench.patch``.
@@ -382,6 +384,13 @@ the net it replaces taken out, it reported the loop through ``eco_146``.
 Both checks rest on random patterns, and the proof is the sign-off
 command's equivalence check of the final netlist against the patched
 synthesis.
+
+The hooks are mended before the new registers' logic is built. A hook
+that is driven anew keeps its old driver on the net of its name, so logic
+that needs the hook's new value takes it from the hook's edit and never
+from that net. The metal revision's count hook is under dont_touch and is
+never reused. A layout net serves the new logic only if it arrives in time
+for the new gates behind it, each taken at 20 ps at SS.
 
 On the first base layout of release 1.1 the first check stopped the ECO:
 57 endpoints of the context table's L2 to D3 stage differed from the
