@@ -106,14 +106,14 @@ reason = "words held from request to acknowledge, and captured on the enable tha
 start  = "build/rxpe/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["contexts.d3_overrun*", "contexts.d3_errored*", "header_pipeline.overrun_seen*",
-          "header_pipeline.l2_last_byte*", "header_pipeline.l1_packet_length*",
-          "_046726_", "_064971_", "_064972_", "_064973_", "_064974_", "_064976_", "_068389_", "_068390_"]
+          "header_pipeline.l2_last_byte*",
+          "_048324_", "_066797_", "_066798_", "_066799_", "_066800_", "_066801_", "_066802_",
+          "_066803_", "_066804_", "_066805_", "_066806_", "_066807_", "_066808_", "_070633_",
+          "_070634_", "rebuffer132", "rebuffer5178", "rebuffer5500", "rebuffer5514"]
 reason = """The late change's 15 new registers join existing clock leaves (design specification,
-section 9.3). The 8 base gates listed drive nothing once the change's hook nets are driven anew
-and are swept. The packet-length registers feed the overrun check's add: the change's setup
-repair may upsize one, and a resized cell may move as it is legalized (one did in run 013). The
-gate names were read from the base and late-change layouts of release 1.2 (runs 012 and 013),
-as the frozen check compares them."""
+section 9.3). The 19 base cells listed, 15 gates and 4 repair buffers, drive nothing once the
+change's hook nets are driven anew and are swept. Their names were read from the base and
+late-change layouts of run 014a, as the frozen check compares them."""
 
 # ----------------------------------------------------------------------
 # Change budget
