@@ -126,6 +126,9 @@ def read_used(path):
         words = line.split()
         if not words or words[0].startswith("#"):
             continue
+        # Count of spares used by function, e.g. "used INV 1"
+        if words[0] == "used" and len(words) == 3 and words[2].isdigit():
+            continue
         if len(words) < 5 or not SPARE.match(words[4]):
             fail_input("%s: unparsed mapping line: %s" % (path, line))
         used.add(words[4])
