@@ -467,7 +467,7 @@ section 2.3.
 11.1 Spares for the next metal change
 -------------------------------------
 
-The base holds 25 islands of spare cells (rxpe design specification,
+The base holds 24 islands of spare cells (rxpe design specification,
 section 13.1). Six stand within about 12 um of the count-update stage,
 beside the context banks, and hold 132 gates and six flip-flops, and the
 rest stand on a 30 um grid over the logic band. Each island holds two

@@ -66,7 +66,9 @@ The plan counted about 50,000 placed cells: 15,000 scan flip-flops and
 base revision's final build in release 1.1 (run 010g) and in release 1.0
 (run 007), fill and tap cells aside, by instance name and master. Release
 1.2 (run 013a) has 54,608 cells, of which 675 are spares, counted apart
-from the plan (section 13.1), and 2,983 are hold buffers.
+from the plan (section 13.1), and 2,983 are hold buffers. The base with
+the completion queue of 24 entries (run 014a) has 58,865 cells, of which
+648 are spares and 3,813 hold buffers, and synthesis gives 45,469.
 
 ===================================  ========  ========  ==========================================
 Stage and kind                       1.1       1.0       Cause of the difference to the plan
@@ -851,7 +853,11 @@ otherwise, and all its loads, buffer trees included, move to the new
 driver. The registers and macro pins whose value still differs are then
 followed back through both netlists together, and each is mended where the
 two part. New registers take their inputs from the patched logic, which
-reuses any layout net of equal value that lies no deeper in logic. The
+reuses any layout net of equal value that lies no deeper in logic and
+arrives in time for the new gates behind it, each taken at 20 ps at SS.
+They are built after the
+kept nets, and a kept net driven anew serves them only through its new
+driver. The
 gates that then drive nothing are swept, hold buffers behind them
 included.
 
@@ -899,7 +905,11 @@ The base has less setup slack to give on the paths into the new add
 (+39 ps against +78 ps at the flow), and the repair now changes only the
 cells of the failing paths first: on an earlier layout of this release,
 sized all together, it resized 32 base cells, most of them threshold swaps
-on paths that met, and the change took 254 cells.
+on paths that met, and the change took 254 cells. On the base of run 014,
+whose completion queue has 24 entries, the patch added 213 cells and the
+repair resized 21, 234 of the 250, and moved none, with each new gate
+taken at 20 ps in the arrival test of the reuse (run 014's record,
+section 5).
 
 9.5 Test plan
 -------------

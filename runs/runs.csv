@@ -53,3 +53,8 @@ run,commit,stage,wns_ps,tns_ps,hold_wns_ps,route_wns_ps,overflow,drc,cells,cell_
 013e,653e1b6,signoff,48.8,0.0,9.5,n/a,0,0,54586,9396.4,n/a,0.8,sign-off report,"base, release run (--release) on a clean clone of 653e1b6 beside the locked limits, final DEFs equal to the 3e985c3 build's; SIGNOFF PASS, 30 passed; own checks passed"
 013f,653e1b6,signoff,25.3,0.0,9.0,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"late change, release run (--release) on the same build after the base; SIGNOFF PASS, 30 passed; own checks passed; 221 eco cells, 1 moved"
 013g,653e1b6,signoff,24.9,0.0,9.2,n/a,0,0,54784,9423.2,n/a,1.0,sign-off report,"metal revision, release run (--release) on the same build after the late change; SIGNOFF PASS, 30 passed; own checks passed; no cell changed; make views-metal passed on the same build"
+014a,79a581f,route_repair,44.6,0.0,10.1,44.6,0,0,58865,n/a,n/a,0.8,flow report,"mended RTL (completion queue of 24, reset notice, clear ahead of fills), three levels to GDS at 8 threads; 3,813 hold buffers; late change 213 added and 21 resized on its third attempt; metal change takes one spare inverter"
+014b,79df38c,signoff,48.4,0.0,9.9,n/a,0,0,58865,10113.8,n/a,0.8,sign-off report,"base, --record on the build of 014a: SIGNOFF PASS, 29 passed; own checks passed, the spare check after its parser was mended"
+014c,79df38c,signoff,27.9,0.0,9.9,n/a,0,0,59059,10140.1,n/a,1.0,sign-off report,"late change, --record on the same build: SIGNOFF FAIL on frozen alone, its exception list naming release 1.2's swept gates; 213 added, 21 resized, none moved"
+014d,79df38c,signoff,26.0,0.0,9.9,n/a,0,0,59059,10140.1,n/a,1.0,sign-off report,"metal revision, --record on the build of 014a: SIGNOFF PASS, 29 passed; 0 added, removed, resized or moved; one spare inverter used; own checks passed"
+014e,0b0ca30,signoff,27.9,0.0,9.9,n/a,0,0,59059,10140.1,n/a,1.0,sign-off report,"late change again with its frozen exceptions corrected, same build: SIGNOFF PASS, 30 passed, record 18 of 18 equal to 014c; eco_cells 234, none moved; own checks passed"
