@@ -310,6 +310,11 @@ and ``make check-spares-case`` passed on the same build::
     XCHECK PASS 373 clk and 67 ring_clk cycles            (late change, metal revision)
     check_targets: PASS (0 faults)                        (late change, metal revision)
 
+CI (``.ci/run`` with an empty HOME) passed on clean clones of 79df38c
+(27 minutes, the levels' function checks one after the other), 454537b
+(8.7 minutes, three make targets at a time) and babe2eb (11.0 minutes),
+each beside a whole sign-off.
+
 8. Not run or open
 ==================
 
