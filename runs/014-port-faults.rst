@@ -52,9 +52,10 @@ command takes at most twelve bench runs, and the base had twelve, so the
 three share one run (``port_rules``, seed 15), and ``core_reset``,
 ``ring_reset`` and ``config`` now share another (``resets``, seed 8), each
 case after a core reset and a ring reset, as the late change had joined
-two of them before. Every single case's file is still written and is
-byte-identical to the one before, and each joined run checks each of its
-cases in full. The late change adds ``overrun`` as the twelfth run.
+two of them before. Every single case's file is still written, and each
+joined run checks each of its cases in full. Every case file is
+byte-identical to the one before except ``review.hex``, whose queue-credit
+block fills the completion queue to the reference model's depth, now 24. The late change adds ``overrun`` as the twelfth run.
 
 =================  ==============================================  ==================================  ==================================
 Case               What it checks                                  RTL before the mend                 Mended RTL
