@@ -26,6 +26,9 @@ Clock          Period       Domain
 ``ring_clk``   5.0 ns       ``ring_in_*``, ``ring_out_*``
 =============  ===========  =============================================
 
+In functional operation either clock may run slower than its period,
+provided a ``ring_clk`` period lasts between 3 and 8 ``clk`` periods.
+
 ``rst_n`` and ``ring_rst_n`` are asynchronous, active-low inputs. Each is
 synchronized in its own domain and resets that domain synchronously, so a
 reset takes effect within three cycles of its clock and ends three cycles
@@ -73,10 +76,10 @@ Every port is registered at the boundary. Inputs go straight into a
 register and outputs come straight from one. The ring inputs are the
 exception: a frame passes the node in one ``ring_clk`` cycle, so
 ``ring_in_*`` reaches the ``ring_out_*`` registers through the node's decode
-and read logic, within the 2.0 ns budget on each side. Ready outputs are registered
-too, so a partner must be able to accept one more transfer than its ready
-shows (standard AXI skid behaviour is enough, since the block itself never
-sends after ready is low).
+and read logic, within the 2.0 ns budget on each side. Ready outputs are
+registered too. Every valid and ready pair follows the AXI handshake: a
+transfer takes place at a ``clk`` edge where both are high, and a partner
+needs no room beyond what its ready shows.
 
 The ports are listed by interface, with the edge of the block that each
 interface leaves from.
@@ -186,8 +189,9 @@ a free holding entry, write request slot and completion slot for it and for
 every packet admitted earlier that has not yet been decided. A packet never
 waits after its first beat has been taken. Back-pressure on
 any output therefore shows as a low ``ing_tready``. No packet is admitted
-while ``CTRL.ENABLE`` is 0, during the init sweep, or during a translation
-cache flush. A packet whose first beat was taken is always finished.
+while ``CTRL.ENABLE`` is 0, during the init sweep, or from the arrival of
+a ``FLUSH`` write at the core until the cache has been cleared. A packet
+whose first beat was taken is always finished.
 
 The payload buffer holds 128 beats. Payload of packets that wait for a
 translation stays in it, so while held packets fill it, later packets wait
@@ -345,7 +349,9 @@ the payload buffer. There are MISS_DEPTH + 4 holding entries (MISS_DEPTH is
   and counted at its replay, as a hit would be, and ``PACKETS`` adds one. Its
   request ID is not looked up again.
 
-Packets held on one key are replayed in the order of their first beats.
+Packets held on one request are replayed in the order of their first
+beats. The order between packets of one key that wait on a marked and on an
+unmarked request is free.
 How replays interleave with the decisions of newer packets is free. Whether a
 packet decided while a response arrives for its key hits or is held and
 served by that response is free as well, and in both cases it is placed with
@@ -371,7 +377,14 @@ hold:
 * the cache has been cleared,
 * every packet admitted before the write reached the core has been placed or
   dropped, including the packets held on marked requests,
-* every burst of those packets has its write response.
+* every burst decided up to the last decision of those packets has its
+  write response.
+
+A ``CLEAR`` that reaches the core while a packet of the second condition is
+still held extends that condition to the packets admitted before the
+``CLEAR``, and can extend it to those admitted in the next 8 ``clk`` cycles.
+The bit falls, as read on the ring, within 13 ``ring_clk`` cycles after they
+all hold.
 
 When ``FLUSHING`` falls, no write that uses a mapping removed by the flush is
 outstanding or still to come. Because of the crossing (section 6.3), the bit
@@ -399,8 +412,11 @@ use one ID, so write responses return in that order. W beats follow the
 bursts in the same order, and a burst's W beats can come before its
 address. At most ``CTRL.MAX_BURSTS`` bursts are outstanding, counted from
 the address handshake to the response handshake, and further addresses
-wait. ``hw_bready`` is 1 whenever the core is out of reset. A response other
-than OKAY adds one to ``ERRORS_B.WRITE`` and is otherwise treated as OKAY.
+wait. A burst that moved into the address output register before a lower
+value reached the core is still sent, so the count can exceed the new value
+until responses return. ``hw_bready`` is 1 whenever the core is out of
+reset. A response other than OKAY adds one to ``ERRORS_B.WRITE`` and is
+otherwise treated as OKAY.
 
 4.6 Hit latency
 ---------------
@@ -415,7 +431,8 @@ burst's address is waiting.
 A write of the ``CLEAR`` register returns one context to idle, so that its
 message ID can be used again for a message that will not complete, such as
 one whose packets were dropped for lack of a translation. The write names
-the message ID in its data bits 9:0. The clear is carried out as follows.
+the message ID in its data bits 9:0, and bits 31:10 are ignored. The clear
+is carried out as follows.
 
 #. Every packet admitted before the write reached the core is decided
    first, and a packet of it that is held is replayed and placed or dropped
@@ -511,19 +528,26 @@ Address  Name            Type  Reset         Fields
 responses on the miss port that placed nothing, because their tag named no
 outstanding request or ``miss_rsp_error`` was set.
 ``CTRL.MAX_BURSTS`` takes 1 to 32, and 0 or a value above 32 acts as 32.
-Unused CTRL bits read 0. ``PACKETS`` to ``COMPLETIONS`` wrap at 2^32, and
-the 16-bit error counters stop at 0xFFFF. A core reset clears them.
-The reserved STATUS bits read 0.
+Unused CTRL bits read 0. A read of ``FLUSH`` or ``CLEAR`` returns 0.
+``PACKETS`` to ``COMPLETIONS`` wrap at 2^32, and the 16-bit error counters
+stop at 0xFFFF. A core reset clears them. ``PACKETS``, ``DUPLICATES`` and
+``COMPLETIONS`` count at the decision, ``MISSES`` when the request enters
+the miss port's output register, ``ERRORS_A`` at the beat that shows the
+error, ``ERRORS_B.WRITE`` at the write response and ``ERRORS_B.FILL`` when
+the response is handled, which can wait while a flush clears the cache.
+Each counts within 5 ``clk`` cycles of that event. The reserved STATUS bits
+read 0.
 
 6.3 Crossing
 ------------
 
 A write of CTRL, FLUSH or CLEAR reaches the core within 12 ``ring_clk``
-cycles of the frame's execution. A FLUSH or CLEAR write is lost when a ring
-reset comes before it has reached the core, and must then be repeated. A
-core reset clears the cache and the contexts anyway, and its effect on
-FLUSH and CLEAR writes depends on the ``ring_clk`` cycle in which the frame
-is executed, as listed below.
+cycles of the frame's execution, and a new CTRL value takes effect at the
+ports within that time. A FLUSH or CLEAR write is lost when a ring reset
+comes before it has reached the core, and must then be repeated. A core
+reset clears the cache and the contexts anyway, and its effect on FLUSH
+and CLEAR writes depends on the ``ring_clk`` cycle in which the frame is
+executed, as listed below.
 
 =======================================  ===========================================
 Frame executed                           Effect after the core reset
@@ -577,7 +601,8 @@ replay served by ``miss_rsp_error`` and a ``CLEAR`` are never checked.
 An overrun is neither placed nor counted, and its payload is discarded. It
 produces one completion with status 1, also when its count would have
 reached the expected length. The context then becomes errored: expected
-length 0, with the count plus the overrun's length, and its handle kept.
+length 0, with the count plus the overrun's length, and its handle kept
+(the header's, for an idle context).
 ``STATUS`` bit 16 (OVERRUN) is set at the decision.
 
 8.2 Errored context

@@ -505,7 +505,7 @@ Ready entries replay one a cycle into L1 ahead of new headers, except that
 fills and replays take L1 at most every other cycle while a header waits in
 I0 (section 2.4). A replay carries its physical page, skips the filter and
 then updates the context and issues its write request as a hit does. Packets
-held on one key replay in the order of their first beats. A missed packet
+held on one request replay in the order of their first beats. A missed packet
 is counted only at its replay, so a message cannot complete before its
 held packets are written.
 
