@@ -113,8 +113,8 @@ A clock gate at each of the 40      Each pin draws 2.69 pJ at every edge,       
 SRAM clock pins, opened by that     2.96 mW at 1.1 GHz, accessed or not; the    ``sram_1p256x64``
 pin's enable                        context banks are written in 15 to 17%
                                     of the cycles and read in under 0.5%
-A clock gate for each completion   2,040 registers loaded on a push and        ``cpl_queue``
-record slot, opened by the push    clocked at every edge: 100% of their
+A clock gate for each completion    2,040 registers loaded on a push and        ``cpl_queue``
+record slot, opened by the push     clocked at every edge: 100% of their
 that writes it                      edges idle, 2.7 mW
 A clock gate for each skid          The spare loads only when the output        ``skid_buffer``
 buffer's spare register, opened by  stalls: the write engine's 576-bit spare
