@@ -389,7 +389,8 @@ all hold.
 When ``FLUSHING`` falls, no write that uses a mapping removed by the flush is
 outstanding or still to come. Because of the crossing (section 6.3), the bit
 is valid from 24 ``ring_clk`` cycles after the ``FLUSH`` frame was executed,
-and a read before then can return 0.
+or after the end of the core reset for a ``FLUSH`` executed during one, and
+a read before then can return 0.
 
 4.5 Host write
 --------------
