@@ -405,6 +405,9 @@ module rxpe_tb;
   int     reset_delay;
   int     reset_length;
   bit     reset_armed;
+  int     reset_anchor;
+  int     reset_lead;
+  longint reset_anchor_from;
   int     initial_core_release;
   int     epoch;
 
@@ -716,6 +719,9 @@ module rxpe_tb;
     reset_delay = 0;
     reset_length = 0;
     reset_armed = 0;
+    reset_anchor = -1;
+    reset_lead = 0;
+    reset_anchor_from = 0;
     epoch = 0;
 
     // Both resets stay low together for three ring cycles at power-on
@@ -1471,7 +1477,15 @@ module rxpe_tb;
 
     if (core_rise < 0 && cyc == core_fall + initial_core_release && epoch == 0)
       rst_next = 1;
-    if (reset_armed) begin
+    if (reset_armed && reset_anchor >= 0) begin
+      if (reset_anchor <= last_pushed && packets[reset_anchor].first_handshake >= 0 &&
+          cyc >= packets[reset_anchor].first_handshake + reset_lead)
+        reset_anchor = -1;
+      else if (cyc > reset_anchor_from + WAIT_LIMIT)
+        fail($sformatf("packet %0d, the anchor of a core reset, was not admitted in %0d cycles",
+                       reset_anchor, WAIT_LIMIT));
+    end
+    if (reset_armed && reset_anchor < 0) begin
       if (reset_delay > 0)
         reset_delay--;
       else if (rst_next) begin
@@ -2131,6 +2145,11 @@ module rxpe_tb;
           maybe_epoch = epoch;
           reset_delay = int'(word[15:0]);
           reset_length = int'(word[31:16]);
+          // With an anchor, the delay counts from lead cycles after the
+          // first beat of the packet pushed anchor records later
+          reset_anchor = word[32] ? last_pushed + int'(word[48:33]) : -1;
+          reset_lead = int'(word[64:49]);
+          reset_anchor_from = cyc;
           reset_armed = 1;
         end
 

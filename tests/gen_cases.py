@@ -613,7 +613,12 @@ class Case:
     # Core reset
     # ------------------------------------------------------------------
 
-    def core_reset(self, delay, length):
+    def core_reset(self, delay, length, anchor=None, lead=0):
+        """rst_n low for length core cycles after delay core cycles.
+
+        With anchor, the delay counts from lead core cycles after the first
+        beat of the anchor-th packet pushed after this record.
+        """
         if self.racing:
             raise CaseError("core reset while a flush is racing")
         if not self.auto:
@@ -621,7 +626,12 @@ class Case:
             self.stuck = False
         self.events.append(("core_reset_begin",))
         self.maybe = True
-        self.emit(OP_CRESET, [(delay, 16), (length, 16)])
+        fields = [(delay, 16), (length, 16)]
+        if anchor is not None:
+            if anchor < 1:
+                raise CaseError("a core reset's anchor is a later packet")
+            fields += [(1, 1), (anchor, 16), (lead, 16)]
+        self.emit(OP_CRESET, fields)
 
     def core_wait(self):
         # Responses may have come before the reset fell, so held packets
@@ -2460,6 +2470,50 @@ PORT_BUILDERS = [case_message_rate, case_reset_window, case_clear_traffic]
 
 
 # ----------------------------------------------------------------------
+# length_reset: core resets among length errors
+# ----------------------------------------------------------------------
+
+def case_length_reset():
+    """Core resets that fall while the ingress finds length errors.
+
+    Each round holds four one-beat packets on a new key behind their
+    translation request, whose response comes 2, 6 or 10 core cycles after
+    it, and sends twelve two-beat packets on a cached key whose headers
+    state 64 bytes, so that each is a beat long and the ingress finds a
+    length error about every other cycle. The fill and the replays take
+    the header stage in some of those cycles, so that an error can be
+    found up to two cycles after its beat was taken. rst_n is driven low 0 to 23
+    core cycles after the first beat of the second long packet, for 8. A core
+    reset clears the counters (rxpe interface specification, section 6.2),
+    so every counter must read 0 once the core has refreshed the ring's
+    copies after the reset.
+    """
+    case = Case("length_reset", 29)
+    case.mode(ring=30)
+    key = case.new_key()
+    msg = 200
+    for delay in (2, 6, 10):
+        for lead in range(24):
+            warm(case, [key])
+            cold = case.new_key()
+            case.mode(miss=(delay, delay), ring=30)
+            case.core_reset(0, 8, anchor=6, lead=lead)
+            for number in range(4):
+                case.pkt(msg + 12 + number, case.region(cold, 64), 64, cold[0], 64)
+            for number in range(12):
+                case.pkt(msg + number, case.region(key, 64), 64, key[0], 64, beats=2)
+            case.core_wait()
+            case.mode(ring=30)
+            case.idle(400)
+            for address in (REG_PACKETS, REG_DUPLICATES, REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A,
+                            REG_ERRORS_B):
+                case.read(address)
+            msg = (msg + 16) % 960
+    case.end()
+    return case
+
+
+# ----------------------------------------------------------------------
 # Joined runs
 # ----------------------------------------------------------------------
 
@@ -2497,7 +2551,7 @@ def joined(name, first, *rest):
 
 
 def case_resets():
-    return joined("resets", case_core_reset(), case_ring_reset(), case_config())
+    return joined("resets", case_core_reset(), case_ring_reset(), case_config(), case_length_reset())
 
 
 def case_port_rules():
@@ -2513,7 +2567,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
 
 BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
             case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
-            case_cache, case_review]
+            case_cache, case_review, case_length_reset]
 
 
 def main():
