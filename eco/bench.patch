@@ -246,7 +246,7 @@ index dc82595..a0aae20 100644
  if __name__ == "__main__":
      _selftest()
 diff --git a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
-index 1127f74..d131b9f 100644
+index bbd0666..766c2ee 100644
 --- a/tb/rxpe_tb.sv
 +++ b/tb/rxpe_tb.sv
 @@ -56,6 +56,10 @@ module rxpe_tb;
@@ -272,7 +272,7 @@ index 1127f74..d131b9f 100644
    // ====================================================================
    // Partner settings
    // ====================================================================
-@@ -872,7 +881,7 @@ module rxpe_tb;
+@@ -878,7 +887,7 @@ module rxpe_tb;
          mem_data[line] = '0;
        end
        if (exp_mask[line][lane])
@@ -281,7 +281,7 @@ index 1127f74..d131b9f 100644
        exp_mask[line][lane] = 1'b1;
        if (p.fate == FATE_MAYBE || optional)
          opt_mask[line][lane] = 1'b1;
-@@ -880,6 +889,18 @@ module rxpe_tb;
+@@ -886,6 +895,18 @@ module rxpe_tb;
      end
    endtask
  
@@ -300,7 +300,7 @@ index 1127f74..d131b9f 100644
    task automatic mark_optional(int index);
      longint base;
      longint line;
-@@ -933,6 +954,22 @@ module rxpe_tb;
+@@ -939,6 +960,22 @@ module rxpe_tb;
      return strobes;
    endfunction
  
@@ -323,7 +323,7 @@ index 1127f74..d131b9f 100644
    task automatic check_burst(aw_entry_t aw);
      int          candidates[$];
      int          index;
-@@ -970,9 +1007,11 @@ module rxpe_tb;
+@@ -976,9 +1013,11 @@ module rxpe_tb;
      index = awaiting_burst[candidates[0]];
      if (candidates.size() > 1)
        foreach (candidates[n])
@@ -336,7 +336,7 @@ index 1127f74..d131b9f 100644
          end
      awaiting_burst.delete(candidates[0]);
      packets[index].burst_seen = 1;
-@@ -1056,9 +1095,9 @@ module rxpe_tb;
+@@ -1062,9 +1101,9 @@ module rxpe_tb;
        if ((w_strb_queue[beat] & ~exp_mask[line]) != 0)
          fail($sformatf("host line %h written at bytes %h that no placed packet covers (4.1)",
                         line << 6, w_strb_queue[beat] & ~exp_mask[line]));
@@ -348,7 +348,7 @@ index 1127f74..d131b9f 100644
        for (int lane = 0; lane < 64; lane++)
          if (w_strb_queue[beat][lane])
            mem_data[line][8*lane +: 8] = data[8*lane +: 8];
-@@ -1792,6 +1831,15 @@ module rxpe_tb;
+@@ -1806,6 +1845,15 @@ module rxpe_tb;
      wait_core(idle);
    endtask
  
@@ -364,7 +364,7 @@ index 1127f74..d131b9f 100644
    task automatic final_checks();
      logic [63:0] missing;
      logic [31:0] total;
-@@ -1806,7 +1854,7 @@ module rxpe_tb;
+@@ -1820,7 +1868,7 @@ module rxpe_tb;
        end
      end
      foreach (packets[n])
@@ -373,7 +373,7 @@ index 1127f74..d131b9f 100644
          base = longint'({packets[n].phys_written, 21'b0}) | longint'(packets[n].offset[20:0]);
          total = 32'h811C_9DC5;
          for (int k = 0; k < packets[n].received; k++) begin
-@@ -1852,6 +1900,7 @@ module rxpe_tb;
+@@ -1866,6 +1914,7 @@ module rxpe_tb;
        return;
      end
      script_count = int'(word[31:0]);
@@ -381,7 +381,7 @@ index 1127f74..d131b9f 100644
      if (script_count > RECORDS) begin
        fail($sformatf("%s has %0d records, more than %0d", case_path, script_count, RECORDS));
        return;
-@@ -2001,7 +2050,7 @@ module rxpe_tb;
+@@ -2015,7 +2064,7 @@ module rxpe_tb;
              p.tuser = '0;
              p.tuser[9:0] = 10'(int'(word[57:48]) + n / per);
              p.tuser[41:10] = word[47:16] + 32'(n);
@@ -390,7 +390,7 @@ index 1127f74..d131b9f 100644
              p.tuser[89:66] = 24'(per * 64);
              p.tuser[105:90] = word[89:74];
              p.tuser[118:106] = 13'd64;
-@@ -2078,12 +2127,12 @@ module rxpe_tb;
+@@ -2092,12 +2141,12 @@ module rxpe_tb;
            while (rcyc < flush_seen + 24)
              @(posedge ring_clk);
            if (!word[0])
@@ -405,7 +405,7 @@ index 1127f74..d131b9f 100644
                if (ring_read_value[1])
                  repeat (6) @(posedge ring_clk);
              end
-@@ -2555,7 +2604,7 @@ module rxpe_tb;
+@@ -2574,7 +2623,7 @@ module rxpe_tb;
      ring_read_value = 32'h2;
      start = rcyc;
      while (ring_read_value[1] && rcyc - start < limit) begin
@@ -415,7 +415,7 @@ index 1127f74..d131b9f 100644
          repeat (6) @(posedge ring_clk);
      end
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 1cd6bb0..4d7a6ba 100644
+index 847f143..7433c05 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / "model"))
@@ -605,7 +605,7 @@ index 1cd6bb0..4d7a6ba 100644
              if fill.cleared is not None:
                  self._cleared(fill.cleared, ordered=False)
  
-@@ -694,7 +760,7 @@ class Case:
+@@ -704,7 +770,7 @@ class Case:
          self.pushed += count
          for number in range(count):
              message, piece = divmod(number, per)
@@ -614,7 +614,7 @@ index 1cd6bb0..4d7a6ba 100644
                              per * 64, handle, 64)
              self.events.append(("pkt", header, 1, (seed + number) & M32, False))
              packet = self.model.packet(header, 1, (seed + number) & M32)
-@@ -707,7 +773,7 @@ class Case:
+@@ -717,7 +783,7 @@ class Case:
                  self.epoch_completions += 1
          self.emit(OP_STREAM, [(count, 16), (reqid, 32), (msg, 10), (per, 16), (handle, 16),
                                (page, 3), (self.pages[key][0], 27), (seed, 32), (offset, 24),
@@ -623,7 +623,7 @@ index 1cd6bb0..4d7a6ba 100644
  
      def bulk(self, count, msg, offset, msglen, handle, length, reqid, beats):
          """count copies of one packet that the model drops."""
-@@ -735,10 +801,12 @@ class Case:
+@@ -745,10 +811,12 @@ class Case:
                  body.extend(item.words())
              else:
                  body.append(item)
@@ -637,7 +637,7 @@ index 1cd6bb0..4d7a6ba 100644
          words = self.words()
          path = CASES / f"{self.name}.hex"
          lines = [f"// Generated by tests/gen_cases.py from the reference model; do not edit",
-@@ -771,8 +839,18 @@ def send_message(case, msg, key, length, order="forward", largest=BLOCK_BYTES, s
+@@ -781,8 +849,18 @@ def send_message(case, msg, key, length, order="forward", largest=BLOCK_BYTES, s
      return [case.pkt(msg, offset, length, key[0], size, gap=gap) for offset, size in pieces]
  
  
@@ -657,7 +657,7 @@ index 1cd6bb0..4d7a6ba 100644
  
  
  def resend(case, record, beats=None, msg=None):
-@@ -816,7 +894,7 @@ def case_directed():
+@@ -826,7 +904,7 @@ def case_directed():
      case.read(REG_ID, ID_VALUE)
      case.read(REG_CTRL, CTRL_RESET)
      case.read(REG_FLUSH, 0)
@@ -666,7 +666,7 @@ index 1cd6bb0..4d7a6ba 100644
      for address in (REG_PACKETS, REG_DUPLICATES, REG_MISSES, REG_COMPLETIONS, REG_ERRORS_A,
                      REG_ERRORS_B, 0x0A, 0x3C, 0x80, 0xFF):
          case.read(address, 0)
-@@ -824,7 +902,7 @@ def case_directed():
+@@ -834,7 +912,7 @@ def case_directed():
          case.write(address, 0xA5A5_5A5A)
      case.clear(0xA5A5_5A5A)
      case.read(REG_ID, ID_VALUE)
@@ -675,7 +675,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.read(REG_PACKETS, 0)
      case.read(0x0A, 0)
      case.read(0xFF, 0)
-@@ -841,7 +919,8 @@ def case_directed():
+@@ -851,7 +929,8 @@ def case_directed():
          key = keys[lane % 4]
          length = 1 + (lane * 37) % 190
          offset = case.region(key, 256, align=256) + lane
@@ -685,7 +685,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.sync()
  
      # Sizes up to a whole block
-@@ -850,11 +929,12 @@ def case_directed():
+@@ -860,11 +939,12 @@ def case_directed():
                                               (64, 4032), (4032, 63), (3000, 1096))):
          key = keys[number % 4]
          offset = case.region(key, BLOCK_BYTES) + skew
@@ -700,7 +700,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.regions[far] = 0x1ABC0
      send_message(case, 400, far, 3000, largest=700, skew=0x2A)
      case.sync()
-@@ -895,9 +975,9 @@ def case_directed():
+@@ -905,9 +985,9 @@ def case_directed():
      case.pkt(514, bad, 64, keys[2][0], 5000, beats=79)
      case.pkt(515, bad, 64, keys[2][0], 8191, beats=2)
      lone = case.page(keys[3][0], 7)
@@ -713,7 +713,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.sync()
  
      case.counters()
-@@ -1062,7 +1142,8 @@ def case_lengths():
+@@ -1072,7 +1152,8 @@ def case_lengths():
                                                      (130, 2, 39), (4000, 40, 52), (3000, 1, 63))):
          key = keys[number % 4]
          offset = case.region(key, BLOCK_BYTES) + skew
@@ -723,7 +723,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.sync()
  
      # Long packets, surplus beats dropped
-@@ -1123,8 +1204,8 @@ def case_lengths():
+@@ -1133,8 +1214,8 @@ def case_lengths():
  
      # A miss with too few and one with too many beats
      short = case.new_key()
@@ -734,7 +734,7 @@ index 1cd6bb0..4d7a6ba 100644
      case.sync()
  
      case.counters()
-@@ -1845,16 +1926,21 @@ def case_review():
+@@ -1855,16 +1936,21 @@ def case_review():
      case.mode(ring=30)
      case.sync()
  
@@ -760,7 +760,7 @@ index 1cd6bb0..4d7a6ba 100644
              case.pkt(34 + number, case.region(key, 64), 64, key[0], 64, gap=9)
          case.release(count=1, delay=100)
          case.release()
-@@ -1970,7 +2056,8 @@ def mixed_traffic(case, keys, phases, base):
+@@ -1980,7 +2066,8 @@ def mixed_traffic(case, keys, phases, base):
              for number, (offset, size) in enumerate(pieces):
                  where = key
                  if number == lost:
@@ -770,7 +770,7 @@ index 1cd6bb0..4d7a6ba 100644
                      offset = case.region(where, size)
                  sent.append(case.pkt(msg, offset, length, where[0], size, gap=gap))
              if lost is not None:
-@@ -2117,6 +2204,324 @@ def flush_window(case, starts, msg, least=1):
+@@ -2127,6 +2214,324 @@ def flush_window(case, starts, msg, least=1):
      case.emit(OP_WINDOW, [(least, 8)])
  
  
@@ -1095,7 +1095,7 @@ index 1cd6bb0..4d7a6ba 100644
  # ----------------------------------------------------------------------
  # Model against itself
  # ----------------------------------------------------------------------
-@@ -2133,7 +2538,7 @@ def replay(case, rng):
+@@ -2143,7 +2548,7 @@ def replay(case, rng):
  
      def answer(request):
          fill = model.respond(request, phys_of.pop(id(request)))
@@ -1104,7 +1104,7 @@ index 1cd6bb0..4d7a6ba 100644
              if packet.completion:
                  completions.append(packet.completion)
          if fill.cleared:
-@@ -2492,6 +2897,8 @@ def joined(name, first, *rest):
+@@ -2546,6 +2951,8 @@ def joined(name, first, *rest):
          first.pages.update(second.pages)
          first.completions += second.completions
          first.next_group += second.next_group - 2
@@ -1113,12 +1113,12 @@ index 1cd6bb0..4d7a6ba 100644
      first.name = name
      return first
  
-@@ -2513,7 +2920,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
+@@ -2567,7 +2974,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
  
  BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
              case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
--            case_cache, case_review]
-+            case_cache, case_review, case_overrun]
+-            case_cache, case_review, case_length_reset]
++            case_cache, case_review, case_length_reset, case_overrun]
  
  
  def main():

@@ -74,10 +74,10 @@ index a0aae20..6abdecd 100644
      assert model.read(REG_STATUS) == STATUS_READY | STATUS_CHECKS
  
 diff --git a/tb/rxpe_tb.sv b/tb/rxpe_tb.sv
-index d131b9f..ac5446c 100644
+index 766c2ee..80726ac 100644
 --- a/tb/rxpe_tb.sv
 +++ b/tb/rxpe_tb.sv
-@@ -1819,9 +1819,18 @@ module rxpe_tb;
+@@ -1833,9 +1833,18 @@ module rxpe_tb;
      return missing;
    endfunction
  
@@ -98,10 +98,10 @@ index d131b9f..ac5446c 100644
      if (cyc - progress >= SETTLE_LIMIT)
        fail($sformatf("hang at record %0d: %0d of %0d placed packets answered, %0d completions missing, ingress queue %0d (current %0d, beat %0d), %0d translation requests open, %0d AW and %0d W beats unpaired, %0d bursts outstanding",
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 4d7a6ba..2899691 100644
+index 7433c05..73ad442 100644
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -2522,6 +2522,57 @@ def case_overrun():
+@@ -2532,6 +2532,57 @@ def case_overrun():
      return case
  
  
@@ -159,12 +159,12 @@ index 4d7a6ba..2899691 100644
  # ----------------------------------------------------------------------
  # Model against itself
  # ----------------------------------------------------------------------
-@@ -2920,7 +2971,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
+@@ -2974,7 +3025,7 @@ JOINED_BUILDERS = [case_resets, case_port_rules]
  
  BUILDERS = [case_workload, case_directed, case_misses, case_backpressure, case_lengths,
              case_collisions, case_ordering, case_core_reset, case_ring_reset, case_config,
--            case_cache, case_review, case_overrun]
-+            case_cache, case_review, case_overrun, case_wrap, case_overruns]
+-            case_cache, case_review, case_length_reset, case_overrun]
++            case_cache, case_review, case_length_reset, case_overrun, case_wrap, case_overruns]
  
  
  def main():
