@@ -111,6 +111,13 @@ fails = "bench:run/test=cache,seed=11"
 patch = "tests/faults/fill_match_early.patch"
 fails = "bench:run/test=cache,seed=11"
 
+# Bench, the ingress length error register without its reset, which
+# the length_reset case of the resets run shows as an error counted
+# after a core reset
+[[fault]]
+patch = "tests/faults/length_error_reset.patch"
+fails = "bench:run/test=resets,seed=8"
+
 # Reset check, the completion queue's head register without its reset
 [[fault]]
 patch   = "tests/faults/cpl_head_reset.patch"
